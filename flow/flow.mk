@@ -57,7 +57,7 @@ partition-timing:
 # each corner's parasitics for the top's sign-off, and the block with its
 # clock tree for the top's placement and tree.
 ABSTRACT_CTS_BUILD := $(FLOW_BUILD)/abstract_cts
-PARTITION_FINAL = $(FLOW_BUILD)/tpg_partition_eco/results
+PARTITION_FINAL = $(FLOW_BUILD)/tpg_partition_eco3/results
 PARTITION_SPEF ?= $(PARTITION_FINAL)/6_final.spef
 
 .PHONY: partition-abstract partition-abstract-cts
@@ -201,10 +201,12 @@ handoff:
 	    > $(HANDOFF)/tpg_top/$$corner.log 2>&1 || exit 1; \
 	done
 
-# Timing ECO of the routed partition, in two rounds, each against the
+# Timing ECO of the routed partition, in three rounds, each against the
 # sign-off's extraction of the database before it. The first starts from
 # the routed database before the straps are widened and the fill goes in,
-# the second from the first's final database. Each result takes the place
+# the second from the first's final database, and the third from the
+# second's. The second also shortens the clock tree's delay chain ahead of
+# the code-limit registers (flow/tpg_partition/clock_trim.tcl). Each result takes the place
 # of the filled database in a work folder of its own, where ORFS then writes
 # the final database, its reports and the GDS again.
 ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
@@ -212,9 +214,10 @@ ECO_SLOW_LIBS = $(SLOW_TIMING_LIBS)
 ECO_FAST_LIBS = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(SRAM_NAMES),$(SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib)
 ECO_FIRST_BUILD := $(FLOW_BUILD)/tpg_partition_eco1
-PARTITION_ECO_BUILD := $(FLOW_BUILD)/tpg_partition_eco
+ECO_SECOND_BUILD := $(FLOW_BUILD)/tpg_partition_eco2
+PARTITION_ECO_BUILD := $(FLOW_BUILD)/tpg_partition_eco3
 
-# $(call partition_eco,FROM_ODB,SPEF_FOLDER,BUILD,BEFORE_FILL,SETUP_MARGIN)
+# $(call partition_eco,FROM_ODB,SPEF_FOLDER,BUILD,BEFORE_FILL,SETUP_MARGIN,PRE_REPAIR)
 partition_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	cp -a $(PARTITION_BUILD)/results $(PARTITION_BUILD)/logs $(PARTITION_BUILD)/reports \
 	  $(PARTITION_BUILD)/objects $(3)/ && \
@@ -224,10 +227,10 @@ partition_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	  ECO_SPEF_SLOW=$(3)/spef/slow_1p08V_125C.spef ECO_SPEF_FAST=$(3)/spef/fast_1p32V_m40C.spef \
 	  ECO_LIBS_SLOW="$(ECO_SLOW_LIBS)" ECO_LIBS_FAST="$(ECO_FAST_LIBS)" ECO_THREADS=$(FLOW_CORES) \
 	  ECO_OUT=$(3)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL=$(4) ECO_SETUP_MARGIN=$(5)) > $(3)/eco.log 2>&1 && \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL=$(4) ECO_SETUP_MARGIN=$(5) ECO_PRE_REPAIR=$(6)) > $(3)/eco.log 2>&1 && \
 	$(call orfs,tpg_partition,$(3),do-6_report do-gds)
 
-.PHONY: partition-routed-parasitics partition-eco partition-eco-first partition-eco-second
+.PHONY: partition-routed-parasitics partition-eco partition-eco-first partition-eco-second partition-eco-third
 partition-routed-parasitics:
 	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(PARTITION_BUILD)/results --only parasitics \
 	  --out build/signoff/partition_routed
@@ -238,12 +241,18 @@ partition-eco-first:
 	  --out build/signoff/partition_eco1
 
 partition-eco-second:
-	$(call partition_eco,$(ECO_FIRST_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco1/parasitics,$(PARTITION_ECO_BUILD),,0.3)
+	$(call partition_eco,$(ECO_FIRST_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco1/parasitics,$(ECO_SECOND_BUILD),,0.3,$(CURDIR)/flow/tpg_partition/clock_trim.tcl)
+	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(ECO_SECOND_BUILD)/results --only parasitics \
+	  --out build/signoff/partition_eco2
 
-partition-eco: partition-eco-first partition-eco-second
+partition-eco-third:
+	$(call partition_eco,$(ECO_SECOND_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco2/parasitics,$(PARTITION_ECO_BUILD),,0.35,)
+
+partition-eco: partition-eco-first partition-eco-second partition-eco-third
 
 # Timing ECO of the routed top, one round against the sign-off's extraction,
-# with the partition's views as in the top's sign-off
+# with the partition's views as in the top's sign-off. The whole top is
+# routed again (ECO_ROUTE_ALL), since its incremental reroute did not end.
 TOP_ECO_BUILD := $(FLOW_BUILD)/tpg_top_eco
 TOP_ECO_SPEF ?= $(CURDIR)/build/signoff/top_routed/parasitics
 TOP_ECO_VIEWS ?= $(ABSTRACT_BUILD)
@@ -264,5 +273,8 @@ top-eco:
 	  ECO_LIBS_SLOW="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_slow_1p08V_125C.lib $(TOP_ECO_VIEWS)/tpg_partition_slow.lib" \
 	  ECO_LIBS_FAST="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_fast_1p32V_m55C.lib $(TOP_ECO_VIEWS)/tpg_partition_fast.lib" \
 	  ECO_THREADS=$(FLOW_CORES) ECO_OUT=$(TOP_ECO_BUILD)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL= ECO_SETUP_MARGIN=0.3) > $(TOP_ECO_BUILD)/eco.log 2>&1
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL= ECO_SETUP_MARGIN=0.2 ECO_ROUTE_ALL=1 \
+	  FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.05 \
+	  CLOCK_ROUTING_LAYERS=Metal4-TopMetal1) > $(TOP_ECO_BUILD)/eco.log 2>&1
 	$(call orfs,tpg_top,$(TOP_ECO_BUILD),do-6_report do-gds) ABSTRACT_DIR=$(TOP_ECO_VIEWS)

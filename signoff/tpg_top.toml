@@ -30,7 +30,7 @@ output_ns = [0.0, 3.0]
 [[macro]]
 name = "tpg_partition"
 lef = "$abstract/tpg_partition.lef"
-gds = "build/flow/tpg_partition_eco/results/6_final.gds"
+gds = "build/flow/tpg_partition_eco3/results/6_final.gds"
 lib = { slow = "$abstract/tpg_partition_slow.lib", typical = "$abstract/tpg_partition_typ.lib", fast = "$abstract/tpg_partition_fast.lib" }
 
 [[macro]]

@@ -4,9 +4,12 @@
 # ECO_GUIDES (its global route guides), ECO_SDC, ECO_SPEF_SLOW and
 # ECO_SPEF_FAST (the sign-off's parasitics of that database), ECO_LIBS_SLOW,
 # ECO_LIBS_FAST, ECO_OUT (the database to write), ECO_THREADS, optionally
-# ECO_BEFORE_FILL (a script to source once routed), ECO_SETUP_MARGIN, and the
-# flow's
-# DONT_USE_CELLS and FILL_CELLS.
+# ECO_PRE_REPAIR (a script to source before repair, for edits of the
+# clock tree), ECO_BEFORE_FILL (a script to source once routed),
+# ECO_SETUP_MARGIN, and the flow's DONT_USE_CELLS and FILL_CELLS.
+# ECO_ROUTE_ALL = 1 routes the whole level again, globally and in detail,
+# in place of the incremental reroute, with the level's routing settings
+# (FASTROUTE_TCL, COMMON_FLOW and the variables that they read).
 # Repair sees the sign-off's own extraction at both corners. Only the nets
 # of cells that repair adds, resizes or moves are routed again.
 
@@ -37,7 +40,14 @@ foreach inst [$block getInsts] {
 if {[llength [get_cells -quiet -filter "ref_name =~ sg13g2_fill*"]]} {
     remove_fillers
 }
-global_route -start_incremental
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"}]
+if {!$route_all} {
+    global_route -start_incremental
+}
+
+if {[info exists ::env(ECO_PRE_REPAIR)] && $::env(ECO_PRE_REPAIR) ne ""} {
+    source $::env(ECO_PRE_REPAIR)
+}
 
 # Repair
 # Slew and load first, because the sign-off's maximum-RC extraction gives
@@ -118,32 +128,68 @@ foreach net $touched {
 }
 utl::info FLW 990 "eco.tcl: [llength $touched] nets to route again"
 
-global_route -end_incremental
+if {$route_all} {
+    # The incremental reroute of the top did not end within 20 minutes,
+    # while a full global route takes under half a minute. Every signal
+    # wire goes, and the detailed router routes the level from the new
+    # guides.
+    source $::env(FASTROUTE_TCL)
+    source $::env(COMMON_FLOW)/layer_adjustments.tcl
+    global_route -congestion_iterations 50 -verbose
+    set wires 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr wires
+        }
+    }
+    utl::info FLW 995 "eco.tcl: routed globally again, $wires wires removed"
+} else {
+    global_route -end_incremental
+}
 detailed_route -save_guide_updates -verbose 1
 if {[repair_antennas]} {
     detailed_route -verbose 1
 }
 
 # Nets left without wires
-# The incremental global route missed the two nets that repair_design split
-# for fanout in the partition's second round. Each such net is reconnected,
-# so that the router sees it as changed, and routed once more.
-set open_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    lappend open_nets $net
+# The antenna repair after detailed routing left nets that repair_design
+# had split for fanout without guides, so the router skipped them (two
+# nets in the partition's second round, three in its third). Each such net
+# is built anew, with its pins moved to a new net of the same name, so that
+# the incremental global route takes it as new, gives it guides, and the
+# router routes it.
+proc open_signal_nets {block} {
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend found $net
+    }
+    return $found
 }
+set open_nets [open_signal_nets $block]
 if {[llength $open_nets]} {
     utl::info FLW 992 "eco.tcl: [llength $open_nets] nets without wires: [lmap net $open_nets {$net getName}]"
     global_route -start_incremental
     foreach net $open_nets {
-        set iterm [lindex [$net getITerms] 0]
-        $iterm disconnect
-        $iterm connect $net
+        set name [$net getName]
+        set iterms [$net getITerms]
+        set fresh [odb::dbNet_create $block ${name}_open]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $fresh
+        }
+        odb::dbNet_destroy $net
+        $fresh rename $name
     }
-    global_route -end_incremental
+    global_route -end_incremental -verbose
     detailed_route -verbose 1
+}
+set open_nets [open_signal_nets $block]
+if {[llength $open_nets]} {
+    write_db $::env(ECO_OUT).open.odb
+    utl::error FLW 994 "eco.tcl: [llength $open_nets] nets still without wires: [lmap net $open_nets {$net getName}]"
 }
 check_antennas
 
