@@ -69,6 +69,12 @@ set_input_delay {*}$apb_side -max 3.0 [get_ports {scan_in[19]}]
 set_input_delay {*}$apb_side -min 0.0 [get_ports {scan_in[19]}]
 set_output_delay {*}$apb_side -max 3.0 [get_ports {scan_out[19]}]
 set_output_delay {*}$apb_side -min 0.0 [get_ports {scan_out[19]}]
+# test_mode gates the pclk chain's output. Both sign-off modes hold
+# test_mode by case analysis, so this path is never timed there. Here it
+# would cross from clk's input budget into pclk's output budget under the
+# crossing bound below, and it read -0.92 ns on the first repaired global
+# route of the top, where repair spent its effort on it and on nothing else.
+set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[19]}]
 
 # Asynchronous resets
 # rst_n and presetn are asserted at any time and released through reset_sync,

@@ -1,13 +1,5 @@
-# Global routing capacity
-# Metal2 carries the cell pins and crowds the detailed router, so it keeps
-# most of its tracks in reserve. The upper layers keep little.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 $::env(METAL3_ADJUSTMENT)
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ADJUSTMENT)
-if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-        -clock $::env(CLOCK_ROUTING_LAYERS)
-}
+# Global routing settings of the level
+source [file dirname [info script]]/layer_adjustments.tcl
 
 # Antenna diodes at the hardened block's edge
 # The block's abstract carries no antenna areas, so neither level's checker

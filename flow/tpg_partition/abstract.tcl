@@ -43,14 +43,17 @@ write_timing_model -library_name tpg_partition_$corner -cell_name tpg_partition 
 
 # LEF, once
 # Placement leaves Metal2 to Metal5 mostly empty, but routing will fill them,
-# so the whole core is blocked on Metal1 to Metal5 before the layers in use
-# are bloated to full obstructions.
+# so the whole die is blocked on Metal1 to TopMetal1 before the layers in use
+# are bloated to full obstructions. Blocking the die rather than the core
+# keeps the LEF the same through ECO rounds: the second round's wires ran
+# 3 um into the west margin and widened the bloated outline by as much, so
+# the top no longer matched the LEF that it had been placed with.
 if {$corner eq "slow"} {
     set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set die [$block getDieArea]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
         odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-            [$core xMin] [$core yMin] [$core xMax] [$core yMax]
+            [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     }
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/tpg_partition.lef
 }

@@ -19,7 +19,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/tpg_top/flow.sdc
 # partition's timing views are estimates until it has a clock tree.
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(FIFO_SRAM).lef $(ABSTRACT_DIR)/tpg_partition.lef
 # The partition's own GDS is merged at the end.
-PARTITION_GDS ?= $(PROJECT_DIR)/build/flow/tpg_partition_eco/results/6_final.gds
+PARTITION_GDS ?= $(PROJECT_DIR)/build/flow/tpg_partition_eco3/results/6_final.gds
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(FIFO_SRAM).gds $(PARTITION_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(FIFO_SRAM)_slow_1p08V_125C.lib $(ABSTRACT_DIR)/tpg_partition_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(FIFO_SRAM)_fast_1p32V_m55C.lib $(ABSTRACT_DIR)/tpg_partition_fast.lib
@@ -84,6 +84,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # routed database, because the incremental reroute after repair_design did
 # not end within 20 minutes here.
 export SKIP_INCREMENTAL_REPAIR = 1
+# pre_detail_route.tcl does that repair instead: a fresh global route, repair
+# on its parasitics, and a second full global route.
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
 export BLOCK_DIODES_TCL = $(COMMON_FLOW)/block_diodes.tcl
 export COMMON_FLOW
 # The trunk and branches take Metal4 and up, which moved the partition pins'
@@ -96,3 +99,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.06
+# On the first routed top (t6), the sign-off's extraction gave long nets 1.2
+# to 2.6 times the wire load of the flow's global-route estimate (0.686
+# against 0.261 pF on a 1.7 mm net), and setup lost 0.4 ns from the tree's
+# repair to sign-off. Repair keeps margins for that.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
+export SETUP_SLACK_MARGIN = 0.2

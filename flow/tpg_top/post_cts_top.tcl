@@ -33,7 +33,12 @@ proc ::balance_arrival {pin corner} {
 # A partition register sees clk at the partition's pin plus the latency
 # inside, which partition_latency.tcl writes beside the partition's timing
 # views, one file for each corner. The top's registers are balanced to that
-# sum.
+# sum, with the latency inside taken midway between the partition's lowest
+# and highest register. Skew is the spread from the earliest to the latest
+# register, and the partition's registers crowd its upper end (mean 2.53 ns
+# in a range of 2.16 to 2.76 ns at slow on the second ECO round). Balanced
+# to the mean, a top register was the latest sink of the flat timing, 0.702
+# ns after the earliest (limit 0.7 ns).
 set corners $::env(CORNERS)
 set inside {}
 foreach corner $corners {
@@ -41,16 +46,18 @@ foreach corner $corners {
     if {![file readable $file]} {
         utl::error FLW 966 "post_cts_top.tcl: no partition latency for $corner ($file)"
     }
+    set range {}
     set stream [open $file]
     foreach line [split [read $stream] "\n"] {
-        if {[regexp {^mean\s+(\S+)} $line -> mean]} {
-            dict set inside $corner $mean
+        if {[regexp {^(lowest|highest)\s+(\S+)} $line -> which value]} {
+            dict set range $which $value
         }
     }
     close $stream
-    if {![dict exists $inside $corner]} {
-        utl::error FLW 967 "post_cts_top.tcl: $file gives no mean latency"
+    if {![dict exists $range lowest] || ![dict exists $range highest]} {
+        utl::error FLW 967 "post_cts_top.tcl: $file gives no lowest or highest latency"
     }
+    dict set inside $corner [expr {([dict get $range lowest] + [dict get $range highest]) / 2.0}]
 }
 set partitions [get_cells -filter "ref_name == tpg_partition"]
 set partition_pins [get_pins -of_objects $partitions -filter "name == clk"]
