@@ -74,7 +74,7 @@ pictures:
 	mkdir -p build/pictures doc/images
 	DEF_ODB=build/flow/tpg_partition_eco3/results/6_final.odb DEF_OUT=build/pictures/tpg_partition.def \
 	  openroad -no_init -exit scripts/write_def.tcl
-	DEF_ODB=build/flow/tpg_top/results/6_final.odb DEF_OUT=build/pictures/tpg_top.def \
+	DEF_ODB=build/flow/tpg_top_eco/results/6_final.odb DEF_OUT=build/pictures/tpg_top.def \
 	  openroad -no_init -exit scripts/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/tpg_partition.def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd png=doc/images/tpg_partition_routed.png -rd width=400 -rd height=380
@@ -101,6 +101,8 @@ signoff:
 	$(MAKE) partition-eco
 	$(MAKE) partition-abstract
 	$(MAKE) top-final
+	$(MAKE) top-routed-parasitics
+	$(MAKE) top-eco
 	$(MAKE) power-sources
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-top

@@ -21,6 +21,8 @@ openroad = env $(2) openroad -no_init -exit $(CURDIR)/$(1)
 
 PARTITION_BUILD ?= $(FLOW_BUILD)/tpg_partition
 TOP_BUILD := $(FLOW_BUILD)/tpg_top
+# The final top is the timing ECO's result (top-eco).
+TOP_FINAL = $(FLOW_BUILD)/tpg_top_eco/results
 ABSTRACT_BUILD := $(FLOW_BUILD)/abstract
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt \
@@ -192,11 +194,11 @@ handoff:
 	  $(PARTITION_FINAL)/6_final.spef $(ABSTRACT_BUILD)/tpg_partition.lef \
 	  $(ABSTRACT_BUILD)/tpg_partition_*.lib constraints/tpg_partition/func.sdc \
 	  constraints/tpg_partition/shift.sdc $(HANDOFF)/tpg_partition/
-	cp $(TOP_BUILD)/results/6_final.gds $(TOP_BUILD)/results/6_final.v $(TOP_BUILD)/results/6_final.spef \
+	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
 	  constraints/tpg_top/func.sdc constraints/tpg_top/shift.sdc $(HANDOFF)/tpg_top/
 	for corner in slow fast typ; do \
-	  $(call openroad,flow/tpg_top/views.tcl,VIEWS_ODB=$(TOP_BUILD)/results/6_final.odb \
-	    VIEWS_SPEF=$(TOP_BUILD)/results/6_final.spef VIEWS_CORNER=$$corner \
+	  $(call openroad,flow/tpg_top/views.tcl,VIEWS_ODB=$(TOP_FINAL)/6_final.odb \
+	    VIEWS_SPEF=$(TOP_FINAL)/6_final.spef VIEWS_CORNER=$$corner \
 	    VIEWS_PARTITION=$(ABSTRACT_BUILD) VIEWS_DIR=$(HANDOFF)/tpg_top) \
 	    > $(HANDOFF)/tpg_top/$$corner.log 2>&1 || exit 1; \
 	done
@@ -209,6 +211,7 @@ handoff:
 # the code-limit registers (flow/tpg_partition/clock_trim.tcl). Each result takes the place
 # of the filled database in a work folder of its own, where ORFS then writes
 # the final database, its reports and the GDS again.
+comma := ,
 ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 ECO_SLOW_LIBS = $(SLOW_TIMING_LIBS)
 ECO_FAST_LIBS = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -217,17 +220,23 @@ ECO_FIRST_BUILD := $(FLOW_BUILD)/tpg_partition_eco1
 ECO_SECOND_BUILD := $(FLOW_BUILD)/tpg_partition_eco2
 PARTITION_ECO_BUILD := $(FLOW_BUILD)/tpg_partition_eco3
 
-# $(call partition_eco,FROM_ODB,SPEF_FOLDER,BUILD,BEFORE_FILL,SETUP_MARGIN,PRE_REPAIR)
+PARTITION_ROUTING = FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 METAL3_ADJUSTMENT=0.5 UPPER_ADJUSTMENT=0.15
+# $(call partition_eco,FROM_ODB,SPEF_FOLDER,BUILD,BEFORE_FILL,SETUP_MARGIN,PRE_REPAIR,GUIDES,SEQUENCE)
+# eco.tcl runs from a copy in the work folder, since OpenROAD reads a script
+# as it goes and an edit during a run breaks it.
 partition_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	cp -a $(PARTITION_BUILD)/results $(PARTITION_BUILD)/logs $(PARTITION_BUILD)/reports \
 	  $(PARTITION_BUILD)/objects $(3)/ && \
 	cp $(2)/slow_1p08V_125C.spef $(2)/fast_1p32V_m40C.spef $(3)/spef/ && \
-	$(call openroad,flow/common/eco.tcl,ECO_ODB=$(1) \
-	  ECO_GUIDES=$(PARTITION_BUILD)/results/route.guide ECO_SDC=$(CURDIR)/constraints/tpg_partition/flow.sdc \
+	cp flow/common/eco.tcl $(3)/eco.tcl && \
+	env ECO_ODB=$(1) \
+	  ECO_SDC=$(CURDIR)/constraints/tpg_partition/flow.sdc $(PARTITION_ROUTING) \
 	  ECO_SPEF_SLOW=$(3)/spef/slow_1p08V_125C.spef ECO_SPEF_FAST=$(3)/spef/fast_1p32V_m40C.spef \
 	  ECO_LIBS_SLOW="$(ECO_SLOW_LIBS)" ECO_LIBS_FAST="$(ECO_FAST_LIBS)" ECO_THREADS=$(FLOW_CORES) \
 	  ECO_OUT=$(3)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL=$(4) ECO_SETUP_MARGIN=$(5) ECO_PRE_REPAIR=$(6)) > $(3)/eco.log 2>&1 && \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL=$(4) ECO_SETUP_MARGIN=$(5) ECO_PRE_REPAIR=$(6) \
+	  ECO_GUIDES=$(7) ECO_SEQUENCE=$(8) openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
 	$(call orfs,tpg_partition,$(3),do-6_report do-gds)
 
 .PHONY: partition-routed-parasitics partition-eco partition-eco-first partition-eco-second partition-eco-third
@@ -236,17 +245,17 @@ partition-routed-parasitics:
 	  --out build/signoff/partition_routed
 
 partition-eco-first:
-	$(call partition_eco,$(PARTITION_BUILD)/results/5_2_route.odb,$(CURDIR)/build/signoff/partition_routed/parasitics,$(ECO_FIRST_BUILD),$(CURDIR)/flow/tpg_partition/widen_straps.tcl,0.05)
+	$(call partition_eco,$(PARTITION_BUILD)/results/5_2_route.odb,$(CURDIR)/build/signoff/partition_routed/parasitics,$(ECO_FIRST_BUILD),$(CURDIR)/flow/tpg_partition/widen_straps.tcl,0.05,,$(PARTITION_BUILD)/results/route.guide,)
 	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(ECO_FIRST_BUILD)/results --only parasitics \
 	  --out build/signoff/partition_eco1
 
 partition-eco-second:
-	$(call partition_eco,$(ECO_FIRST_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco1/parasitics,$(ECO_SECOND_BUILD),,0.3,$(CURDIR)/flow/tpg_partition/clock_trim.tcl)
+	$(call partition_eco,$(ECO_FIRST_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco1/parasitics,$(ECO_SECOND_BUILD),,0.3,$(CURDIR)/flow/tpg_partition/clock_trim.tcl,$(PARTITION_BUILD)/results/route.guide,)
 	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(ECO_SECOND_BUILD)/results --only parasitics \
 	  --out build/signoff/partition_eco2
 
 partition-eco-third:
-	$(call partition_eco,$(ECO_SECOND_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco2/parasitics,$(PARTITION_ECO_BUILD),,0.35,)
+	$(call partition_eco,$(ECO_SECOND_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco2/parasitics,$(PARTITION_ECO_BUILD),,0.35,,db,sizeup$(comma)swap)
 
 partition-eco: partition-eco-first partition-eco-second partition-eco-third
 
@@ -267,8 +276,9 @@ top-eco:
 	rm -rf $(TOP_ECO_BUILD) && mkdir -p $(TOP_ECO_BUILD)/spef
 	cp -a $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_ECO_BUILD)/
 	cp $(TOP_ECO_SPEF)/slow_1p08V_125C.spef $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef $(TOP_ECO_BUILD)/spef/
-	$(call openroad,flow/common/eco.tcl,ECO_ODB=$(TOP_BUILD)/results/5_2_route.odb \
-	  ECO_GUIDES=$(TOP_BUILD)/results/route.guide ECO_SDC=$(CURDIR)/constraints/tpg_top/flow.sdc \
+	cp flow/common/eco.tcl $(TOP_ECO_BUILD)/eco.tcl
+	env ECO_ODB=$(TOP_BUILD)/results/5_2_route.odb \
+	  ECO_SDC=$(CURDIR)/constraints/tpg_top/flow.sdc \
 	  ECO_SPEF_SLOW=$(TOP_ECO_BUILD)/spef/slow_1p08V_125C.spef ECO_SPEF_FAST=$(TOP_ECO_BUILD)/spef/fast_1p32V_m40C.spef \
 	  ECO_LIBS_SLOW="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_slow_1p08V_125C.lib $(TOP_ECO_VIEWS)/tpg_partition_slow.lib" \
 	  ECO_LIBS_FAST="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_fast_1p32V_m55C.lib $(TOP_ECO_VIEWS)/tpg_partition_fast.lib" \
@@ -276,5 +286,9 @@ top-eco:
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL= ECO_SETUP_MARGIN=0.2 ECO_ROUTE_ALL=1 \
 	  FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.05 \
-	  CLOCK_ROUTING_LAYERS=Metal4-TopMetal1) > $(TOP_ECO_BUILD)/eco.log 2>&1
+	  CLOCK_ROUTING_LAYERS=Metal4-TopMetal1 openroad -no_init -exit $(TOP_ECO_BUILD)/eco.tcl > $(TOP_ECO_BUILD)/eco.log 2>&1
+	mv $(TOP_ECO_BUILD)/results/6_1_fill.odb $(TOP_ECO_BUILD)/results/6_1_fill.eco.odb
+	$(call openroad,flow/common/antenna_round.tcl,ANTENNA_ODB=$(TOP_ECO_BUILD)/results/6_1_fill.eco.odb \
+	  ANTENNA_OUT=$(TOP_ECO_BUILD)/results/6_1_fill.odb ANTENNA_THREADS=$(FLOW_CORES) \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2") > $(TOP_ECO_BUILD)/antenna.log 2>&1
 	$(call orfs,tpg_top,$(TOP_ECO_BUILD),do-6_report do-gds) ABSTRACT_DIR=$(TOP_ECO_VIEWS)

@@ -1,10 +1,12 @@
 include = ["signoff/tpg_top.limits.toml", "signoff/tpg_top.sources.toml"]
 design = "design.json"
 
-# The layout is the flow's own, unless -D layout names the timing ECO's.
+# The layout is the timing ECO's; -D layout names another. partition names
+# the partition's final folder, whose GDS the top's merges.
 [vars]
 abstract = "build/flow/abstract"
-layout = "build/flow/tpg_top/results"
+layout = "build/flow/tpg_top_eco/results"
+partition = "build/flow/tpg_partition_eco3/results"
 
 [files]
 synth = "build/flow/tpg_top/results/1_2_yosys.v"
@@ -30,7 +32,7 @@ output_ns = [0.0, 3.0]
 [[macro]]
 name = "tpg_partition"
 lef = "$abstract/tpg_partition.lef"
-gds = "build/flow/tpg_partition_eco3/results/6_final.gds"
+gds = "$partition/6_final.gds"
 lib = { slow = "$abstract/tpg_partition_slow.lib", typical = "$abstract/tpg_partition_typ.lib", fast = "$abstract/tpg_partition_fast.lib" }
 
 [[macro]]

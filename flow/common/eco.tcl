@@ -1,17 +1,22 @@
 # Timing ECO on a routed database
 #
-# openroad -exit flow/common/eco.tcl, with ECO_ODB (the routed database),
-# ECO_GUIDES (its global route guides), ECO_SDC, ECO_SPEF_SLOW and
-# ECO_SPEF_FAST (the sign-off's parasitics of that database), ECO_LIBS_SLOW,
-# ECO_LIBS_FAST, ECO_OUT (the database to write), ECO_THREADS, optionally
-# ECO_PRE_REPAIR (a script to source before repair, for edits of the
-# clock tree), ECO_BEFORE_FILL (a script to source once routed),
-# ECO_SETUP_MARGIN, and the flow's DONT_USE_CELLS and FILL_CELLS.
-# ECO_ROUTE_ALL = 1 routes the whole level again, globally and in detail,
-# in place of the incremental reroute, with the level's routing settings
-# (FASTROUTE_TCL, COMMON_FLOW and the variables that they read).
-# Repair sees the sign-off's own extraction at both corners. Only the nets
-# of cells that repair adds, resizes or moves are routed again.
+# openroad -exit eco.tcl, with ECO_ODB (the routed database), ECO_SDC,
+# ECO_SPEF_SLOW and ECO_SPEF_FAST (the sign-off's parasitics of that
+# database), ECO_LIBS_SLOW, ECO_LIBS_FAST, ECO_OUT (the database to write),
+# ECO_THREADS, ECO_SETUP_MARGIN (empty: no repair), the flow's
+# DONT_USE_CELLS and FILL_CELLS, and the level's global-route settings
+# (FASTROUTE_TCL, COMMON_FLOW and the variables that they read). Optional:
+#   ECO_GUIDES        the global route's guide file, or "db" for the guides
+#                     that the database holds (incremental reroute only)
+#   ECO_PRE_REPAIR    a script to source before repair, for edits of the
+#                     clock tree
+#   ECO_SEQUENCE      repair_timing's moves for setup
+#   ECO_BEFORE_FILL   a script to source once routed
+#   ECO_ROUTE_ALL = 1 the whole level routed again, globally and in detail,
+#                     in place of the incremental reroute
+# Repair sees the sign-off's own extraction at both corners. The make
+# targets run a copy of this script in the work folder, since OpenROAD reads
+# a script as it goes and an edit during a run breaks it.
 
 set_thread_count $::env(ECO_THREADS)
 define_corners slow fast
@@ -22,15 +27,61 @@ foreach lib $::env(ECO_LIBS_FAST) {
     read_liberty -corner fast $lib
 }
 read_db $::env(ECO_ODB)
-read_guides $::env(ECO_GUIDES)
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"}]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
+
+# Guides
+# The incremental reroute starts from the routed nets' guides: the flow's
+# guide file, or the database's own, which the earlier rounds kept up to
+# date. On the flow's file repair stopped in the partition's third round on
+# a net whose pins an earlier round had changed (RSZ-0074). Nets that an
+# earlier round took out are left out in either case.
+if {!$route_all} {
+    set guide_file [file rootname $::env(ECO_OUT)].guide
+    set stream [open $guide_file w]
+    set guided 0
+    if {$::env(ECO_GUIDES) eq "db"} {
+        foreach net [$block getNets] {
+            set guides [$net getGuides]
+            if {![llength $guides]} continue
+            puts $stream [$net getName]
+            puts $stream "("
+            foreach guide $guides {
+                set box [$guide getBox]
+                puts $stream "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+            }
+            puts $stream ")"
+            incr guided
+        }
+    } else {
+        set source [open $::env(ECO_GUIDES)]
+        set keep 1
+        set expect_name 1
+        while {[gets $source line] >= 0} {
+            if {$expect_name} {
+                set keep [expr {[$block findNet $line] ne "NULL"}]
+                incr guided $keep
+                set expect_name 0
+            } elseif {$line eq ")"} {
+                set expect_name 1
+            }
+            if {$keep} {
+                puts $stream $line
+            }
+        }
+        close $source
+    }
+    close $stream
+    utl::info FLW 996 "eco.tcl: guides of $guided nets from $::env(ECO_GUIDES)"
+    read_guides $guide_file
+}
+source $::env(FASTROUTE_TCL)
+source $::env(COMMON_FLOW)/layer_adjustments.tcl
 
 # Cells as routed
 set before {}
@@ -40,7 +91,7 @@ foreach inst [$block getInsts] {
 if {[llength [get_cells -quiet -filter "ref_name =~ sg13g2_fill*"]]} {
     remove_fillers
 }
-set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"}]
+
 if {!$route_all} {
     global_route -start_incremental
 }
@@ -48,6 +99,22 @@ if {!$route_all} {
 if {[info exists ::env(ECO_PRE_REPAIR)] && $::env(ECO_PRE_REPAIR) ne ""} {
     source $::env(ECO_PRE_REPAIR)
 }
+
+# Parasitics
+# For a full reroute, placement estimates come first, so that the nets that
+# repair changes are timed on them rather than on wire-load models
+# (EST-0027), after every edit above, since repair refuses estimates that an
+# edit has left stale (EST-0104). The incremental reroute keeps the
+# wire-load models for changed nets, as the partition's rounds ran: with
+# the global router in incremental mode, placement estimates there end in
+# EST-0104 too. The sign-off's extraction then stands for every net as
+# routed.
+if {$route_all} {
+    estimate_parasitics -placement
+}
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Repair
 # Slew and load first, because the sign-off's maximum-RC extraction gives
@@ -101,7 +168,14 @@ if {$::env(ECO_SETUP_MARGIN) eq ""} {
         }
     }
     utl::info FLW 991 "eco.tcl: $sram_buffers buffers beside macro pins"
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    # The third partition round keeps to sizing and pin swaps: removing or
+    # adding a buffer there rebuilds a net from its global route, and
+    # stopped on RSZ-0074.
+    set sequence {}
+    if {[info exists ::env(ECO_SEQUENCE)] && $::env(ECO_SEQUENCE) ne ""} {
+        set sequence [list -sequence $::env(ECO_SEQUENCE)]
+    }
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$sequence -verbose
     repair_timing -hold -hold_margin 0.05 -verbose
 }
 detailed_placement
@@ -128,14 +202,16 @@ foreach net $touched {
 }
 utl::info FLW 990 "eco.tcl: [llength $touched] nets to route again"
 
+# Reroute
+# The incremental global route routes the changed nets. The top's did not
+# end within 20 minutes, so there (ECO_ROUTE_ALL) a global route routes the
+# nets without wires, which are the changed ones, and gives them guides; then
+# every other wire goes too, and the detailed router routes the whole level
+# from the guides that the database holds.
 if {$route_all} {
-    # The incremental reroute of the top did not end within 20 minutes,
-    # while a full global route takes under half a minute. Every signal
-    # wire goes, and the detailed router routes the level from the new
-    # guides.
     source $::env(FASTROUTE_TCL)
     source $::env(COMMON_FLOW)/layer_adjustments.tcl
-    global_route -congestion_iterations 50 -verbose
+    global_route -allow_congestion -verbose
     set wires 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -143,7 +219,7 @@ if {$route_all} {
             incr wires
         }
     }
-    utl::info FLW 995 "eco.tcl: routed globally again, $wires wires removed"
+    utl::info FLW 995 "eco.tcl: $wires wires removed, the whole level to route"
 } else {
     global_route -end_incremental
 }
