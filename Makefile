@@ -72,7 +72,7 @@ pictures:
 	$(PYTHON) scripts/congestion_map.py build/flow/tpg_partition/results/route.guide \
 	  doc/images/tpg_partition_congestion.png --width 480 --title "tpg_partition" 
 	mkdir -p build/pictures doc/images
-	DEF_ODB=build/flow/tpg_partition_eco3/results/6_final.odb DEF_OUT=build/pictures/tpg_partition.def \
+	DEF_ODB=build/flow/tpg_partition_eco/results/6_final.odb DEF_OUT=build/pictures/tpg_partition.def \
 	  openroad -no_init -exit scripts/write_def.tcl
 	DEF_ODB=build/flow/tpg_top_eco/results/6_final.odb DEF_OUT=build/pictures/tpg_top.def \
 	  openroad -no_init -exit scripts/write_def.tcl
@@ -84,7 +84,7 @@ pictures:
 # Floorplan targets on the final layouts
 .PHONY: floorplan-final
 floorplan-final:
-	$(call openroad,scripts/check_floorplan.tcl,CHECK_ODB=build/flow/tpg_partition_eco3/results/6_final.odb \
+	$(call openroad,scripts/check_floorplan.tcl,CHECK_ODB=build/flow/tpg_partition_eco/results/6_final.odb \
 	  CHECK_LEVEL=tpg_partition CHECK_CONFIG=$(CURDIR)/flow/tpg_partition/config.mk)
 
 # Every level from a clean checkout to GDS, the sign-off of both, and the

@@ -59,7 +59,7 @@ partition-timing:
 # each corner's parasitics for the top's sign-off, and the block with its
 # clock tree for the top's placement and tree.
 ABSTRACT_CTS_BUILD := $(FLOW_BUILD)/abstract_cts
-PARTITION_FINAL = $(FLOW_BUILD)/tpg_partition_eco3/results
+PARTITION_FINAL = $(FLOW_BUILD)/tpg_partition_eco/results
 PARTITION_SPEF ?= $(PARTITION_FINAL)/6_final.spef
 
 .PHONY: partition-abstract partition-abstract-cts
@@ -203,12 +203,12 @@ handoff:
 	    > $(HANDOFF)/tpg_top/$$corner.log 2>&1 || exit 1; \
 	done
 
-# Timing ECO of the routed partition, in three rounds, each against the
+# Timing ECO of the routed partition, in two rounds, each against the
 # sign-off's extraction of the database before it. The first starts from
 # the routed database before the straps are widened and the fill goes in,
-# the second from the first's final database, and the third from the
-# second's. The second also shortens the clock tree's delay chain ahead of
-# the code-limit registers (flow/tpg_partition/clock_trim.tcl). Each result takes the place
+# the second from the first's final database. The second also shortens the
+# clock tree's delay chain ahead of the code-limit registers
+# (flow/tpg_partition/clock_trim.tcl). Each result takes the place
 # of the filled database in a work folder of its own, where ORFS then writes
 # the final database, its reports and the GDS again.
 comma := ,
@@ -217,8 +217,8 @@ ECO_SLOW_LIBS = $(SLOW_TIMING_LIBS)
 ECO_FAST_LIBS = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(SRAM_NAMES),$(SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib)
 ECO_FIRST_BUILD := $(FLOW_BUILD)/tpg_partition_eco1
-ECO_SECOND_BUILD := $(FLOW_BUILD)/tpg_partition_eco2
-PARTITION_ECO_BUILD := $(FLOW_BUILD)/tpg_partition_eco3
+ECO_SECOND_BUILD := $(FLOW_BUILD)/tpg_partition_eco
+ECO_THIRD_BUILD := $(FLOW_BUILD)/tpg_partition_eco3
 
 PARTITION_ROUTING = FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 METAL3_ADJUSTMENT=0.5 UPPER_ADJUSTMENT=0.15
@@ -254,41 +254,57 @@ partition-eco-second:
 	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(ECO_SECOND_BUILD)/results --only parasitics \
 	  --out build/signoff/partition_eco2
 
+# A third round, by sizing and pin swaps only, read +0.149 ns in its own
+# session but -0.181 ns at sign-off, worse than the second round's -0.098 ns
+# (runs/partition_eco.rst). It stays here to repeat that run, and is not
+# part of partition-eco: the second round's database is the final one.
 partition-eco-third:
-	$(call partition_eco,$(ECO_SECOND_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco2/parasitics,$(PARTITION_ECO_BUILD),,0.35,,db,sizeup$(comma)swap)
+	$(call partition_eco,$(ECO_SECOND_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco2/parasitics,$(ECO_THIRD_BUILD),,0.35,,db,sizeup$(comma)swap)
 
-partition-eco: partition-eco-first partition-eco-second partition-eco-third
+partition-eco: partition-eco-first partition-eco-second
 
-# Timing ECO of the routed top, one round against the sign-off's extraction,
-# with the partition's views as in the top's sign-off. The whole top is
-# routed again (ECO_ROUTE_ALL), since its incremental reroute did not end.
+# Timing ECO of the routed top, against the sign-off's extraction, with the
+# partition's views as in the top's sign-off. The first round routes the
+# whole top again (ECO_REROUTE=all), since its incremental reroute did not
+# end; the second routes only the nets that it changed (global), from the
+# first's final database and that database's extraction.
+TOP_ECO_FIRST_BUILD := $(FLOW_BUILD)/tpg_top_eco1
 TOP_ECO_BUILD := $(FLOW_BUILD)/tpg_top_eco
-TOP_ECO_SPEF ?= $(CURDIR)/build/signoff/top_routed/parasitics
 TOP_ECO_VIEWS ?= $(ABSTRACT_BUILD)
 TOP_FIFO_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
-.PHONY: top-routed-parasitics top-eco
+# $(call top_eco,FROM_ODB,SPEF_FOLDER,BUILD,REROUTE), with a second round
+# of antenna repair after eco.tcl's
+top_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
+	cp -a $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(3)/ && \
+	cp $(2)/slow_1p08V_125C.spef $(2)/fast_1p32V_m40C.spef $(3)/spef/ && \
+	cp flow/common/eco.tcl $(3)/eco.tcl && \
+	env ECO_ODB=$(1) ECO_SDC=$(CURDIR)/constraints/tpg_top/flow.sdc \
+	  ECO_SPEF_SLOW=$(3)/spef/slow_1p08V_125C.spef ECO_SPEF_FAST=$(3)/spef/fast_1p32V_m40C.spef \
+	  ECO_LIBS_SLOW="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_slow_1p08V_125C.lib $(TOP_ECO_VIEWS)/tpg_partition_slow.lib" \
+	  ECO_LIBS_FAST="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_fast_1p32V_m55C.lib $(TOP_ECO_VIEWS)/tpg_partition_fast.lib" \
+	  ECO_THREADS=$(FLOW_CORES) ECO_OUT=$(3)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL= ECO_SETUP_MARGIN=0.2 ECO_REROUTE=$(4) \
+	  FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.05 \
+	  CLOCK_ROUTING_LAYERS=Metal4-TopMetal1 openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
+	mv $(3)/results/6_1_fill.odb $(3)/results/6_1_fill.eco.odb && \
+	$(call openroad,flow/common/antenna_round.tcl,ANTENNA_ODB=$(3)/results/6_1_fill.eco.odb \
+	  ANTENNA_OUT=$(3)/results/6_1_fill.odb ANTENNA_THREADS=$(FLOW_CORES) \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2") > $(3)/antenna.log 2>&1 && \
+	$(call orfs,tpg_top,$(3),do-6_report do-gds) ABSTRACT_DIR=$(TOP_ECO_VIEWS)
+
+.PHONY: top-routed-parasitics top-eco top-eco-first top-eco-second
 top-routed-parasitics:
 	$(SIGNOFF) run signoff/tpg_top.toml -D abstract=$(TOP_ECO_VIEWS) -D layout=$(TOP_BUILD)/results \
 	  --only parasitics --out build/signoff/top_routed
 
-top-eco:
-	rm -rf $(TOP_ECO_BUILD) && mkdir -p $(TOP_ECO_BUILD)/spef
-	cp -a $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_ECO_BUILD)/
-	cp $(TOP_ECO_SPEF)/slow_1p08V_125C.spef $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef $(TOP_ECO_BUILD)/spef/
-	cp flow/common/eco.tcl $(TOP_ECO_BUILD)/eco.tcl
-	env ECO_ODB=$(TOP_BUILD)/results/5_2_route.odb \
-	  ECO_SDC=$(CURDIR)/constraints/tpg_top/flow.sdc \
-	  ECO_SPEF_SLOW=$(TOP_ECO_BUILD)/spef/slow_1p08V_125C.spef ECO_SPEF_FAST=$(TOP_ECO_BUILD)/spef/fast_1p32V_m40C.spef \
-	  ECO_LIBS_SLOW="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_slow_1p08V_125C.lib $(TOP_ECO_VIEWS)/tpg_partition_slow.lib" \
-	  ECO_LIBS_FAST="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_fast_1p32V_m55C.lib $(TOP_ECO_VIEWS)/tpg_partition_fast.lib" \
-	  ECO_THREADS=$(FLOW_CORES) ECO_OUT=$(TOP_ECO_BUILD)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL= ECO_SETUP_MARGIN=0.2 ECO_ROUTE_ALL=1 \
-	  FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.05 \
-	  CLOCK_ROUTING_LAYERS=Metal4-TopMetal1 openroad -no_init -exit $(TOP_ECO_BUILD)/eco.tcl > $(TOP_ECO_BUILD)/eco.log 2>&1
-	mv $(TOP_ECO_BUILD)/results/6_1_fill.odb $(TOP_ECO_BUILD)/results/6_1_fill.eco.odb
-	$(call openroad,flow/common/antenna_round.tcl,ANTENNA_ODB=$(TOP_ECO_BUILD)/results/6_1_fill.eco.odb \
-	  ANTENNA_OUT=$(TOP_ECO_BUILD)/results/6_1_fill.odb ANTENNA_THREADS=$(FLOW_CORES) \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2") > $(TOP_ECO_BUILD)/antenna.log 2>&1
-	$(call orfs,tpg_top,$(TOP_ECO_BUILD),do-6_report do-gds) ABSTRACT_DIR=$(TOP_ECO_VIEWS)
+top-eco-first:
+	$(call top_eco,$(TOP_BUILD)/results/5_2_route.odb,$(CURDIR)/build/signoff/top_routed/parasitics,$(TOP_ECO_FIRST_BUILD),all)
+	$(SIGNOFF) run signoff/tpg_top.toml -D abstract=$(TOP_ECO_VIEWS) -D layout=$(TOP_ECO_FIRST_BUILD)/results \
+	  --only parasitics --out build/signoff/top_eco1
+
+top-eco-second:
+	$(call top_eco,$(TOP_ECO_FIRST_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/top_eco1/parasitics,$(TOP_ECO_BUILD),global)
+
+top-eco: top-eco-first top-eco-second

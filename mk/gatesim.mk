@@ -1,7 +1,7 @@
 # Gate-level runs on the final netlists: scan shift and memory BIST
 
 PYTHON ?= python3
-PARTITION_NETLIST ?= build/flow/tpg_partition_eco3/results/6_final.v
+PARTITION_NETLIST ?= build/flow/tpg_partition_eco/results/6_final.v
 TOP_NETLIST ?= build/flow/tpg_top_eco/results/6_final.v
 GATESIM_BUILD := build/gatesim
 GATESIM := $(PYTHON) scripts/gatesim/gatesim.py

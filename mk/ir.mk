@@ -10,7 +10,7 @@ IR_RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
 # Databases, final by default, as the sign-off reads them
 IR_TOP_ODB ?= build/flow/tpg_top_eco/results/6_final.odb
-IR_PARTITION_ODB ?= build/flow/tpg_partition_eco3/results/6_final.odb
+IR_PARTITION_ODB ?= build/flow/tpg_partition_eco/results/6_final.odb
 
 # Powers: the sign-off's virus runs, or with IR_POWER=estimate the tables
 # that ir-estimate makes from default activity
@@ -105,7 +105,7 @@ ir-bad:
 
 # TopMetal2 spacing beside wide lines, on the final GDS of each level
 GDS ?= build/flow/tpg_top_eco/results/6_final.gds
-TM2_PARTITION_GDS ?= build/flow/tpg_partition_eco3/results/6_final.gds
+TM2_PARTITION_GDS ?= build/flow/tpg_partition_eco/results/6_final.gds
 
 tm2-spacing:
 	$(IR_KLAYOUT_PYTHON) scripts/ir/tm2_spacing.py --gds $(GDS) --report $(IR_BUILD)/tm2/top.txt

@@ -90,7 +90,7 @@ flat-timing-bad: $(FLAT_INPUTS)
 # the .source file records.
 FLAT_VIEWS := $(FLAT_BUILD)/views
 FLAT_TOP_ODB ?= $(CURDIR)/build/flow/tpg_top_eco/results/6_final.odb
-FLAT_PARTITION_ODB ?= $(CURDIR)/build/flow/tpg_partition_eco3/results/6_final.odb
+FLAT_PARTITION_ODB ?= $(CURDIR)/build/flow/tpg_partition_eco/results/6_final.odb
 
 # $(call flat_view,OUTPUT,DATABASE,VIEW_NETLIST or VIEW_SPEF)
 flat_view = env VIEW_ODB=$(2) $(3)=$(1).part \

@@ -3,7 +3,7 @@ design = "designs/tpg_partition.json"
 
 # The layout is the timing ECO's, unless -D layout names the flow's own.
 [vars]
-layout = "build/flow/tpg_partition_eco3/results"
+layout = "build/flow/tpg_partition_eco/results"
 
 [files]
 synth = "build/flow/tpg_partition/results/1_2_yosys.v"

@@ -6,7 +6,7 @@ design = "design.json"
 [vars]
 abstract = "build/flow/abstract"
 layout = "build/flow/tpg_top_eco/results"
-partition = "build/flow/tpg_partition_eco3/results"
+partition = "build/flow/tpg_partition_eco/results"
 
 [files]
 synth = "build/flow/tpg_top/results/1_2_yosys.v"

@@ -2,11 +2,12 @@
 #
 # openroad -exit flow/common/antenna_round.tcl, with ANTENNA_ODB (the
 # database, filled), ANTENNA_OUT, ANTENNA_THREADS and FILL_CELLS.
-# The top's ECO routes the whole level again, and its one round of antenna
-# repair after detailed routing left 8 nets over the ratio (up to 615
-# against 200), long input-port nets on Metal3. A second round, in a
-# session of its own as in ORFS's detailed-route step, cleared them. The
-# fill is taken out for the repair and put back after.
+# eco.tcl now runs up to three rounds itself, so this finds nothing to do
+# after it and fails if anything is left. On the top's first ECO, whose one
+# round left 8 nets over the ratio (up to 615 against 200), this cleared
+# them; on a database whose clock trunk the ECO had kept, its router could
+# not rebuild the trunk's connectivity (DRT-0206). The fill is taken out for
+# the repair and put back after.
 
 set_thread_count $::env(ANTENNA_THREADS)
 read_db $::env(ANTENNA_ODB)

@@ -12,8 +12,8 @@
 #                     clock tree
 #   ECO_SEQUENCE      repair_timing's moves for setup
 #   ECO_BEFORE_FILL   a script to source once routed
-#   ECO_ROUTE_ALL = 1 the whole level routed again, globally and in detail,
-#                     in place of the incremental reroute
+#   ECO_REROUTE       incremental (default), global or all, below;
+#                     ECO_ROUTE_ALL = 1 is all
 # Repair sees the sign-off's own extraction at both corners. The make
 # targets run a copy of this script in the work folder, since OpenROAD reads
 # a script as it goes and an edit during a run breaks it.
@@ -32,7 +32,20 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
-set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"}]
+# Reroute: incremental (the global router's incremental mode), global (a
+# global route of the changed nets, every other wire kept) or all (as
+# global, then every wire but the clock nets' goes)
+set reroute incremental
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"} {
+    set reroute all
+}
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
+    set reroute $::env(ECO_REROUTE)
+}
+if {$reroute ni {incremental global all}} {
+    utl::error FLW 998 "eco.tcl: ECO_REROUTE is $reroute, not incremental, global or all"
+}
+set route_all [expr {$reroute ne "incremental"}]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Guides
@@ -204,28 +217,44 @@ utl::info FLW 990 "eco.tcl: [llength $touched] nets to route again"
 
 # Reroute
 # The incremental global route routes the changed nets. The top's did not
-# end within 20 minutes, so there (ECO_ROUTE_ALL) a global route routes the
-# nets without wires, which are the changed ones, and gives them guides; then
-# every other wire goes too, and the detailed router routes the whole level
-# from the guides that the database holds.
+# end within 20 minutes, so there a global route routes the nets without
+# wires, which are the changed ones, and gives them guides (global). With
+# all, every other wire but the clock nets' goes too, and the detailed
+# router routes the rest of the level from the guides that the database
+# holds.
 if {$route_all} {
     source $::env(FASTROUTE_TCL)
     source $::env(COMMON_FLOW)/layer_adjustments.tcl
     global_route -allow_congestion -verbose
+}
+if {$reroute eq "all"} {
+    # Clock nets keep their wires. Routed again with their non-default
+    # rules, the trunk and branch nets came out with 5 open and 7 shorts
+    # at the partitions' clock pins in the first such run.
     set wires 0
     foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} continue
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr wires
         }
     }
     utl::info FLW 995 "eco.tcl: $wires wires removed, the whole level to route"
-} else {
+} elseif {$reroute eq "incremental"} {
     global_route -end_incremental
 }
 detailed_route -save_guide_updates -verbose 1
-if {[repair_antennas]} {
+
+# Antennas
+# Up to three rounds in this session, as ORFS's detailed-route step runs
+# them. The top's long input-port nets on Metal3 needed two; a round in a
+# fresh session could not rebuild the clock trunk's connectivity there
+# (DRT-0206).
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
     detailed_route -verbose 1
+    incr antenna_rounds
 }
 
 # Nets left without wires

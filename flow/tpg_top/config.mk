@@ -19,7 +19,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/tpg_top/flow.sdc
 # partition's timing views are estimates until it has a clock tree.
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(FIFO_SRAM).lef $(ABSTRACT_DIR)/tpg_partition.lef
 # The partition's own GDS is merged at the end.
-PARTITION_GDS ?= $(PROJECT_DIR)/build/flow/tpg_partition_eco3/results/6_final.gds
+PARTITION_GDS ?= $(PROJECT_DIR)/build/flow/tpg_partition_eco/results/6_final.gds
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(FIFO_SRAM).gds $(PARTITION_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(FIFO_SRAM)_slow_1p08V_125C.lib $(ABSTRACT_DIR)/tpg_partition_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(FIFO_SRAM)_fast_1p32V_m55C.lib $(ABSTRACT_DIR)/tpg_partition_fast.lib
