@@ -74,7 +74,7 @@ pictures:
 	mkdir -p build/pictures doc/images
 	DEF_ODB=build/flow/tpg_partition_eco/results/6_final.odb DEF_OUT=build/pictures/tpg_partition.def \
 	  openroad -no_init -exit scripts/write_def.tcl
-	DEF_ODB=build/flow/tpg_top_eco/results/6_final.odb DEF_OUT=build/pictures/tpg_top.def \
+	DEF_ODB=build/flow/tpg_top_eco1/results/6_final.odb DEF_OUT=build/pictures/tpg_top.def \
 	  openroad -no_init -exit scripts/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/tpg_partition.def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd png=doc/images/tpg_partition_routed.png -rd width=400 -rd height=380

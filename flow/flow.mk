@@ -22,7 +22,7 @@ openroad = env $(2) openroad -no_init -exit $(CURDIR)/$(1)
 PARTITION_BUILD ?= $(FLOW_BUILD)/tpg_partition
 TOP_BUILD := $(FLOW_BUILD)/tpg_top
 # The final top is the timing ECO's result (top-eco).
-TOP_FINAL = $(FLOW_BUILD)/tpg_top_eco/results
+TOP_FINAL = $(FLOW_BUILD)/tpg_top_eco1/results
 ABSTRACT_BUILD := $(FLOW_BUILD)/abstract
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt \
@@ -264,17 +264,15 @@ partition-eco-third:
 partition-eco: partition-eco-first partition-eco-second
 
 # Timing ECO of the routed top, against the sign-off's extraction, with the
-# partition's views as in the top's sign-off. The first round routes the
-# whole top again (ECO_REROUTE=all), since its incremental reroute did not
-# end; the second routes only the nets that it changed (global), from the
-# first's final database and that database's extraction.
+# partition's views as in the top's sign-off. It routes the whole top again
+# but the clock nets (ECO_REROUTE=all), since the top's incremental reroute
+# did not end. A second round, routing only the nets that it changes
+# (ECO_REROUTE=global), has not been run.
 TOP_ECO_FIRST_BUILD := $(FLOW_BUILD)/tpg_top_eco1
-TOP_ECO_BUILD := $(FLOW_BUILD)/tpg_top_eco
 TOP_ECO_VIEWS ?= $(ABSTRACT_BUILD)
 TOP_FIFO_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# $(call top_eco,FROM_ODB,SPEF_FOLDER,BUILD,REROUTE), with a second round
-# of antenna repair after eco.tcl's
+# $(call top_eco,FROM_ODB,SPEF_FOLDER,BUILD,REROUTE)
 top_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	cp -a $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(3)/ && \
 	cp $(2)/slow_1p08V_125C.spef $(2)/fast_1p32V_m40C.spef $(3)/spef/ && \
@@ -288,13 +286,9 @@ top_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	  FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.05 \
 	  CLOCK_ROUTING_LAYERS=Metal4-TopMetal1 openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
-	mv $(3)/results/6_1_fill.odb $(3)/results/6_1_fill.eco.odb && \
-	$(call openroad,flow/common/antenna_round.tcl,ANTENNA_ODB=$(3)/results/6_1_fill.eco.odb \
-	  ANTENNA_OUT=$(3)/results/6_1_fill.odb ANTENNA_THREADS=$(FLOW_CORES) \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2") > $(3)/antenna.log 2>&1 && \
 	$(call orfs,tpg_top,$(3),do-6_report do-gds) ABSTRACT_DIR=$(TOP_ECO_VIEWS)
 
-.PHONY: top-routed-parasitics top-eco top-eco-first top-eco-second
+.PHONY: top-routed-parasitics top-eco top-eco-first
 top-routed-parasitics:
 	$(SIGNOFF) run signoff/tpg_top.toml -D abstract=$(TOP_ECO_VIEWS) -D layout=$(TOP_BUILD)/results \
 	  --only parasitics --out build/signoff/top_routed
@@ -304,7 +298,4 @@ top-eco-first:
 	$(SIGNOFF) run signoff/tpg_top.toml -D abstract=$(TOP_ECO_VIEWS) -D layout=$(TOP_ECO_FIRST_BUILD)/results \
 	  --only parasitics --out build/signoff/top_eco1
 
-top-eco-second:
-	$(call top_eco,$(TOP_ECO_FIRST_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/top_eco1/parasitics,$(TOP_ECO_BUILD),global)
-
-top-eco: top-eco-first top-eco-second
+top-eco: top-eco-first

@@ -247,9 +247,9 @@ detailed_route -save_guide_updates -verbose 1
 
 # Antennas
 # Up to three rounds in this session, as ORFS's detailed-route step runs
-# them. The top's long input-port nets on Metal3 needed two; a round in a
-# fresh session could not rebuild the clock trunk's connectivity there
-# (DRT-0206).
+# them. On the top's ECO they took the long input-port nets over the ratio
+# on Metal3 from 41 to 12, 4 and 2; a further round in a fresh session could
+# not rebuild the kept clock trunk's connectivity (DRT-0206).
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas
