@@ -272,7 +272,11 @@ TOP_ECO_FIRST_BUILD := $(FLOW_BUILD)/tpg_top_eco1
 TOP_ECO_VIEWS ?= $(ABSTRACT_BUILD)
 TOP_FIFO_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# $(call top_eco,FROM_ODB,SPEF_FOLDER,BUILD,REROUTE)
+TOP_ROUTING = FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.05 \
+	CLOCK_ROUTING_LAYERS=Metal4-TopMetal1
+# $(call top_eco,FROM_ODB,SPEF_FOLDER,BUILD,REROUTE), then the clock nets
+# routed again (flow/tpg_top/clock_reroute.tcl)
 top_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	cp -a $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(3)/ && \
 	cp $(2)/slow_1p08V_125C.spef $(2)/fast_1p32V_m40C.spef $(3)/spef/ && \
@@ -283,9 +287,11 @@ top_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	  ECO_LIBS_FAST="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_fast_1p32V_m55C.lib $(TOP_ECO_VIEWS)/tpg_partition_fast.lib" \
 	  ECO_THREADS=$(FLOW_CORES) ECO_OUT=$(3)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL= ECO_SETUP_MARGIN=0.2 ECO_REROUTE=$(4) \
-	  FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.05 \
-	  CLOCK_ROUTING_LAYERS=Metal4-TopMetal1 openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
+	  $(TOP_ROUTING) openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
+	mv $(3)/results/6_1_fill.odb $(3)/results/6_1_fill.eco.odb && \
+	env CLOCK_ODB=$(3)/results/6_1_fill.eco.odb CLOCK_OUT=$(3)/results/6_1_fill.odb CLOCK_THREADS=$(FLOW_CORES) \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(TOP_ROUTING) \
+	  openroad -no_init -exit $(CURDIR)/flow/tpg_top/clock_reroute.tcl > $(3)/clock_reroute.log 2>&1 && \
 	$(call orfs,tpg_top,$(3),do-6_report do-gds) ABSTRACT_DIR=$(TOP_ECO_VIEWS)
 
 .PHONY: top-routed-parasitics top-eco top-eco-first
