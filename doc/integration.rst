@@ -201,7 +201,7 @@ reaches the input slices. Likewise, an output delay of 3.4 ns means that
 ``m_axis_tdata`` is valid at the pin 7.5 - 3.4 = 4.1 ns after the edge reaches
 the output register. A neighbour should balance its clock to that
 latency. The table gives it as the sign-off timing of the routed top (run
-``st1``) measured it, with extracted parasitics, midway between the early
+``st5``) measured it, with extracted parasitics, midway between the early
 and late derates.
 
 .. list-table::
@@ -211,14 +211,14 @@ and late derates.
      - Mean ``clk`` latency at the port registers (ns)
      - Mean ``pclk`` latency at the APB registers (ns)
    * - slow (1.08 V, 125 C)
-     - 4.12
-     - 0.56
+     - 4.04
+     - 0.55
    * - fast (1.32 V, -40 C)
-     - 1.87
+     - 1.84
      - 0.24
    * - typical (1.20 V, 25 C)
-     - 2.66
-     - 0.36
+     - 2.62
+     - 0.35
 
 Measured figures
 ----------------
@@ -230,11 +230,13 @@ The points that this note once left open are settled as follows.
 * The configuration store sits in the partitions behind a narrow port, and
   the two output FIFO macros lie side by side at mid-height of the spine's
   east end (design review DR-15 and DR-16).
-* At the power-virus workload a partition draws 74.5 mW and the block about
-  350 mW at the typical corner. The static drop is 0.08% in the partition,
-  0.50% at the top, and 0.77% over the hierarchy in the flat analysis, which
-  stands in because the top's analysis does not conduct through the
-  partitions' TopMetal1 pins.
+* At the power-virus workload a partition draws 74.4 mW and the block about
+  349 mW at the typical corner (sign-off runs ``sp6`` and ``st5``). The
+  static drop is 0.08% in the partition, 0.86% at the top (an estimate, the
+  partitions drawing what their views state), and 0.83% over the hierarchy
+  in the flat analysis (1.04% at 1.25 times the virus power), which stands
+  in because the top's analysis does not conduct through the partitions'
+  TopMetal1 pins.
 * Each supply tap is 100 um of the rail's outermost TopMetal2 strap, 20 um
   wide, centred at x = 355, 1,065, 1,775, 2,485 and 3,195 um on the north and
   south edges (the specification's Power grid section).

@@ -669,9 +669,12 @@ would read 5.25 ns once derated.
 
 Skew across the hierarchy must stay within 0.7 ns. The top's own registers
 are therefore balanced to the mean arrival at the partition pins plus the
-partition's mean internal latency, which is 4.0 ns on the budget. A script of
-ours reads that latency from the partition's routed database, one corner a
-session, and writes it beside the partition's timing views. A chain of delay
+partition's internal latency, which is 4.0 ns on the budget. That latency
+is taken midway between the partition's earliest and latest register,
+since skew is the spread from the earliest sink to the latest and the
+partition's registers crowd the upper end of their range. A script of ours
+reads the latencies from the partition's routed database, one corner a
+session, and writes them beside the partition's timing views. A chain of delay
 cells and buffers in front of the tap makes up the difference. Its cells gain
 about 2.3 times their delay from the fast to the slow corner, against 2.0 for
 the partition's branch and tree, so the balance is set for the smaller miss
@@ -679,6 +682,14 @@ at the worse corner. The port
 registers at both ends of the spine (input slices in the west, output
 register in the east) are also balanced to each other, because the sign-off
 timing holds registers on port paths close to their mean arrival.
+
+Inside the partition the tree builder balances the ungated branches
+against the lanes' gated ones with chains of delay buffers. It overshot on
+the settings' code-limit registers, which it clocked about 0.2 ns after the
+decoder registers that they feed, and so cost the decoder's loop that much
+setup. The partition's second ECO round therefore takes four buffers out of
+the private chain ahead of those registers (``clock_trim.tcl``), which
+moves them to the early end of the partition's range without widening it.
 
 Note that the derate acts on each sink alone below the branch point. Every
 nanosecond that two sinks do not share can differ by up to 0.1 ns, late on

@@ -1,7 +1,7 @@
 Partition: timing ECO on the routed database
 ============================================
 
-Runs ``e1`` and ``e2`` repair the routed partition of ``p10`` against the
+Runs ``e1`` to ``e4`` repair the routed partition of ``p10`` against the
 sign-off's own extraction (``flow/common/eco.tcl``, make target
 ``partition-eco``). Each round reads both corners' SPEF of the database
 before it, repairs slew, load, setup and hold, reroutes only the nets of
@@ -48,20 +48,86 @@ every corner, and setup still misses on the same paths::
         89 of 15227 endpoints miss
 
 All 89 failing endpoints are in the decoder, and their worst paths all start
-at the code-limit registers (``u_config.g_code[*].limit_word``). The loop
-had no margin at placement, and three repairs (after placement, ``e1`` and
-``e2``) have not closed it. It stays pending with its figure. The next fix is
-in the RTL or the constraints: the code limits change only while the block
-is idle, so their paths into the loop can take two cycles once a proof or a
-bench assertion shows it.
+at the code-limit registers (``u_config.g_code[*].limit_word``).
 
 ``e2`` also left two nets without wires, the two that ``repair_design``
 split for fanout (``net37047`` and ``net37058``), which the sign-off's
-parasitics check found. The incremental global route had not marked them.
-``eco.tcl`` now looks for signal nets without wires after routing,
-reconnects each so that the router sees it as changed, and routes again. In
-this session that pass ran on ``e2``'s database on its own, without a
-repair, rather than inside ``e2``.
+parasitics check found. A pass that reconnected one pin of each such net
+and routed again, run on ``e2``'s database on its own, was stopped when the
+router reported 565 violations that it did not clear.
+
+The code-limit registers' clock
+-------------------------------
+
+The worst path of ``e2`` was launched 0.48 ns later than it was captured:
+its clock reached ``limit_word[1]`` through nine delay buffers
+(``delaybuf_95_clk`` to ``delaybuf_103_clk``) and a clock gate at 3.10 ns,
+and the decoder register at 2.62 ns (early, at the capture edge). The tree
+builder balances the ungated branches against the lanes' gated ones with
+such chains, and it overshot here. A walk of every register's clock path on
+``e2`` with the sign-off's slow extraction (late arrivals) showed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Late clock arrival, slow (ns)
+   * - all 342 code-limit registers, below one private chain of nine buffers
+     - 3.03 to 3.15, mean 3.09
+   * - the decoders that they feed
+     - mean 2.91
+   * - the whole partition, 7,204 registers
+     - 2.62 to 3.26
+
+``flow/tpg_partition/clock_trim.tcl`` finds that chain from the registers,
+not by name, and takes out the four buffers nearest its root before repair.
+It runs in the second round (make target ``partition-eco-second``), which
+was run again as ``e3`` from ``e1``'s database. On ``e3`` the code-limit
+registers are clocked at 2.63 to 2.75 ns (mean 2.69), so the partition's
+earliest and latest registers stay where they were (2.62 and 3.26 ns).
+
+The same round left three nets without wires after its antenna repair
+(``net37047``, ``net37058``, ``net37060``): they had no guides, so the
+router skipped them. ``eco.tcl`` now builds each such net anew under its own
+name, which the incremental global route takes as a new net and routes, and
+the router then routes it; the round stops with an error if a net is still
+open. On ``e3`` it rerouted the three nets and the router ended with no
+violation. The first ``e3`` attempt, whose pass only reconnected one pin,
+stopped at that check.
+
+Sign-off run ``sp4`` on ``e3`` (the scripts of commit 1283f09)::
+
+   fail setup/func/slow_1p08V_125C: -0.09816 ns, g_lane[0].u_lane.u_decoder.bits[64] to g_lane[0].u_lane.u_decoder.count[0];
+        37 of 15227 endpoints miss, by 1.47 ns in all
+
+No worst path starts at a code-limit register any more; what is left is the
+decoder's own loop from its bit window to its count. Routing, LVS and
+parasitics pass, and so do DRC on the kit's main rules, electrical, hold,
+IR and the rest; only setup and the record stay open.
+
+A third round (``e4``, make target ``partition-eco-third``) repaired
+``e3`` against ``sp4``'s extraction with 0.35 ns of setup margin. On the
+flow's guide file its repair stopped on a stale route (RSZ-0074, a net whose
+pins ``e3`` had changed), and without any routes loaded it crashed in the
+global router's callback; it ran on the database's own guides, by sizing and
+pin swaps only, since buffer moves rebuild nets from global routes. In its
+session it read +0.149 ns after 129 resized cells and 113 pin swaps, but the
+sign-off's run on it (``sp5``, stopped once its timing was known) read::
+
+   fail setup/func/slow_1p08V_125C: -0.18052 ns, g_lane[0].u_lane.u_decoder.bits[64] to g_lane[0].u_lane.u_decoder.bits[57];
+        49 of 15227 endpoints miss, by 3.613 ns in all
+
+Run ``sp6`` repeated ``sp4`` on ``e3`` with ``--record``, which wrote the
+partition's figures to ``runs/signoff.csv``. It ended SIGNOFF OPEN: 27
+checks pass, DRC and LVS included, and only setup is open.
+
+The larger cells load the loop's long nets more than the session's
+wire-load estimate of the 533 rerouted nets showed. ``e4`` is worse than
+``e3``, so ``e3`` stays the final partition (``build/flow/tpg_partition_eco``),
+``partition-eco`` runs the first two rounds, and the third stays as a target
+of its own to repeat this run. Setup stays pending at -0.098 ns: what is
+left is the decoder's one-cycle loop itself, from its bit window through
+the code match to its count, which the RTL freeze keeps as it is.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +151,16 @@ repair, rather than inside ``e2``.
      - -0.357
      - 89
      - met
+     - 0
+   * - ``e3``, second round again with the clock trim (final)
+     - -0.098
+     - 37
+     - +0.048
+     - 0
+   * - ``e4``, third round, sizing and pin swaps
+     - -0.181
+     - 49
+     - not read
      - 0
 
 Not checked here: the kit's extra DRC rules, which were left out of these

@@ -27,3 +27,14 @@ sp1,tpg_partition,7d64546,sign-off,-0.438,-17.37,-0.034,,,,"first full sign-off 
 sp2,tpg_partition,4dd26c8,sign-off,-0.377,-21.1,0.000,,,,"on e1: electrical and slack fail; IR 340 crossing feeds pass; mutants pass"
 sp3,tpg_partition,cc54ee4,sign-off,-0.357,-14.57,0.050,,0,1111128,"on e2: slack, routing (2 open nets), lvs, parasitics and record fail; IR 0.078%, 74.5 mW, clock latency 2.87 ns, skew 0.61 ns"
 st1,tpg_top,cc54ee4,sign-off,-0.407,-19.73,,,,,"on t6 with the e2 partition: slack, electrical, macros and lvs (partition not clean) fail; stopped at the end of the session while the main DRC rules ran; IR 0.50% at the taps"
+e3,tpg_partition,1283f09,ECO,-0.098,-1.47,0.048,0,0,1110565,"second round again from e1, with four buffers taken out of the code-limit registers' clock chain; three nets left without guides by the antenna repair rebuilt and routed"
+sp4,tpg_partition,1283f09,sign-off,-0.098,-1.47,0.048,,0,1110565,"on e3: routing, lvs and parasitics pass (their pending rows stale); setup open on 37 decoder endpoints; IR 0.078%, 74.4 mW, clock latency 2.85 ns, skew 0.61 ns, utilisation 56.03%"
+e4,tpg_partition,c9b1cc5,ECO,-0.181,-3.61,,0,,,"third round from e3 by sizing and pin swaps on the database's guides: +0.149 ns in its session, worse at sign-off; not used"
+sp5,tpg_partition,c9b1cc5,sign-off,-0.181,-3.61,,,,,"on e4, stopped after its timing: setup worse than e3, so e3 stays final"
+sp6,tpg_partition,2abeb61,sign-off,-0.098,-1.47,0.048,,0,1110565,"on e3, with --record (runs/signoff.csv): SIGNOFF OPEN, 27 checks pass, only setup open; IR 0.078%, 74.4 mW, utilisation 56.03%"
+t7,tpg_top,c02c698,detailed route,-0.645,-70.02,-0.040,0,0,,"e3 views, repair on global-route parasitics before detailed routing, margins; sign-off timing only: 422 endpoints miss, 20 loads over; macros pass"
+st2,tpg_top,c9b1cc5,sign-off,-0.324,-0.66,,,1,,"on the first ECO attempt (clock wires rerouted): 5 clock nets open, one M4.b marker on the trunk, 7 shorts at partition clock pins; DRC 13 minutes with the partition checked on its own"
+t7e,tpg_top,85612a0,ECO,-0.334,-0.68,,0,0,,"final top: one full-reroute ECO round keeping clock wires, three antenna rounds, then the 24 trunk, branch and balance-chain nets routed again"
+st4,tpg_top,85612a0,sign-off,-0.334,-0.68,,,0,,"on t7e with the e3 partition: DRC and LVS pass; setup (31 rebuffer cells in series on the worst path), electrical (6 loads, 1 fanout) and antenna (2 nets) fail"
+st5,tpg_top,85612a0,sign-off,-0.334,-0.68,0.017,,0,474080,"st4's layout with the updated pending list, --record: SIGNOFF OPEN, 26 checks pass; setup, electrical, antenna open, levels open while the partition is; IR 0.86% (estimate), 349 mW"
+f4,flat,85612a0,flat timing,-0.334,-6.56,0.017,,,,"sp6 and st5 exports: 151 endpoints miss (37 per partition, 3 top); insertion 4.590 ns, skew 0.707 ns at slow"

@@ -24,49 +24,57 @@ global route (run `p10`) in `doc/images/tpg_partition_congestion.png`.
 
 | Level | Die (um) | Core (um) | Utilization |
 |---|---|---|---|
-| `tpg_partition` | 0 0 1700 1580 | 4.8 3.78 1695.36 1576.26 | 56.1% of the core, fill aside (run `e2`, `make floorplan-final`) |
+| `tpg_partition` | 0 0 1700 1580 | 4.8 3.78 1695.36 1576.26 | 56.03% of the core, fill aside (run `e3`, `make floorplan-final` and sign-off `sp6`) |
 | `tpg_top` | 0 0 3550 3520 | 4.8 3.78 3545.28 3515.4 | partitions and FIFO macros placed 2x2 and at the spine's east end |
 
 ## Targets and results
 
-The design is **not signed off**. Both levels are routed to GDS. The
-partition has had a full sign-off run, and so has the top, except that its
-DRC had not ended when the run was stopped at the end of the session. The
-open items are in `signoff/pending` and below. The IR maps of both rails at
-each level and over the flat hierarchy are in `doc/images/ir_*.png`.
+The design is **not signed off**. Both levels are routed to GDS and have had
+full sign-off runs on their final layouts. The partition's run (`sp6`)
+ends SIGNOFF OPEN: 27 checks pass, DRC and LVS included, and only setup at
+the slow corner is open, by 0.098 ns. The top's run (`st5`) ends
+SIGNOFF OPEN: 26 checks pass, DRC and LVS included; setup, the electrical limits and the antenna rule are open, and so is the levels check while the partition is. The open items are in `signoff/pending` and below. The IR
+maps of both rails at each level and over the flat hierarchy are in
+`doc/images/ir_*.png`.
 
-Sign-off runs `sp3` (partition, on its second ECO round `e2`) and `st1`
-(top, on run `t6` with the `e2` partition) were made at commit cc54ee4. The
-project's own checks ran on the same layouts at 11d3be3.
+The final partition is the second ECO round `e3` (build/flow/tpg_partition_eco),
+judged by run `sp6` with the configuration of commit 2abeb61, which also wrote `runs/signoff.csv`
+(`--record`). The final top is run `t7` with its ECO and clock reroute
+(build/flow/tpg_top_eco1), made at commit 85612a0 and judged by run
+`st5` with the `e3` partition's views and GDS; `st5` ran on that layout with
+this commit's pending list and wrote the top's rows of `runs/signoff.csv`. The project's own checks ran on the
+same layouts at 85612a0.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput | at least 7.5 samples per cycle | 7.87 | bench `throughput`, sign-off `sp3`, cc54ee4 |
+| Sustained throughput | at least 7.5 samples per cycle | 7.87 | bench `throughput`, sign-off `sp6`, 2abeb61 |
 | Cycles per packet and lane | at most 68 | slowest window 4,165 cycles for a lane's 64 packets (limit 4,352) | bench `throughput`, 55a8593 |
 | Primitive latency | 20 cycles from the closing sample | 90 cycles from the packet's last word, within the port-visible bound of 93 | bench `latency`, 55a8593 |
-| Cells, partition, synthesized, buffers and ties aside | at most 51,000 (1.5 x the locked 34,000) | 49,511 (flat synthesis) | sign-off `sp3`, cc54ee4 |
-| Setup, partition, slow corner, extracted, 5% OCV | WNS at least 0 | -0.357 ns on 89 decoder endpoints (pending) | sign-off `sp3`, cc54ee4 |
-| Hold, partition, every mode and corner | WNS at least 0 | +0.050 ns | sign-off `sp3`, cc54ee4 |
-| Setup, top, slow corner, with the partition's views | WNS at least 0 | -0.407 ns on 203 endpoints (pending) | sign-off `st1`, cc54ee4 |
-| Flat setup and hold across the hierarchy | WNS at least 0 | setup -0.681 ns at slow (pending), hold +0.009 ns at fast | `make flat-timing`, 11d3be3 |
-| Clock insertion delay over every register of the hierarchy | at most 5.1 ns | 4.594 ns at slow, 2.113 ns at fast | `make flat-timing`, 11d3be3 |
-| Clock skew over every register of the hierarchy | at most 0.7 ns | 0.702 ns at slow (pending), 0.327 ns at fast | `make flat-timing`, 11d3be3 |
-| Partition utilization, final layout | 53% +- 3% | 56.1% (pending) | `make floorplan-final`, 11d3be3 |
-| Power at the virus workload, partition | none | 74.5 mW (36.6 mW of it clock) | sign-off `sp3`, cc54ee4 |
-| Static IR drop, partition, fed at the crossings | at most 0.6% | 0.078% (0.94 mV) | sign-off `sp3`, cc54ee4 |
-| Static IR drop, top, fed at the ten taps | at most 1.0% | VDD 0.31% (3.7 mV), VSS 0.50% (6.0 mV); an estimate, because each partition draws only what its Liberty view states | sign-off `st1`, cc54ee4 |
-| Static IR drop over the hierarchy, flat | at most 1.6% at the virus power, 2% at 1.25 times it | virus power (350 mW): VDD 0.57%, VSS 0.77%; 1.25 times: VDD 0.71%, VSS 0.96% | `make ir-flat`, `make ir-flat-125`, 11d3be3 |
-| TopMetal2 spacing (TM2.bR) | no breach | none among 88 TopMetal2 shapes | `make tm2-spacing`, 11d3be3 |
-| DRC, kit's main rules | no marker | partition 0; top not finished (stopped after 50 minutes, pending) | sign-off `sp3`, `st1`, cc54ee4 |
-| LVS | clean | partition: two open nets (pending); top: not judged inside the partition | sign-off `sp3`, `st1`, cc54ee4 |
-| Scan shift through every chain | no mismatch | 4 partition chains of 1,801 flops; 20 top chains, 32,760 flops | `make scan-shift-partition`, `make scan-shift-top`, 11d3be3 |
-| Memory BIST on the final netlist | passes | passes on both final netlists | `make bist-gate`, 11d3be3 |
-| Coverage, lines and branches | at least 90% | partition 100% and 99.6%; top 99.9% and 99.5% | sign-off `sp3` and CI, cc54ee4 |
-| Mutants | 26 of 30 and 14 of 20 | partition 27 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | sign-off `sp3`, `st1`, cc54ee4 |
-| Four-state outputs after reset | none unknown | none | `make fourstate` in CI, cc54ee4 |
+| Cells, partition, synthesized, buffers and ties aside | at most 51,000 (1.5 x the locked 34,000) | 49,511 (flat synthesis) | sign-off `sp6`, 2abeb61 |
+| Setup, partition, slow corner, extracted, 5% OCV | WNS at least 0 | -0.098 ns on 37 decoder endpoints (pending) | sign-off `sp6`, 2abeb61 |
+| Hold, partition, every mode and corner | WNS at least 0 | +0.048 ns | sign-off `sp6`, 2abeb61 |
+| Setup, top, slow corner, with the partition's views | WNS at least 0 | -0.334 ns on 3 endpoints, behind a chain of 31 rebuffer cells from the ECO (pending) | sign-off `st5`, 85612a0 |
+| Hold, top, every mode and corner | WNS at least 0 | +0.017 ns | sign-off `st5`, 85612a0 |
+| Flat setup and hold across the hierarchy | WNS at least 0 | setup -0.334 ns at slow on 151 endpoints (pending), hold +0.017 ns at fast | `make flat-timing`, 85612a0 |
+| Clock insertion delay over every register of the hierarchy | at most 5.1 ns | 4.590 ns at slow, 2.126 ns at fast | `make flat-timing`, 85612a0 |
+| Clock skew over every register of the hierarchy | at most 0.7 ns | 0.707 ns at slow (pending), 0.338 ns at fast | `make flat-timing`, 85612a0 |
+| Partition utilization, final layout | 53% +- 3% | 56.03%, 0.03 points over (pending) | `make floorplan-final`, 85612a0 |
+| Power at the virus workload | none | partition 74.4 mW (36.5 mW of it clock); top 349 mW with the partitions' views | sign-off `sp6`, 2abeb61; `st5`, 85612a0 |
+| Static IR drop, partition, fed at the crossings | at most 0.6% | 0.078% (0.94 mV) | sign-off `sp6`, 2abeb61 |
+| Static IR drop, top, fed at the ten taps | at most 1.0% | VDD 0.60% (7.2 mV), VSS 0.86% (10.4 mV); an estimate, because each partition draws only what its Liberty view states | sign-off `st5`, 85612a0 |
+| Static IR drop over the hierarchy, flat | at most 1.6% at the virus power, 2% at 1.25 times it | virus power (349 mW): VDD 0.58%, VSS 0.83%; 1.25 times: VDD 0.73%, VSS 1.04% | `make ir-flat`, `make ir-flat-125`, 85612a0 |
+| TopMetal2 spacing (TM2.bR) | no breach | none among 88 TopMetal2 shapes of the top; the partition has none | `make tm2-spacing`, 85612a0 |
+| DRC, kit's main rules | no marker | partition 0; top 0 (the partition checked by its own run) | sign-off `sp6`, `st5` |
+| LVS | clean | partition clean; top clean | sign-off `sp6`, `st5` |
+| Scan shift through every chain | no mismatch | 4 partition chains, 7,204 flops; 20 top chains, 32,760 flops | `make scan-shift-partition`, `make scan-shift-top`, 85612a0 |
+| Memory BIST on the final netlist | passes | passes on both final netlists | `make bist-gate`, 85612a0 |
+| Coverage, lines and branches | at least 90% | partition 100% and 99.6%; top 99.9% and 99.5% | sign-off `sp6`, `st5`, and CI |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | sign-off `sp6`, `st5` |
+| Four-state outputs after reset | none unknown | none | `make fourstate` in CI |
 
 Run records are in `runs/` (table `runs/runs.csv`, one `.rst` per run that
-decided something).
+decided something). `runs/signoff.csv` holds the partition's recorded
+sign-off figures; the `signoff` command writes it (`--record`).
 
 ## What is closed and what is open
 
@@ -80,36 +88,37 @@ Closed: the specification, interface and review documents, the reference
 model, the full RTL at full size (all 18 macros), the self-checking bench
 (12 runs, all passing, coverage and mutants over their bars at both levels),
 the partition's size under its ceiling, constraints for both levels and
-modes, both levels routed with no router violation, the top's clock trunk
-and balanced tap, the partition's timing ECO, IR drop at both levels, hold
-at every corner at both levels, DRC on the kit's main rules, scan shift and
-memory BIST on the final netlists, and the TopMetal2 spacing rule.
+modes, both levels routed, the top's clock trunk and balanced tap, the
+partition's timing ECO and its clock trim, the partition's routing, LVS,
+parasitics, electrical limits, DRC, IR drop and hold, the top's macros and
+its DRC on the kit's main rules, scan shift and memory BIST on the final
+netlists, and the TopMetal2 spacing rule.
 
 Open, each with its figure in `signoff/pending`:
 
-* Setup at the slow corner. The partition misses by 0.357 ns on the
-  decoder's one-cycle loop, where every worst path starts at a code-limit
-  register. Those registers change only while the block is idle, so the next
-  fix is a two-cycle exception with a proof, or the loop itself. The top
-  misses by 0.407 ns in the register file's address decode. Its ECO stage
-  (`make top-eco`) stalled in its incremental global route and has no
-  result yet, and neither has the top's fix for the FIFO SRAMs' BIST pin
-  slew. Flat timing reads -0.681 ns at slow.
-* Two nets of the partition that the second ECO round split for fanout
-  were left without wires, so the partition's routing, LVS and parasitics
-  checks fail, and the top's LVS cannot take the partition as clean.
-  `flow/common/eco.tcl` now routes such nets, but has not run in full since.
-* Clock skew over the whole hierarchy is 0.702 ns at slow against 0.7 ns.
-  The partition's own tree spreads its registers over 0.61 ns.
-* The partition's final utilization is 56.1%, over the target of 53% +- 3%,
-  after the tree, 905 hold buffers and the ECO's buffers.
-* The top's DRC on the kit's main rules had not ended after 50 minutes on
-  the 12.5 mm2 die when run `st1` was stopped, so it stands open. The kit's
-  extra DRC rules were left out at both levels, as a release of over 10,000
-  cells leaves them out. They had not ended after 45 minutes on the
-  partition.
-* The sign-off's `record` check needs a first row in `runs/signoff.csv`,
-  which a run with `--record` writes once the levels pass.
+* Setup at the slow corner. The partition misses by 0.098 ns on 37
+  endpoints of the decoder's one-cycle loop, from its bit window through
+  the code match to its count. Repair after placement, two ECO rounds
+  against the sign-off's extraction, a clock trim that took the code-limit
+  registers' launch 0.4 ns earlier (from -0.357 ns) and a sizing-only third
+  round (-0.181 ns) have not closed it. The top misses by 0.334 ns on 3
+  endpoints in the merge, behind a chain of 31 rebuffer cells that the
+  ECO's setup repair strung on the path; the ECO does not yet remove such
+  chains as the post-CTS step does. Flat timing reads the same -0.334 ns.
+* The top's electrical limits: 6 drivers over their load (worst 659.7 fF
+  against 600) and one buffer with a fanout of 9 against 8. The top's
+  antenna check: 2 nets over the ratio at buffers that the ECO put beside
+  macro pins.
+* Clock skew over the whole hierarchy is 0.707 ns at slow against 0.7 ns.
+  The top's registers now sit inside the partitions' range; what is left is
+  each partition's own spread (2.62 to 3.26 ns inside), whose latest
+  registers are settings words behind ten delay buffers, and 0.07 ns
+  between the partition pins. The same trim as for the code-limit
+  registers would take it in.
+* The partition's final utilization is 56.03%, 0.03 points over the target
+  of 53% +- 3%, after the tree, hold repair and the ECO's buffers.
+* The kit's extra DRC rules were left out at both levels, as a release of
+  over 10,000 cells leaves them out.
 * A backwards jump of a partition's window numbers is recovered only by
   clearing and setting `run` (design review SR-3).
 * Mutant survivors that no input can show are listed with their reasons in
@@ -117,11 +126,6 @@ Open, each with its figure in `signoff/pending`:
 * The block is about twice the size that the requirements estimate (about
   167,000 mapped cells against 80,000). `runs/synth_first.rst` gives the
   breakdown.
-
-The signed-off command is `signoff`; only its SIGNOFF PASS signs the design
-off. Where the project's own scripts stand beside it (flat timing and clock
-figures, flat IR, scan shift, BIST at gate level, TopMetal2 spacing, the
-four-state check and the floorplan targets), the table above names them.
 
 ## Using the repository
 
