@@ -222,6 +222,9 @@ utl::info FLW 990 "eco.tcl: [llength $touched] nets to route again"
 # all, every other wire but the clock nets' goes too, and the detailed
 # router routes the rest of the level from the guides that the database
 # holds.
+# The global router's settings are loaded only here: with them loaded and
+# no routes yet, repair crashed in the router's callback on a changed net
+# (a segmentation fault in the partition's third round).
 if {$route_all} {
     source $::env(FASTROUTE_TCL)
     source $::env(COMMON_FLOW)/layer_adjustments.tcl
