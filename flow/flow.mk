@@ -206,19 +206,15 @@ handoff:
 # Timing ECO of the routed partition, in two rounds, each against the
 # sign-off's extraction of the database before it. The first starts from
 # the routed database before the straps are widened and the fill goes in,
-# the second from the first's final database. The second also shortens the
-# clock tree's delay chain ahead of the code-limit registers
-# (flow/tpg_partition/clock_trim.tcl). Each result takes the place
+# the second from the first's final database. Each result takes the place
 # of the filled database in a work folder of its own, where ORFS then writes
 # the final database, its reports and the GDS again.
-comma := ,
 ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 ECO_SLOW_LIBS = $(SLOW_TIMING_LIBS)
 ECO_FAST_LIBS = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(SRAM_NAMES),$(SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib)
 ECO_FIRST_BUILD := $(FLOW_BUILD)/tpg_partition_eco1
 ECO_SECOND_BUILD := $(FLOW_BUILD)/tpg_partition_eco
-ECO_THIRD_BUILD := $(FLOW_BUILD)/tpg_partition_eco3
 
 PARTITION_ROUTING = FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 METAL3_ADJUSTMENT=0.5 UPPER_ADJUSTMENT=0.15
@@ -239,7 +235,7 @@ partition_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	  ECO_GUIDES=$(7) ECO_SEQUENCE=$(8) openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
 	$(call orfs,tpg_partition,$(3),do-6_report do-gds)
 
-.PHONY: partition-routed-parasitics partition-eco partition-eco-first partition-eco-second partition-eco-third
+.PHONY: partition-routed-parasitics partition-eco partition-eco-first partition-eco-second
 partition-routed-parasitics:
 	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(PARTITION_BUILD)/results --only parasitics \
 	  --out build/signoff/partition_routed
@@ -250,16 +246,9 @@ partition-eco-first:
 	  --out build/signoff/partition_eco1
 
 partition-eco-second:
-	$(call partition_eco,$(ECO_FIRST_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco1/parasitics,$(ECO_SECOND_BUILD),,0.3,$(CURDIR)/flow/tpg_partition/clock_trim.tcl,$(PARTITION_BUILD)/results/route.guide,)
+	$(call partition_eco,$(ECO_FIRST_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco1/parasitics,$(ECO_SECOND_BUILD),,0.3,,$(PARTITION_BUILD)/results/route.guide,)
 	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(ECO_SECOND_BUILD)/results --only parasitics \
 	  --out build/signoff/partition_eco2
-
-# A third round, by sizing and pin swaps only, read +0.149 ns in its own
-# session but -0.181 ns at sign-off, worse than the second round's -0.098 ns
-# (runs/partition_eco.rst). It stays here to repeat that run, and is not
-# part of partition-eco: the second round's database is the final one.
-partition-eco-third:
-	$(call partition_eco,$(ECO_SECOND_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco2/parasitics,$(ECO_THIRD_BUILD),,0.35,,db,sizeup$(comma)swap)
 
 partition-eco: partition-eco-first partition-eco-second
 

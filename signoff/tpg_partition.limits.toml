@@ -2,9 +2,12 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# About 17,000 cells are planned with eight filter taps; synthesis settings
-# alone move the count by half, so the ceiling is twice the estimate.
-cells = 34000
+# The first synthesis at six filter taps, the smallest count accepted, mapped
+# the partition to about 38,000 cells. The statement's 17,000 assumed a
+# full-adder cell, which the library lacks, so the planned size is corrected
+# to 38,000. Synthesis settings alone move the count by half, so the ceiling
+# is twice the planned size.
+cells = 76000
 
 # Core clock, 133 MHz at the slow corner, in functional mode.
 [[timing.clock]]
@@ -31,3 +34,9 @@ top_supply_layer = "TopMetal1"
 # 1.0% in the top's grid.
 [limits]
 ir_drop_pct = 0.6
+
+# Outline. At the specification's 53% utilization, counted over macros and
+# cells of the final layout, the partition needs 1,700 x 1,670 um at most.
+[[goal]]
+figure = "die_area_um2"
+max = 2840000

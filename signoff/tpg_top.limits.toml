@@ -81,3 +81,9 @@ ir_drop_pct = 1.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 7.5
+
+# Outline. Four partitions of at most 1,700 x 1,670 um, 2x2 around a 360 um
+# spine, with a 30 um channel and 60 um margins west and east.
+[[goal]]
+figure = "die_area_um2"
+max = 13135000

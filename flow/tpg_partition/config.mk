@@ -51,11 +51,16 @@ export SCAN_CHAINS = clk=0,1,2,3
 export SCAN_ORDER = south
 
 # Clock tree
-# The library's fanout limit of 8 holds on the tree too, so leaf clusters
-# stay at 8 sinks. Timing repair waits for the SDC to be read again with the
-# tree built.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Every register hangs from a clock gate of its own leaf cluster
+# (clock_gates.tcl), and the tree is built on clk alone, over the gates'
+# clock pins and the SRAMs. The gated nets get no tree of their own. The
+# library's fanout limit of 8 holds on the tree too. Timing repair waits for
+# the SDC to be read again with the tree built.
+export PRE_CTS_TCL = $(PARTITION_FLOW)/clock_gates.tcl
+export CLOCK_LEAF_SIZE = 8
+export CLOCK_LEAF_SPAN = 90
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+	-repair_clock_nets -clk_nets clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export TPG_SDC = $(SDC_FILE)
