@@ -63,23 +63,7 @@ ci: model fourstate fourstate-bad
 
 # Layout pictures of the routed levels and the partition's congestion map,
 # for the README
-PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
-
-.PHONY: pictures
-pictures:
-	$(PYTHON) scripts/congestion_map.py build/flow/tpg_partition/results/route.guide \
-	  doc/images/tpg_partition_congestion.png --width 480 --title "tpg_partition" 
-	mkdir -p build/pictures doc/images
-	DEF_ODB=build/flow/tpg_partition_eco/results/6_final.odb DEF_OUT=build/pictures/tpg_partition.def \
-	  openroad -no_init -exit scripts/write_def.tcl
-	DEF_ODB=build/flow/tpg_top_eco1/results/6_final.odb DEF_OUT=build/pictures/tpg_top.def \
-	  openroad -no_init -exit scripts/write_def.tcl
-	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/tpg_partition.def \
-	  -rd lefs="$(PICTURE_LEFS)" -rd png=doc/images/tpg_partition_routed.png -rd width=400 -rd height=380
-	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/tpg_top.def \
-	  -rd lefs="$(PICTURE_LEFS) $(CURDIR)/build/flow/abstract/tpg_partition.lef" -rd png=doc/images/tpg_top_routed.png -rd width=400 -rd height=400
+include mk/pictures.mk
 
 # Floorplan targets on the final layouts
 .PHONY: floorplan-final
