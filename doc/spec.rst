@@ -683,13 +683,19 @@ registers at both ends of the spine (input slices in the west, output
 register in the east) are also balanced to each other, because the sign-off
 timing holds registers on port paths close to their mean arrival.
 
-Inside the partition the tree builder balances the ungated branches
-against the lanes' gated ones with chains of delay buffers. It overshot on
-the settings' code-limit registers, which it clocked about 0.2 ns after the
-decoder registers that they feed, and so cost the decoder's loop that much
-setup. The partition's second ECO round therefore takes four buffers out of
-the private chain ahead of those registers (``clock_trim.tcl``), which
-moves them to the early end of the partition's range without widening it.
+Inside the partition every register hangs from a clock gate of its own
+leaf cluster. Before the tree is built, ``clock_gates.tcl`` splits the
+registers of each gate into clusters of at most 8 within 90 um of
+half-perimeter and puts a clone of the gate beside each one, with the
+original's enable. The ungated registers get clusters of the same kind
+behind gates whose enable is tied high. The tree builder then sees one kind
+of sink, the gates' clock pins (and the 12 SRAM clock pins), and builds one
+balanced tree on ``clk``. Each register is exactly one gate below that
+tree at every corner, so no delay chain balances gated against ungated
+branches. The gated nets carry 8 registers at most and get no tree of their
+own. An earlier tree from the tree builder alone put chains of up to eleven
+``buf_16`` in front of the shorter branches, which spread the registers over
+0.64 ns and took 905 hold buffers (``runs/partition_clock_gates.rst``).
 
 Note that the derate acts on each sink alone below the branch point. Every
 nanosecond that two sinks do not share can differ by up to 0.1 ns, late on

@@ -20,10 +20,10 @@ orfs = $(MAKE) -j 1 -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(FLOW_CORES)
 openroad = env $(2) openroad -no_init -exit $(CURDIR)/$(1)
 
 PARTITION_BUILD ?= $(FLOW_BUILD)/tpg_partition
-TOP_BUILD := $(FLOW_BUILD)/tpg_top
+TOP_BUILD ?= $(FLOW_BUILD)/tpg_top
 # The final top is the timing ECO's result (top-eco).
-TOP_FINAL = $(FLOW_BUILD)/tpg_top_eco1/results
-ABSTRACT_BUILD := $(FLOW_BUILD)/abstract
+TOP_FINAL ?= $(FLOW_BUILD)/tpg_top_eco1/results
+ABSTRACT_BUILD ?= $(FLOW_BUILD)/abstract
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt \
 	partition-final partition-timing \
@@ -59,7 +59,7 @@ partition-timing:
 # each corner's parasitics for the top's sign-off, and the block with its
 # clock tree for the top's placement and tree.
 ABSTRACT_CTS_BUILD := $(FLOW_BUILD)/abstract_cts
-PARTITION_FINAL = $(FLOW_BUILD)/tpg_partition_eco/results
+PARTITION_FINAL ?= $(FLOW_BUILD)/tpg_partition_eco/results
 PARTITION_SPEF ?= $(PARTITION_FINAL)/6_final.spef
 
 .PHONY: partition-abstract partition-abstract-cts
@@ -209,30 +209,33 @@ handoff:
 # the second from the first's final database. Each result takes the place
 # of the filled database in a work folder of its own, where ORFS then writes
 # the final database, its reports and the GDS again.
+ECO_SCRIPT ?= flow/common/eco.tcl
 ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 ECO_SLOW_LIBS = $(SLOW_TIMING_LIBS)
 ECO_FAST_LIBS = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(SRAM_NAMES),$(SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib)
-ECO_FIRST_BUILD := $(FLOW_BUILD)/tpg_partition_eco1
-ECO_SECOND_BUILD := $(FLOW_BUILD)/tpg_partition_eco
+ECO_FIRST_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco1
+ECO_SECOND_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco
 
 PARTITION_ROUTING = FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 METAL3_ADJUSTMENT=0.5 UPPER_ADJUSTMENT=0.15
 # $(call partition_eco,FROM_ODB,SPEF_FOLDER,BUILD,BEFORE_FILL,SETUP_MARGIN,PRE_REPAIR,GUIDES,SEQUENCE)
 # eco.tcl runs from a copy in the work folder, since OpenROAD reads a script
-# as it goes and an edit during a run breaks it.
+# as it goes and an edit during a run breaks it. The partition keeps its
+# rebuffer cells: removed on the routed partition, one left its merged net
+# with a diagonal wire that the incremental global route refused (GRT-0265).
 partition_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	cp -a $(PARTITION_BUILD)/results $(PARTITION_BUILD)/logs $(PARTITION_BUILD)/reports \
 	  $(PARTITION_BUILD)/objects $(3)/ && \
 	cp $(2)/slow_1p08V_125C.spef $(2)/fast_1p32V_m40C.spef $(3)/spef/ && \
-	cp flow/common/eco.tcl $(3)/eco.tcl && \
+	cp $(ECO_SCRIPT) $(3)/eco.tcl && \
 	env ECO_ODB=$(1) \
 	  ECO_SDC=$(CURDIR)/constraints/tpg_partition/flow.sdc $(PARTITION_ROUTING) \
 	  ECO_SPEF_SLOW=$(3)/spef/slow_1p08V_125C.spef ECO_SPEF_FAST=$(3)/spef/fast_1p32V_m40C.spef \
 	  ECO_LIBS_SLOW="$(ECO_SLOW_LIBS)" ECO_LIBS_FAST="$(ECO_FAST_LIBS)" ECO_THREADS=$(FLOW_CORES) \
 	  ECO_OUT=$(3)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL=$(4) ECO_SETUP_MARGIN=$(5) ECO_PRE_REPAIR=$(6) \
-	  ECO_GUIDES=$(7) ECO_SEQUENCE=$(8) openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
+	  ECO_GUIDES=$(7) ECO_SEQUENCE=$(8) ECO_REMOVE_CHAINS=0 openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
 	$(call orfs,tpg_partition,$(3),do-6_report do-gds)
 
 .PHONY: partition-routed-parasitics partition-eco partition-eco-first partition-eco-second
@@ -252,45 +255,57 @@ partition-eco-second:
 
 partition-eco: partition-eco-first partition-eco-second
 
-# Timing ECO of the routed top, against the sign-off's extraction, with the
-# partition's views as in the top's sign-off. It routes the whole top again
-# but the clock nets (ECO_REROUTE=all), since the top's incremental reroute
-# did not end. A second round, routing only the nets that it changes
-# (ECO_REROUTE=global), has not been run.
-TOP_ECO_FIRST_BUILD := $(FLOW_BUILD)/tpg_top_eco1
+# Timing ECO of the routed top, in two rounds, each against the sign-off's
+# extraction of the database before it, with the partition's views as in
+# the top's sign-off. Each round routes the whole top again but the clock
+# nets (ECO_REROUTE=all), since the top's incremental reroute did not end,
+# and then routes the trunk, branch and balance-chain nets anew. eco.tcl
+# first takes out single-load rebuffer cells, and setup repair then keeps
+# to sizing, pin swaps, cloning and load splits, so that it strings no new
+# chain. repair_design keeps a 50% margin on slew and load, because new
+# nets are timed on estimates until they are routed, and with 20% two loads
+# still came out up to 3% over their limit at sign-off
+# (runs/top_eco_second.rst).
+TOP_ECO_FIRST_BUILD ?= $(FLOW_BUILD)/tpg_top_eco1
+TOP_ECO_SECOND_BUILD ?= $(FLOW_BUILD)/tpg_top_eco2
 TOP_ECO_VIEWS ?= $(ABSTRACT_BUILD)
 TOP_FIFO_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
 TOP_ROUTING = FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.05 \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.02 \
 	CLOCK_ROUTING_LAYERS=Metal4-TopMetal1
+TOP_ECO_SETTINGS := ECO_REMOVE_CHAINS=1 ECO_DESIGN_MARGIN=50 ECO_SEQUENCE=unbuffer,sizeup,swap,clone,split
 # $(call top_eco,FROM_ODB,SPEF_FOLDER,BUILD,REROUTE), then the clock nets
 # routed again (flow/tpg_top/clock_reroute.tcl)
 top_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	cp -a $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(3)/ && \
 	cp $(2)/slow_1p08V_125C.spef $(2)/fast_1p32V_m40C.spef $(3)/spef/ && \
-	cp flow/common/eco.tcl $(3)/eco.tcl && \
+	cp $(ECO_SCRIPT) $(3)/eco.tcl && \
 	env ECO_ODB=$(1) ECO_SDC=$(CURDIR)/constraints/tpg_top/flow.sdc \
 	  ECO_SPEF_SLOW=$(3)/spef/slow_1p08V_125C.spef ECO_SPEF_FAST=$(3)/spef/fast_1p32V_m40C.spef \
 	  ECO_LIBS_SLOW="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_slow_1p08V_125C.lib $(TOP_ECO_VIEWS)/tpg_partition_slow.lib" \
 	  ECO_LIBS_FAST="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_fast_1p32V_m55C.lib $(TOP_ECO_VIEWS)/tpg_partition_fast.lib" \
 	  ECO_THREADS=$(FLOW_CORES) ECO_OUT=$(3)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL= ECO_SETUP_MARGIN=0.2 ECO_REROUTE=$(4) \
-	  $(TOP_ROUTING) openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
+	  $(TOP_ECO_SETTINGS) $(TOP_ROUTING) openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
 	mv $(3)/results/6_1_fill.odb $(3)/results/6_1_fill.eco.odb && \
 	env CLOCK_ODB=$(3)/results/6_1_fill.eco.odb CLOCK_OUT=$(3)/results/6_1_fill.odb CLOCK_THREADS=$(FLOW_CORES) \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(TOP_ROUTING) \
 	  openroad -no_init -exit $(CURDIR)/flow/tpg_top/clock_reroute.tcl > $(3)/clock_reroute.log 2>&1 && \
 	$(call orfs,tpg_top,$(3),do-6_report do-gds) ABSTRACT_DIR=$(TOP_ECO_VIEWS)
 
-.PHONY: top-routed-parasitics top-eco top-eco-first
+.PHONY: top-routed-parasitics top-eco top-eco-first top-eco-second
 top-routed-parasitics:
 	$(SIGNOFF) run signoff/tpg_top.toml -D abstract=$(TOP_ECO_VIEWS) -D layout=$(TOP_BUILD)/results \
 	  --only parasitics --out build/signoff/top_routed
 
 top-eco-first:
 	$(call top_eco,$(TOP_BUILD)/results/5_2_route.odb,$(CURDIR)/build/signoff/top_routed/parasitics,$(TOP_ECO_FIRST_BUILD),all)
+	rm -rf build/signoff/top_eco1
 	$(SIGNOFF) run signoff/tpg_top.toml -D abstract=$(TOP_ECO_VIEWS) -D layout=$(TOP_ECO_FIRST_BUILD)/results \
 	  --only parasitics --out build/signoff/top_eco1
 
-top-eco: top-eco-first
+top-eco-second:
+	$(call top_eco,$(TOP_ECO_FIRST_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/top_eco1/parasitics,$(TOP_ECO_SECOND_BUILD),all)
+
+top-eco: top-eco-first top-eco-second

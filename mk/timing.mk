@@ -47,6 +47,7 @@ flat_session = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))"
 	FLAT_TOP_SPEF=$(if $(filter 1,$(FLAT_PARASITICS)),$(FLAT_TOP_SPEF_$(2))) \
 	FLAT_PARTITION_SPEF=$(if $(filter 1,$(FLAT_PARASITICS)),$(FLAT_PARTITION_SPEF_$(2))) \
 	FLAT_SDC=constraints/tpg_top/$(1).sdc FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
+	FLAT_PARTITION_SDC=$(if $(filter func,$(1)),constraints/tpg_partition/flat.sdc) \
 	FLAT_CHECK=$(FLAT_CHECK) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) $(FLAT_LIMITS) \
 	FLAT_OUTPUT=$(3) $(4) \
 	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(CURDIR)/scripts/flat_timing.tcl > $(3).log 2>&1

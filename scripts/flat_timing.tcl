@@ -154,6 +154,9 @@ result parasitics $problems
 # once the tree is built, here over the flat design.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+if {[info exists ::env(FLAT_PARTITION_SDC)] && $::env(FLAT_PARTITION_SDC) ne ""} {
+    source $::env(FLAT_PARTITION_SDC)
+}
 if {[info exists ::env(FLAT_SDC_EXTRA)] && $::env(FLAT_SDC_EXTRA) ne ""} {
     read_sdc $::env(FLAT_SDC_EXTRA)
 }

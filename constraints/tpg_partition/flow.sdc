@@ -43,3 +43,15 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
 # Hold does not apply to an asynchronous assertion.
 set_false_path -hold -from [get_ports rst_n]
+
+# Code limits
+# The code-limit registers hold their value while a lane decodes, because
+# a configuration write is refused unless the partition is idle, and a lane
+# that is busy is not idle. A decode therefore never reads a limit that
+# changed in the cycle before, so their paths into the decoder get two
+# cycles. The bench asserts that the limits are stable whenever a lane is
+# busy.
+set code_limits [get_cells u_config.g_code*limit_word*]
+set decoders [get_cells g_lane*u_decoder*]
+set_multicycle_path -setup 2 -from $code_limits -to $decoders
+set_multicycle_path -hold 1 -from $code_limits -to $decoders

@@ -14,6 +14,8 @@
 #   ECO_BEFORE_FILL   a script to source once routed
 #   ECO_REROUTE       incremental (default), global or all, below;
 #                     ECO_ROUTE_ALL = 1 is all
+#   ECO_REMOVE_CHAINS 0 keeps the single-load rebuffer cells (default 1)
+#   ECO_DESIGN_MARGIN repair_design's slew and load margin, in percent
 # Repair sees the sign-off's own extraction at both corners. The make
 # targets run a copy of this script in the work folder, since OpenROAD reads
 # a script as it goes and an edit during a run breaks it.
@@ -46,7 +48,7 @@ if {$reroute ni {incremental global all}} {
     utl::error FLW 998 "eco.tcl: ECO_REROUTE is $reroute, not incremental, global or all"
 }
 set route_all [expr {$reroute ne "incremental"}]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(COMMON_FLOW)/rc_calibrated.tcl
 
 # Guides
 # The incremental reroute starts from the routed nets' guides: the flow's
@@ -96,10 +98,21 @@ if {!$route_all} {
 source $::env(FASTROUTE_TCL)
 source $::env(COMMON_FLOW)/layer_adjustments.tcl
 
-# Cells as routed
+# Cells and nets as routed
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
 }
 if {[llength [get_cells -quiet -filter "ref_name =~ sg13g2_fill*"]]} {
     remove_fillers
@@ -137,10 +150,67 @@ set_dont_use $::env(DONT_USE_CELLS)
 # estimates until they are extracted again, which read 0.42 ns optimistic on
 # the decoder loop in the partition's first round, so the second round asks
 # for more.
+proc single_load_rebuffers {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![string match *rebuffer* [$inst getName]]} continue
+        set nets [lmap iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            $iterm getNet
+        }]
+        if {"NULL" in $nets || [llength $nets] != 2} continue
+        if {[lsearch -exact [lmap net $nets {$net getSigType}] CLOCK] >= 0} continue
+        set output [lindex [lmap iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            $iterm getNet
+        }] 0]
+        set loads [llength [$output getBTerms]]
+        foreach iterm [$output getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
+        if {$loads == 1} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+set design_margin {}
+if {[info exists ::env(ECO_DESIGN_MARGIN)] && $::env(ECO_DESIGN_MARGIN) ne ""} {
+    set design_margin [list -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)]
+}
 if {$::env(ECO_SETUP_MARGIN) eq ""} {
     utl::info FLW 993 "eco.tcl: no repair, routing only"
 } else {
-    repair_design -verbose
+    # Rebuffer chains
+    # The top's first round left 31 single-load rebuffer cells in series on
+    # its worst path, about 3.4 ns that setup repair had strung there. They
+    # go before repair. remove_buffers with an empty or unmatched list takes
+    # out every buffer, the clock tree's too, so the list is checked first and
+    # the count of cells afterwards.
+    if {![info exists ::env(ECO_REMOVE_CHAINS)] || $::env(ECO_REMOVE_CHAINS) ne "0"} {
+        set names [single_load_rebuffers $block]
+        set chain_cells {}
+        foreach name $names {
+            set cell [get_cells -quiet $name]
+            if {[llength $cell] != 1} {
+                utl::error FLW 989 "eco.tcl: rebuffer cell $name matches [llength $cell] cells in the timer, not one"
+            }
+            lappend chain_cells $cell
+        }
+        if {[llength $chain_cells]} {
+            set count [llength [$block getInsts]]
+            remove_buffers {*}$chain_cells
+            set removed [expr {$count - [llength [$block getInsts]]}]
+            if {$removed > [llength $chain_cells]} {
+                utl::error FLW 988 "eco.tcl: remove_buffers took $removed cells for a list of [llength $chain_cells]"
+            }
+            utl::info FLW 987 "eco.tcl: $removed of [llength $chain_cells] single-load rebuffer cells removed"
+        } else {
+            utl::info FLW 987 "eco.tcl: no single-load rebuffer cells"
+        }
+    }
+
+    repair_design {*}$design_margin -verbose
 
     # Macro pins
     # repair_design leaves an SRAM output over its pin's load limit, and an SRAM
@@ -168,7 +238,15 @@ if {$::env(ECO_SETUP_MARGIN) eq ""} {
                 }
             }
             if {!$far} continue
-            set location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 12.0}]]
+            # The buffer goes 12 um out from the macro edge nearest the pin.
+            set box [$inst getBBox]
+            set x [ord::dbu_to_microns $pin_x]
+            set y [ord::dbu_to_microns $pin_y]
+            set edges [list [expr {$pin_y - [$box yMin]}] [list $x [expr {$y - 12.0}]] \
+                [expr {[$box yMax] - $pin_y}] [list $x [expr {$y + 12.0}]] \
+                [expr {$pin_x - [$box xMin]}] [list [expr {$x - 12.0}] $y] \
+                [expr {[$box xMax] - $pin_x}] [list [expr {$x + 12.0}] $y]]
+            set location [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
             set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
             # insert_buffer crashes when it has to make up the names itself.
             set names [list -buffer_name eco_sram_buffer_$sram_buffers -net_name eco_sram_net_$sram_buffers]
@@ -189,12 +267,78 @@ if {$::env(ECO_SETUP_MARGIN) eq ""} {
         set sequence [list -sequence $::env(ECO_SEQUENCE)]
     }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$sequence -verbose
+    utl::info FLW 986 "eco.tcl: [llength [single_load_rebuffers $block]] single-load rebuffer cells after setup repair"
+
+    # Setup repair upsizes and clones into loads and fanout that the first
+    # repair_design had cleared.
+    repair_design {*}$design_margin -verbose
     repair_timing -hold -hold_margin 0.05 -verbose
+
+    # Diodes at macro-pin buffers
+    # A buffer beside a macro input ends a long net at a small gate, which
+    # the antenna rule then judges on the whole wire (pair_bist_addr[3] at
+    # a ratio of 1,063 after the top's first round, which three rounds of
+    # repair_antennas left). A diode beside every such cell, on its input
+    # net, goes in before routing. The diode's 2 um2 lifts the net's limit
+    # far above any ratio here.
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set near [ord::microns_to_dbu 40.0]
+    set diodes 0
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            if {!$found} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal] || [[[$driver getInst] getMaster] isBlock]} continue
+                lassign [$driver getAvgXY] found x y
+                if {!$found || abs($x - $pin_x) + abs($y - $pin_y) > $near} continue
+                set cell [$driver getInst]
+                foreach input [$cell getITerms] {
+                    if {![$input isInputSignal]} continue
+                    set feed [$input getNet]
+                    if {$feed eq "NULL" || [$feed getSigType] ne "SIGNAL"} continue
+                    lassign [$input getAvgXY] found cell_x cell_y
+                    set far 0
+                    set guarded 0
+                    foreach other [$feed getITerms] {
+                        lassign [$other getAvgXY] other_found x y
+                        if {!$other_found} continue
+                        set distance [expr {abs($x - $cell_x) + abs($y - $cell_y)}]
+                        if {[$other isOutputSignal] && $distance > $reach} {
+                            set far 1
+                        }
+                        if {[[[$other getInst] getMaster] getType] eq "CORE_ANTENNACELL" && $distance <= $near} {
+                            set guarded 1
+                        }
+                    }
+                    if {!$far || $guarded} continue
+                    while {[$block findInst eco_pin_diode_$diodes] ne "NULL"} {
+                        incr diodes
+                    }
+                    set diode [odb::dbInst_create $block $diode_master eco_pin_diode_$diodes]
+                    $diode setLocation {*}[$cell getLocation]
+                    $diode setPlacementStatus PLACED
+                    [$diode findITerm A] connect $feed
+                    incr added
+                }
+            }
+        }
+    }
+    utl::info FLW 985 "eco.tcl: $added diodes beside cells that drive macro inputs"
+    global_connect
 }
 detailed_placement
 check_placement
 
 # Nets to route again
+# These are the nets of every new, moved or resized cell, and every net whose
+# pins changed. A net that remove_buffers joined keeps the wire and guides of
+# one of its parts, and its end cells stand where they were.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -202,12 +346,20 @@ foreach inst [$block getInsts] {
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
-                lappend touched $net
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
             }
         }
     }
 }
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $touched $name]} continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set touched [dict values $touched]
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

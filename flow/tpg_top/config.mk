@@ -76,9 +76,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/pre_global_route.tcl
 # The spine's horizontal wires crowd Metal3 and Metal5 where they pass the
 # FIFO SRAMs. With the partition's settings global route overflowed there by
 # 122, by 6 with Metal3 at 0.35, and by 4 single tracks at the SRAMs'
-# corners with Metal4 and up at 0.1 as well.
+# corners with Metal4 and up at 0.1 as well. With the partition's leaf
+# clock gates, 0.05 left one Metal5 track over among the merge's registers
+# in the spine's north half.
 export METAL3_ADJUSTMENT = 0.25
-export UPPER_ADJUSTMENT = 0.05
+export UPPER_ADJUSTMENT = 0.02
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 # Repair after global route is left to the clock tree's repair and the
 # routed database, because the incremental reroute after repair_design did
