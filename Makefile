@@ -38,9 +38,11 @@ include mk/fourstate.mk
 include mk/gatesim.mk
 include mk/ir.mk
 include mk/timing.mk
+include mk/bench_probe.mk
 
-# Landing checks: the model, the four-state check, the sign-off's function
-# group with coverage at both levels, the partition through placement, and
+# Landing checks: the model, the four-state check, the bench's probe build
+# (primitive latency and the code limits' multicycle path), the sign-off's
+# function group with coverage at both levels, the partition through placement, and
 # the early constraint checks.
 CI_JOBS ?= 8
 
@@ -56,7 +58,7 @@ ci-early: ci-flow ci-top-synth
 
 # The mutant proofs give up after about a minute, so the long parts run one
 # after another and the machine is never overloaded.
-ci: model fourstate fourstate-bad
+ci: model fourstate fourstate-bad bench-probe
 	$(MAKE) ci-function-partition
 	$(MAKE) ci-function-top
 	$(MAKE) ci-early

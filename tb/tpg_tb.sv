@@ -144,6 +144,107 @@ module tpg_tb;
         .tready (m_axis_tready)
     );
 
+`ifdef BENCH_PROBES
+    // Taps inside the lanes for the decode-to-output latency and the code
+    // limits. The sign-off's bench must not reach inside the design, and its
+    // netlists have no such names, so the taps exist only in a bench built
+    // with BENCH_PROBES.
+    bit probes_armed;
+    logic [7:0]   tap_reset_n;
+    logic [7:0]   tap_clear;
+    logic [7:0]   tap_enable;
+    logic [7:0]   tap_decode;
+    logic [7:0]   tap_take;
+    logic [7:0]   tap_close;
+    logic [63:0]  tap_beat [8];
+    logic [7:0]   tap_busy;
+    logic [341:0] tap_code_limit [8];
+
+`define LANE_TAP(index, part, lane) \
+    assign tap_reset_n[index] = dut.part.g_lane[lane].u_lane.rst_n; \
+    assign tap_clear[index]   = dut.part.g_lane[lane].u_lane.bist_en; \
+    assign tap_enable[index]  = dut.part.g_lane[lane].u_lane.lane_en; \
+    assign tap_decode[index]  = dut.part.g_lane[lane].u_lane.u_decoder.decode \
+                                && !dut.part.g_lane[lane].u_lane.u_decoder.err; \
+    assign tap_take[index]    = dut.part.g_lane[lane].u_lane.y_sample; \
+    assign tap_close[index]   = dut.part.g_lane[lane].u_lane.u_hit_finder.close; \
+    assign tap_beat[index]    = dut.part.g_lane[lane].u_lane.beat_data; \
+    assign tap_busy[index]    = dut.part.g_lane[lane].u_lane.u_decoder.busy; \
+    assign tap_code_limit[index] = dut.part.g_lane[lane].u_lane.u_decoder.cfg_code_limit;
+
+    `LANE_TAP(0, u_part0, 0)
+    `LANE_TAP(1, u_part0, 1)
+    `LANE_TAP(2, u_part1, 0)
+    `LANE_TAP(3, u_part1, 1)
+    `LANE_TAP(4, u_part2, 0)
+    `LANE_TAP(5, u_part2, 1)
+    `LANE_TAP(6, u_part3, 0)
+    `LANE_TAP(7, u_part3, 1)
+`undef LANE_TAP
+
+    // Writes that set run, counted by the APB master
+    int unsigned run_writes;
+
+    tpg_tb_latency_probe u_latency_probe (
+        .clk          (clk),
+        .cycle        (cycle),
+        .armed        (probes_armed),
+        .rst_n        (rst_n),
+        .run_writes   (run_writes),
+        .lane_reset_n (tap_reset_n),
+        .lane_clear   (tap_clear),
+        .lane_enable  (tap_enable),
+        .lane_decode  (tap_decode),
+        .lane_take    (tap_take),
+        .lane_close   (tap_close),
+        .lane_beat    (tap_beat),
+        .tdata        (m_axis_tdata),
+        .tvalid       (m_axis_tvalid),
+        .tready       (m_axis_tready)
+    );
+
+    tpg_tb_code_limit_probe u_code_limit_probe (
+        .clk             (clk),
+        .cycle           (cycle),
+        .armed           (probes_armed),
+        .lane_reset_n    (tap_reset_n),
+        .lane_busy       (tap_busy),
+        .lane_code_limit (tap_code_limit)
+    );
+
+    // +probe_break changes CODE_LIMIT[5] of partition 0 for one cycle while
+    // lane 0 decodes, which the code-limit probe must report. A variable
+    // keeps a forced value after release, so the old value is forced back
+    // before the release. The value is kept outside the task because a force
+    // cannot read an automatic variable.
+    logic [18:0] break_limit;
+
+    task automatic break_code_limit();
+        int unsigned busy_cycles;
+        busy_cycles = 0;
+        while (busy_cycles < 8) begin
+            @(posedge clk);
+            busy_cycles = tap_busy[0] ? busy_cycles + 1 : 0;
+        end
+        @(negedge clk);
+        break_limit = dut.u_part0.u_config.g_code[4].limit_word;
+        note($sformatf("+probe_break: CODE_LIMIT[5] of partition 0 changed from %05h to %05h for one cycle",
+                       break_limit, break_limit ^ 19'h00001));
+        force dut.u_part0.u_config.g_code[4].limit_word = break_limit ^ 19'h00001;
+        @(negedge clk);
+        force dut.u_part0.u_config.g_code[4].limit_word = break_limit;
+        @(negedge clk);
+        release dut.u_part0.u_config.g_code[4].limit_word;
+    endtask
+
+    initial begin
+        wait (started);
+        if ($test$plusargs("probe_break")) begin
+            break_code_limit();
+        end
+    end
+`endif
+
     // Run selection
     bit started;
     string test_name;
@@ -294,6 +395,12 @@ module tpg_tb;
         if (run_over) begin
             forever @(posedge clk);
         end
+`ifdef BENCH_PROBES
+        if (test_name != "latency") begin
+            void'(u_latency_probe.describe());
+        end
+        u_code_limit_probe.judge();
+`endif
         $display("SUMMARY %s: %s, %0d cases, %0d clk cycles, %0d errors", test_name, summary, cases_run,
                  cycle, error_count);
         $display("FIGURE cycles %0d", cycle);
@@ -401,6 +508,12 @@ module tpg_tb;
             apb_done_time = $realtime;
             apb_psel <= 1'b0;
             apb_penable <= 1'b0;
+`ifdef BENCH_PROBES
+            if (apb_request_write && {apb_request_addr[11:2], 2'b00} == ADDR_CTRL && apb_request_data[0]
+                && !apb_answer_lost && !apb_answer_error) begin
+                run_writes++;
+            end
+`endif
 
             if (apb_request_write) begin
                 operation = $sformatf("write of %08h to %03h", apb_request_data, apb_request_addr);
@@ -1095,6 +1208,10 @@ module tpg_tb;
         u_source3.header_gap = cycles;
     endtask
 
+    // From the decode of the closing sample to the beat on m_axis, the
+    // requirement's latency target
+    localparam int unsigned PRIMITIVE_LATENCY_LIMIT = 20;
+
     // Every primitive is closed in the one packet of its window on input 0,
     // and must be offered within end + 10 + 20 cycles of that packet's last word.
     task automatic test_latency();
@@ -1105,10 +1222,22 @@ module tpg_tb;
         int packet;
         int unsigned at_end;
         string late_end_list;
+        int unsigned latency_limit;
+        int unsigned asked_limit;
 
         case_load("latency");
         load_params(1);
         set_header_gap(int'(params[0]));
+`ifdef BENCH_PROBES
+        latency_limit = PRIMITIVE_LATENCY_LIMIT;
+        if ($value$plusargs("latency_limit=%d", asked_limit)) begin
+            if (asked_limit > PRIMITIVE_LATENCY_LIMIT) begin
+                fatal($sformatf("+latency_limit=%0d: the limit can only be lowered", asked_limit));
+            end
+            latency_limit = asked_limit;
+            note($sformatf("decode-to-output limit lowered to %0d clk cycles", latency_limit));
+        end
+`endif
         case_start(0, 0);
         wait_inputs(20000);
         case_end(20000);
@@ -1156,6 +1285,13 @@ module tpg_tb;
         if (at_end == 0) begin
             fail("no hit closed by sample 63");
         end
+
+        current_step = "decode-to-output latency";
+`ifdef BENCH_PROBES
+        u_latency_probe.judge(latency_limit);
+`else
+        note("decode-to-output latency not measured, since the bench was built without BENCH_PROBES");
+`endif
         finish_run($sformatf("%0d primitives measured, hits closed by sample 63 took%s clk cycles (limit 93)",
                              u_checker.recorded, late_end_list));
     endtask
@@ -2059,6 +2195,10 @@ module tpg_tb;
         apb_power_on_edges = 0;
         out_of_reset = 1'b0;
         reset_time = 0.0;
+`ifdef BENCH_PROBES
+        probes_armed = 0;
+        run_writes = 0;
+`endif
         counters_at_most = 0;
         apb_paddr = 12'b0;
         apb_psel = 1'b0;
@@ -2097,6 +2237,13 @@ module tpg_tb;
         if (cycle_limit == 0) begin
             fatal($sformatf("no run named %s", test_name));
         end
+`ifdef BENCH_PROBES
+        probes_armed = 1;
+`else
+        if ($test$plusargs("probe")) begin
+            fatal("+probe and +probe_break ask for the lane taps, but the bench was built without BENCH_PROBES");
+        end
+`endif
         started = 1;
     end
 
