@@ -39,6 +39,7 @@ include mk/gatesim.mk
 include mk/ir.mk
 include mk/timing.mk
 include mk/bench_probe.mk
+include mk/handoff.mk
 
 # Landing checks: the model, the four-state check, the bench's probe build
 # (primitive latency and the code limits' multicycle path), the sign-off's

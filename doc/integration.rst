@@ -1,245 +1,483 @@
 Integration notes
 =================
 
-``tpg_top`` is a hard block of 3,550 x 2,120 um in IHP SG13G2. It takes four
-compressed 32-bit AXI4-Stream inputs on its west edge, one for each of its
-128-channel partitions, and sends one 64-bit stream of trigger primitives
-from its east edge, where its APB3 port also sits. The core clock enters at
-the southwest corner. Ports, formats and registers are given in the interface
-document and the behaviour in the specification.
+``tpg_top`` is a hard block of 3,550 x 3,520 um in IHP SG13G2. It takes the
+four compressed 32-bit AXI4-Stream inputs on its west edge, sends the 64-bit
+primitive stream and serves the APB3 port on its east edge, and gets the core
+clock and reset at the southwest corner. Five VDD and five VSS taps on
+TopMetal2 along the north and south edges feed it from the chip's ring. Ports,
+formats and registers are given in the interface document and the behaviour
+in the specification.
 
-Clocks and resets
------------------
+The block is not signed off. Its figures below come from the final layouts
+and the sign-off runs ``sp6`` (partition) and ``st5`` (top), and from flat
+timing ``f4`` over both. The open items are listed at the end.
 
-.. list-table::
-   :header-rows: 1
+Views
+-----
 
-   * - Signal
-     - Functional mode
-     - Shift mode
-     - Notes
-   * - ``clk``
-     - 133 MHz (7.5 ns)
-     - 25 MHz
-     - from the chip's clock source beside the southwest corner
-   * - ``pclk``
-     - 50 MHz, asynchronous to ``clk``
-     - 25 MHz
-     - drives only the APB bridge
-   * - ``rst_n``
-     - active low, at least 60 ns
-     - held high
-     - asserted asynchronously, released through a reset
-       synchronizer inside the block
-   * - ``presetn``
-     - active low, at least 60 ns
-     - held high
-     - as ``rst_n``, in the ``pclk`` domain
-
-The resets need no synchronizing outside the block and may be applied alone
-or together. While ``rst_n`` is low, and for three ``clk`` cycles after it
-rises, every ``sN_axis_tready`` and ``m_axis_tvalid`` is low. The shift mode
-is ``scan_en`` and ``test_mode`` both at 1. In the functional mode both must
-be 0.
-
-Input streams
--------------
-
-Each source drives one ``sN_axis`` stream with packets of one channel and one
-window, as the interface document gives them. ``tready`` can be low at any
-time, and a header is taken only when the lane behind it has room for the
-whole packet.
-
-After each reset, and after each rising edge of ``CTRL.run``, the intake drops
-words up to and including the first word with ``tlast``. A source must
-therefore send one word with ``tlast`` set (any value) before its first
-packet. Without it, the first packet is dropped.
-
-Window numbers advance by 0 to 3 from one accepted header to the next. After
-a longer gap the partition resynchronizes on the fourth header in a row that
-gives the same new window (``RESYNC``), and the three before it are dropped. A
-source that steps its window backwards is recovered only by clearing and
-setting ``run``.
-
-When ``run`` is cleared, ``tready`` falls at the next packet boundary. The
-source should finish the packet in flight within 1,024 ``clk`` cycles, or the
-packet is dropped and counted as ``ABANDON``. It then holds its data until
-``run`` is set again, and starts with the one-word packet above.
-
-A source whose link is down stalls the top merge, which waits for that
-partition's windows. Clearing its bit in ``PART_EN`` releases the merge at
-once, and the write is accepted while the block runs.
-
-Output stream
--------------
-
-``m_axis_tready`` may be low at any time, and nothing is lost while it is.
-Each window ends with one end-of-window beat (``m_axis_tlast`` high), and the
-order of primitives inside a window is free. After ``run`` is cleared, the
-block reaches idle only once the sink has taken the remaining beats.
-
-APB
----
-
-The port is APB3 with a 12-bit byte address, bits 1 and 0 ignored. Each
-access crosses to ``clk`` and back, and the number of wait states is not
-fixed. The master must wait for ``apb_pready``. An access to an address that is
-not listed completes with ``apb_pslverr`` high and reads 0. A write is refused
-the same way, and changes nothing, when its register is marked idle only and
-the block is not idle, or when it sets ``run`` while BIST or clear-state is
-busy. Reads of listed registers are never refused.
-
-The first access may start in the first ``pclk`` cycle after ``presetn``
-rises. An access started within 100 ns after ``rst_n`` rises may wait longer
-for its answer but completes normally.
-
-Bring-up
---------
-
-The block comes out of reset idle, with ``run`` clear and the default
-settings. Normal bring-up is:
-
-#. Start both clocks, hold ``rst_n`` and ``presetn`` low for at least 60 ns
-   and release them.
-#. Read ``ID`` (0x54504701) and check that ``STATUS.idle`` is 1.
-#. Write the code table (``CODE_LIMIT``, ``CODE_INDEX``, ``SYMBOL``,
-   ``ESCAPE``), ``COEF``, ``THRESHOLD``, ``GAP``, ``PED_LIMIT``, the
-   ``REMAP`` tables and ``PART_EN``.
-#. Set ``CTRL.run``.
-#. Let each source send its one-word packet and then its data.
-
-To change a setting, clear ``run``, let the sources stop and the sink drain,
-wait for ``STATUS.idle``, write, and set ``run`` again. ``CMD.clear_state``
-may be written while idle when the next run must not continue the channels'
-history.
-
-BIST may be run only while idle, for example between steps 2 and 3 or after
-a stop. Write ``CMD.bist_start``, wait for ``STATUS.bist_done``, and read
-``bist_pass`` and ``BIST_FAIL``. BIST clears the channel state, and the next
-run starts each channel afresh.
-
-Supply
-------
-
-Five VDD and five VSS taps on TopMetal2 lie along the north and south edges
-and must be fed from the chip's ring. Each edge carries five taps that
-alternate between the rails (VDD, VSS, VDD, VSS, VDD from west to east on the
-north edge, and the reverse on the south edge). Their exact positions and
-widths come with the block's LEF. The block's static drop, at most 2% per rail
-at 1.25 times its power-virus power, counts from these taps. The ring's drop
-is outside it. TopMetal2 of the ring that runs beside the block's
-wide TopMetal2 lines for more than 50 um must keep 5 um from them.
-
-Pins
-----
+``make handoff`` writes the views into ``build/handoff``, one folder for each
+level and one for the activity, with ``MANIFEST.txt`` giving the size and
+sha256 of every file. The chip needs the ``tpg_top`` folder and the activity.
+The partition's folder is there for a rebuild of the top.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Pins
-     - Edge
-   * - core clock and reset
-     - ``clk``, ``rst_n``
-     - south, inside the west margin
-   * - compressed streams
-     - ``sN_axis_*``, N = 0 to 3
-     - west, at the spine (y = 880 to 1,240 um)
-   * - test inputs
+   * - File
+     - Content
+   * - ``tpg_top.gds``
+     - the final layout, with the four partitions and the SRAMs merged
+   * - ``tpg_top.lef``
+     - the abstract, with antenna data on every signal pin
+   * - ``tpg_top.v``
+     - the netlist, antenna diodes included, so that it pairs with the SPEF
+       and matches the GDS
+   * - ``tpg_top_slow.spef``, ``_typ``, ``_fast``
+     - the sign-off's extraction at each corner (run ``st5``)
+   * - ``tpg_top_slow.lib``, ``_typ``, ``_fast``
+     - the timing view of each corner, each written in a session of its own
+   * - ``tpg_top_slow.latency``, ``_typ``, ``_fast``
+     - the clock latency at the port registers, by port
+   * - ``func.sdc``, ``shift.sdc``
+     - the block's constraints of the two modes
+   * - ``activity/virus.saif``
+     - the power-virus activity at every cell pin and net of both levels,
+       over the window that the sign-off's power analysis counts, with a
+       README
+
+The timing views are written from the implementation constraints without
+their port drivers, since ``write_timing_model`` would fold a driving cell
+into every arc and the chip adds its own. They keep the shift arcs as well as
+the functional ones, and they hold the block's own clock latency in their
+arcs, so chip timing with them needs no latency of its own for the block. The
+partitions enter them through the partition's own views, which come from the
+flow's extraction of the partition, so arcs that reach into a partition are
+estimates. Flat timing ``f4`` covers the paths inside the partitions.
+
+OpenSTA reads the activity with ``read_saif -scope TOP/tpg_tb/dut``, and
+its README gives the window and how the run was made.
+
+Each SDC sources the sign-off's helper (``/opt/signoff/sdc.tcl``) for
+``at_mean_arrival``, which refers the port delays to the mean clock arrival
+below. Outside this environment the chip's own constraints replace the
+block's port delays.
+
+The LEF blocks Metal1 to TopMetal2 over the whole outline, so no chip wiring
+may cross the block. Its supply pins are the TopMetal2 straps.
+
+Outline and pins
+----------------
+
+The die is 0 0 3550 3520 um and the core 4.8 3.78 3545.28 3515.4 um. From
+west to east it holds a 60 um margin, two partitions with a 30 um channel
+between them and a second 60 um margin. The partitions sit 2x2 around a
+horizontal spine at y = 1,580 to 1,940 um, which holds every signal pin
+except the clock and reset. Signals are routed on Metal2 to TopMetal1 and
+the supply on TopMetal2.
+
+The side pins are centred on the spine's middle (y = 1,760 um). They are
+0.2 um wide and 1.0 um deep at the die edge, at a pitch of 0.84 um (two
+horizontal tracks), and alternate between Metal3 and Metal5. Neighbouring
+groups are 5.04 um apart, pin to pin. Within a group the ports come in the
+order given below, and each bus from bit 0 at its south end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group, south to north
+     - y (um)
+   * - west (x = 0)
+     - ``s2_axis_tdata``, ``_tvalid``, ``_tlast``, ``_tready``
+     - 1,683.36 to 1,711.92
+   * - west
+     - ``s3_axis_*``, in the same order
+     - 1,716.96 to 1,745.52
+   * - west
      - ``scan_en``, ``test_mode``, ``scan_in[19:0]``
-     - west, at the spine
-   * - primitive stream
-     - ``m_axis_*``
-     - east, at the spine
-   * - APB3
-     - ``pclk``, ``presetn``, ``apb_*``
-     - east, at the spine
-   * - test outputs
+     - 1,750.56 to 1,768.20
+   * - west
+     - ``s1_axis_*``
+     - 1,773.24 to 1,801.80
+   * - west
+     - ``s0_axis_*``
+     - 1,806.84 to 1,835.40
+   * - east (x = 3,550)
+     - ``m_axis_tdata``, ``_tvalid``, ``_tlast``, ``_tready``
+     - 1,684.20 to 1,739.64
+   * - east
      - ``scan_out[19:0]``
-     - east, at the spine
-   * - supply
-     - five VDD and five VSS taps on TopMetal2
-     - north and south
+     - 1,744.68 to 1,760.64
+   * - east
+     - ``pclk``, ``presetn``, ``apb_paddr``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
+       ``apb_pslverr``
+     - 1,765.68 to 1,834.56
+   * - south (y = 0)
+     - ``clk`` at x = 36.0 um and ``rst_n`` at x = 44.16 um, on Metal4,
+       0.2 um wide and 1.0 um deep
+     -
 
-Port timing
------------
+The clock and reset sit in the west margin, where the clock trunk starts,
+so the chip's clock source should be placed beside the southwest corner. The
+streams of the southern partitions (``s2``, ``s3``) are the southern pair of
+groups, because each stream's pins face its own partition.
+
+Clock latency and port timing
+-----------------------------
+
+The block's port budgets count from the mean clock arrival over all of its
+registers on that clock, not from the clock pin (``at_mean_arrival`` in the
+constraints). An input delay of 3.0 ns on ``s0_axis_tdata`` therefore means
+that the data reaches the pin at most 3.0 ns after the clock edge reaches the
+block's registers on average. Every port is timed with an ``sg13g2_buf_4``
+driver and 20 fF of load.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
+     - Mode
      - Input delay (ns)
      - Output delay (ns)
-     - Mode
    * - ``sN_axis_*``
      - ``clk``
-     - 0.0 to 3.0
-     - 0.0 to 3.0
      - functional, shift
+     - 0.0 to 3.0
+     - 0.0 to 3.0
    * - ``m_axis_*``
      - ``clk``
-     - 0.0 to 3.4
-     - 0.0 to 3.4
      - functional, shift
+     - 0.0 to 3.4
+     - 0.0 to 3.4
    * - ``apb_*``
      - ``pclk``
-     - 0.0 to 10.0
-     - 0.0 to 10.0
      - functional, shift
-   * - ``scan_*``
-     - ``clk``, ``pclk``
      - 0.0 to 10.0
      - 0.0 to 10.0
+   * - ``scan_*``, ``test_mode``
+     - ``clk`` (chain 19 on ``pclk``)
      - shift
+     - 0.0 to 10.0
+     - 0.0 to 10.0
+   * - ``scan_*``, ``test_mode``
+     - ``clk`` (chain 19 on ``pclk``)
+     - functional
+     - 0.0 to 3.0
+     - 0.0 to 3.0
 
-Every port is timed with an ``sg13g2_buf_4`` driver and 20 fF of load. The
-delays count from the mean clock arrival at the block's registers on those
-ports, not from the clock pin. For example, an input delay of 3.0 ns means
-that the data reaches ``s0_axis_tdata`` at most 3.0 ns after the clock edge
-reaches the input slices. Likewise, an output delay of 3.4 ns means that
-``m_axis_tdata`` is valid at the pin 7.5 - 3.4 = 4.1 ns after the edge reaches
-the output register. A neighbour should balance its clock to that
-latency. The table gives it as the sign-off timing of the routed top (run
-``st5``) measured it, with extracted parasitics, midway between the early
-and late derates.
+The specification's limits set the stream, primitive and APB figures. The
+scan ports keep the streams' budget in the functional mode because the idle
+chains still reach the scan flops' data pins.
+
+The latencies below were measured on the final top with the sign-off's
+extraction of each corner, one corner a session, by
+``scripts/port_latency.tcl`` (``make handoff``, layout and extraction of
+``st5``). Each register counts midway between its early and late arrival with
+the 5% derates, from the clock pin with its ``sg13g2_buf_4`` driver. The
+means over all registers are the ones that ``st5`` reports.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Mean ``clk`` latency at the port registers (ns)
-     - Mean ``pclk`` latency at the APB registers (ns)
+     - ``clk``, mean over all 3,857 registers (ns)
+     - ``clk``, west stream registers (ns)
+     - ``clk``, east stream registers (ns)
+     - ``pclk``, mean over all 87 registers (ns)
    * - slow (1.08 V, 125 C)
-     - 4.04
-     - 0.55
-   * - fast (1.32 V, -40 C)
-     - 1.84
-     - 0.24
+     - 4.045
+     - 3.905 to 3.943
+     - 4.076 to 4.199
+     - 0.555
    * - typical (1.20 V, 25 C)
-     - 2.62
-     - 0.35
+     - 2.616
+     - 2.521 to 2.550
+     - 2.628 to 2.728
+     - 0.355
+   * - fast (1.32 V, -40 C)
+     - 1.839
+     - 1.772 to 1.797
+     - 1.841 to 1.923
+     - 0.240
 
-Measured figures
-----------------
+The neighbours on the stream and APB ports must be clocked at this latency.
+If the chip's clock reaches the ``clk`` pin at time T, the deserializers'
+registers should see the same edge at about T + 4.05 ns at the slow corner
+and T + 1.84 ns at the fast one, and the primitive sink's registers likewise.
+The latency grows by a factor of 2.2 from fast to slow, so a neighbour's
+tree should be built from similar buffers and wire to keep that ratio. A
+neighbour clocked at the pin arrival instead would miss hold on the stream
+inputs by nearly 4 ns at the slow corner, because their minimum input delay
+is 0.0 ns from the mean arrival. A primitive sink clocked that way would
+likewise lose about 4 ns of its 3.4 ns budget. The APB master is balanced to
+the ``pclk`` figures in the same way. The scan ports need no balance at the
+25 MHz tester clock.
 
-The points that this note once left open are settled as follows.
+Inside the block, flat timing ``f4`` gives an insertion delay of 4.590 ns at
+slow and 2.126 ns at fast over every register of both levels, and a skew of
+0.707 ns at slow.
 
-* The partition outline is 1,700 x 1,580 um and ``TAPS`` is 6 (the
-  specification's Floorplan and Sizes sections).
-* The configuration store sits in the partitions behind a narrow port, and
-  the two output FIFO macros lie side by side at mid-height of the spine's
-  east end (design review DR-15 and DR-16).
-* At the power-virus workload a partition draws 74.4 mW and the block about
-  349 mW at the typical corner (sign-off runs ``sp6`` and ``st5``). The
-  static drop is 0.08% in the partition, 0.86% at the top (an estimate, the
-  partitions drawing what their views state), and 0.83% over the hierarchy
-  in the flat analysis (1.04% at 1.25 times the virus power), which stands
-  in because the top's analysis does not conduct through the partitions'
-  TopMetal1 pins.
-* Each supply tap is 100 um of the rail's outermost TopMetal2 strap, 20 um
-  wide, centred at x = 355, 1,065, 1,775, 2,485 and 3,195 um on the north and
-  south edges (the specification's Power grid section).
-* The partition has four chains of 1,801 flops, and the top's own chains
-  hold 1,285 or 1,286 flops on ``clk`` and 87 on ``pclk``. At 25 MHz a full
-  shift of the longest chain takes 72 us.
+Supply
+------
+
+Five VDD and five VSS taps on TopMetal2 lie along the north and south edges.
+Each tap is 100 um of the rail's outermost TopMetal2 strap and must be fed
+there from the chip's ring. The straps are 20 um wide at an 80 um pitch for
+each rail and run the full width of the core. The currents below are those
+of the top's static analysis in ``st5`` at the virus power (349.1 mW at the
+typical corner, 1.20 V), summed over the grid branches that leave each tap.
+They are estimates, because in that analysis each partition draws the power
+of its own run as a whole and not cell by cell. At 1.25 times the virus power
+each current is 1.25 times larger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Strap (y, um)
+     - Tap (x, um)
+     - Current (mA)
+   * - VDD
+     - north
+     - 3,493.78 to 3,513.78
+     - 305 to 405
+     - 47.6
+   * - VSS
+     - north
+     - 3,453.78 to 3,473.78
+     - 1,015 to 1,115
+     - 77.8
+   * - VDD
+     - north
+     - 3,493.78 to 3,513.78
+     - 1,725 to 1,825
+     - 53.1
+   * - VSS
+     - north
+     - 3,453.78 to 3,473.78
+     - 2,435 to 2,535
+     - 81.1
+   * - VDD
+     - north
+     - 3,493.78 to 3,513.78
+     - 3,145 to 3,245
+     - 41.8
+   * - VSS
+     - south
+     - 13.78 to 33.78
+     - 305 to 405
+     - 39.6
+   * - VDD
+     - south
+     - 53.78 to 73.78
+     - 1,015 to 1,115
+     - 75.4
+   * - VSS
+     - south
+     - 13.78 to 33.78
+     - 1,725 to 1,825
+     - 48.1
+   * - VDD
+     - south
+     - 53.78 to 73.78
+     - 2,435 to 2,535
+     - 73.1
+   * - VSS
+     - south
+     - 13.78 to 33.78
+     - 3,145 to 3,245
+     - 44.4
+
+Each rail draws 291 mA in all. The ring must hold the taps at the supply,
+because the block's drop budget counts from them and the ring's own drop is
+outside it.
+
+The specification allows 2% of static drop per rail at 1.25 times the
+virus power, which is 1.6% at the virus power itself. The two levels share
+it, with 0.6% for the partition and 1.0% for the top, as the locked limits
+state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - partition alone, fed where the top's straps cross it
+     - 0.6%
+     - 0.056%
+     - 0.078%
+     - ``sp6``
+   * - top alone, fed at the taps (estimate, partitions drawing their
+       power as a whole)
+     - 1.0%
+     - 0.60%
+     - 0.86%
+     - ``st5``
+   * - both levels flat, at the virus power
+     - 1.6%
+     - 0.58%
+     - 0.83%
+     - ``make ir-flat`` at commit 85612a0, on the ``sp6`` and ``st5``
+       layouts and powers
+   * - both levels flat, at 1.25 times the virus power
+     - 2.0%
+     - 0.73%
+     - 1.04%
+     - ``make ir-flat-125``, as above
+
+The top's own analysis does not conduct through the partitions' TopMetal1
+pins, so the flat analysis stands for the hierarchy. Note that the chip's
+TopMetal2 must keep 5 um from the block's straps wherever a line wider than
+5 um runs beside one for more than 50 um (the kit's rule TM2.bR). The
+outermost straps lie 6.22 um inside the north edge and 13.78 um inside the
+south edge, so a ring outside the outline meets the rule.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+reset synchronizers inside the block, so the chip needs no synchronizer of
+its own. They may be applied in either order, alone or together, and both
+clocks must run while they are low. The minimum lengths cover the other
+domain's synchronizer at a ``pclk`` period of 20 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n`` alone
+     - 80 ns
+   * - ``presetn`` alone
+     - 60 ns
+   * - both
+     - 80 ns
+
+While ``rst_n`` is low, and for three ``clk`` cycles after it rises, every
+``sN_axis_tready`` and ``m_axis_tvalid`` is low. The first APB access may
+start in the first ``pclk`` cycle after ``presetn`` rises. One that starts
+less than 100 ns after ``rst_n`` rises may be refused with ``apb_pslverr``,
+so bring-up should release ``rst_n`` first or wait 100 ns. In the shift mode
+both resets are held high.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``rst_n``, ``presetn``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - as needed
+     - ``clk`` 7.5 ns, ``pclk`` 20 ns
+   * - scan shift
+     - 1
+     - 1
+     - held at 1
+     - both 40 ns
+
+The block has full scan with clock gating and 20 chains. Bits 0 to 15 run
+through the partitions (partition p on bits 4p to 4p+3), bits 16 to 18 are
+the top's ``clk`` chains and bit 19 its ``pclk`` chain. Each bit of
+``scan_in`` appears on the same bit of ``scan_out`` exactly the chain's
+length in shift cycles later. Outside ``test_mode`` the scan outputs are
+held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 15
+     - ``clk``
+     - 1,801
+   * - 16, 17
+     - ``clk``
+     - 1,286
+   * - 18
+     - ``clk``
+     - 1,285
+   * - 19
+     - ``pclk``
+     - 87
+
+That makes 32,760 flops in all, every flop of both levels. A full load of
+the longest chain takes 1,801 x 40 ns = 72 us. The shift simulation of the
+final netlists passes every chain (``make scan-shift-top`` at commit
+85612a0, on the layouts of ``sp6`` and ``st5``).
+
+Memory BIST
+-----------
+
+One March C- controller tests all 18 SRAMs at once. It runs only while the
+block is idle:
+
+#. Check that ``STATUS.idle`` (0x00C, bit 0) is 1, clearing ``CTRL.run`` and
+   letting the sink drain first if needed.
+#. Write 1 to ``CMD.bist_start`` (0x008, bit 1).
+#. Wait for ``STATUS.bist_done`` (bit 2). The run takes 2,629 ``clk``
+   cycles, about 19.7 us at 7.5 ns.
+#. Read ``STATUS.bist_pass`` (bit 3) and ``BIST_FAIL`` (0xC80).
+
+``BIST_FAIL`` has one bit for each macro. Bits 4p to 4p+3 belong to
+partition p (lane 0 packet buffer, lane 0 channel state, lane 1 packet
+buffer, lane 1 channel state), and bits 16 and 17 to the low and high words
+of the output FIFO. A start while the block is not idle is refused with
+``apb_pslverr``. The end of BIST clears the channel state, so the next run
+starts every channel afresh. The bench's ``bist`` run passes on the final
+netlists of both levels (``make bist-gate`` at commit 85612a0).
+
+Known limits
+------------
+
+These items are open in the sign-off and stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - partition setup at the slow corner, on the decoder's one-cycle loop
+     - -0.098 ns on 37 endpoints
+     - ``sp6``
+   * - top setup at the slow corner, in the merge
+     - -0.334 ns on 3 endpoints
+     - ``st5``
+   * - setup over the flat hierarchy at the slow corner
+     - -0.334 ns on 151 endpoints
+     - ``f4``
+   * - clock skew over the flat hierarchy at the slow corner
+     - 0.707 ns against 0.7 ns
+     - ``f4``
+   * - top drivers over their load, and one fanout over 8
+     - 6 drivers, worst 659.7 fF against 600 fF
+     - ``st5``
+   * - top antenna ratio on Metal3
+     - 2 nets (``pair_bist_addr[3]``, ``pair_cfg_wdata[26]``)
+     - ``st5``
+   * - partition utilization on the final layout
+     - 56.03% against 53% +- 3%
+     - ``sp6``
+
+Setup passes at the typical and fast corners at both levels (at typical,
++2.811 ns in ``sp6`` and +1.894 ns in ``st5``), so at 133 MHz only the slow
+corner misses. Hold passes at every corner, by +0.048 ns in ``sp6``,
++0.017 ns in ``st5`` and +0.017 ns flat in ``f4``. The kit's extra DRC
+rules were not run at either level. The activity SAIF comes from a
+simulation without cell delays, so it leaves glitches out, as the sign-off's
+power does.

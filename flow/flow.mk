@@ -184,25 +184,6 @@ power-sources:
 	$(call openroad,scripts/power_sources.tcl,SOURCES_LEVEL=partition \
 	  PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb $(SOURCES_SETTINGS))
 
-# Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist,
-# SPEF and SDC
-HANDOFF := $(CURDIR)/build/handoff
-.PHONY: handoff
-handoff:
-	mkdir -p $(HANDOFF)/tpg_partition $(HANDOFF)/tpg_top
-	cp $(PARTITION_FINAL)/6_final.gds $(PARTITION_FINAL)/6_final.v \
-	  $(PARTITION_FINAL)/6_final.spef $(ABSTRACT_BUILD)/tpg_partition.lef \
-	  $(ABSTRACT_BUILD)/tpg_partition_*.lib constraints/tpg_partition/func.sdc \
-	  constraints/tpg_partition/shift.sdc $(HANDOFF)/tpg_partition/
-	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
-	  constraints/tpg_top/func.sdc constraints/tpg_top/shift.sdc $(HANDOFF)/tpg_top/
-	for corner in slow fast typ; do \
-	  $(call openroad,flow/tpg_top/views.tcl,VIEWS_ODB=$(TOP_FINAL)/6_final.odb \
-	    VIEWS_SPEF=$(TOP_FINAL)/6_final.spef VIEWS_CORNER=$$corner \
-	    VIEWS_PARTITION=$(ABSTRACT_BUILD) VIEWS_DIR=$(HANDOFF)/tpg_top) \
-	    > $(HANDOFF)/tpg_top/$$corner.log 2>&1 || exit 1; \
-	done
-
 # Timing ECO of the routed partition, in two rounds, each against the
 # sign-off's extraction of the database before it. The first starts from
 # the routed database before the straps are widened and the fill goes in,
@@ -272,7 +253,7 @@ TOP_ECO_VIEWS ?= $(ABSTRACT_BUILD)
 TOP_FIFO_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
 TOP_ROUTING = FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.02 \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.2 UPPER_ADJUSTMENT=0.02 \
 	CLOCK_ROUTING_LAYERS=Metal4-TopMetal1
 TOP_ECO_SETTINGS := ECO_REMOVE_CHAINS=1 ECO_DESIGN_MARGIN=50 ECO_SEQUENCE=unbuffer,sizeup,swap,clone,split
 # $(call top_eco,FROM_ODB,SPEF_FOLDER,BUILD,REROUTE), then the clock nets
