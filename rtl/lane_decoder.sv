@@ -179,26 +179,9 @@ module lane_decoder (
     // length loop
     assign v = bits[W-1 -: 18];
 
-    // Synthesis makes a plain comparison into a carry chain through all 19
-    // bits, which took 3 ns of the loop (run sp6), so the limits are
-    // compared by a tree of less-than and equal terms instead.
-    function automatic logic less_than(input logic [18:0] a, input logic [18:0] b);
-        logic [31:0] lt;
-        logic [31:0] eq;
-        lt = {13'b0, ~a & b};
-        eq = {13'h1fff, ~(a ^ b)};
-        for (int step = 1; step < 32; step = step * 2) begin
-            for (int i = 0; i + step < 32; i = i + 2 * step) begin
-                lt[i] = lt[i + step] | (eq[i + step] & lt[i]);
-                eq[i] = eq[i + step] & eq[i];
-            end
-        end
-        return lt[0];
-    endfunction
-
     always_comb begin
         for (int l = 1; l <= 18; l++) begin
-            below_limit[l] = less_than({1'b0, v}, cfg_code_limit[19*(l-1) +: 19]);
+            below_limit[l] = {1'b0, v} < cfg_code_limit[19*(l-1) +: 19];
         end
     end
 
