@@ -21,8 +21,8 @@ openroad = env $(2) openroad -no_init -exit $(CURDIR)/$(1)
 
 PARTITION_BUILD ?= $(FLOW_BUILD)/tpg_partition
 TOP_BUILD ?= $(FLOW_BUILD)/tpg_top
-# The final top is the timing ECO's result (top-eco).
-TOP_FINAL ?= $(FLOW_BUILD)/tpg_top_eco1/results
+# The final top is the second timing ECO round's result (top-eco).
+TOP_FINAL ?= $(FLOW_BUILD)/tpg_top_eco2/results
 ABSTRACT_BUILD ?= $(FLOW_BUILD)/abstract
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt \
@@ -253,7 +253,7 @@ TOP_ECO_VIEWS ?= $(ABSTRACT_BUILD)
 TOP_FIFO_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
 TOP_ROUTING = FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.2 UPPER_ADJUSTMENT=0.02 \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.15 UPPER_ADJUSTMENT=0.02 \
 	CLOCK_ROUTING_LAYERS=Metal4-TopMetal1
 TOP_ECO_SETTINGS := ECO_REMOVE_CHAINS=1 ECO_DESIGN_MARGIN=50 ECO_SEQUENCE=unbuffer,sizeup,swap,clone,split
 # $(call top_eco,FROM_ODB,SPEF_FOLDER,BUILD,REROUTE), then the clock nets

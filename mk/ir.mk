@@ -9,7 +9,7 @@ IR_SRAM_LEFS := $(foreach sram,$(IR_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g
 IR_RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
 # Databases, final by default, as the sign-off reads them
-IR_TOP_ODB ?= build/flow/tpg_top_eco1/results/6_final.odb
+IR_TOP_ODB ?= build/flow/tpg_top_eco2/results/6_final.odb
 IR_PARTITION_ODB ?= build/flow/tpg_partition_eco/results/6_final.odb
 
 # Powers: the sign-off's virus runs, or with IR_POWER=estimate the tables
@@ -28,6 +28,7 @@ endif
 # Drops are judged as a share of the supply of the corner that the sign-off
 # power uses (typical, 1.20 V), as the specification's budget is.
 IR_JUDGED_VOLTS ?= 1.20
+IR_MAP_DIR ?= doc/images
 
 IR_FLAT_SETTINGS = --judged-volts $(IR_JUDGED_VOLTS) --config signoff/tpg_top.toml --power $(IR_TOP_POWER) \
 	--block-power tpg_partition=$(IR_PARTITION_POWER) --power-kind "$(IR_POWER_KIND)"
@@ -84,11 +85,11 @@ ir-maps:
 	for net in VDD VSS; do \
 	  lower=$$(echo $$net | tr A-Z a-z); \
 	  $(IR_KLAYOUT_PYTHON) scripts/ir/ir_map.py --voltage $(IR_MAP_PARTITION)/$$net.voltage.csv --net $$net \
-	    --judged-volts $(IR_JUDGED_VOLTS) --level tpg_partition --png doc/images/ir_partition_$$lower.png || exit 1; \
+	    --judged-volts $(IR_JUDGED_VOLTS) --level tpg_partition --png $(IR_MAP_DIR)/ir_partition_$$lower.png || exit 1; \
 	  $(IR_KLAYOUT_PYTHON) scripts/ir/ir_map.py --voltage $(IR_MAP_TOP)/$$net.voltage.csv --net $$net \
-	    --judged-volts $(IR_JUDGED_VOLTS) --level tpg_top $(IR_OUTLINES) --png doc/images/ir_top_$$lower.png || exit 1; \
+	    --judged-volts $(IR_JUDGED_VOLTS) --level tpg_top $(IR_OUTLINES) --png $(IR_MAP_DIR)/ir_top_$$lower.png || exit 1; \
 	  $(IR_KLAYOUT_PYTHON) scripts/ir/ir_map.py --voltage $(IR_MAP_FLAT)/$$net.voltage.csv --net $$net \
-	    --judged-volts $(IR_JUDGED_VOLTS) --level "flat hierarchy" $(IR_OUTLINES) --png doc/images/ir_flat_$$lower.png || exit 1; \
+	    --judged-volts $(IR_JUDGED_VOLTS) --level "flat hierarchy" $(IR_OUTLINES) --png $(IR_MAP_DIR)/ir_flat_$$lower.png || exit 1; \
 	done
 
 # Negative case: the flat analysis of a grid whose partition rails are fed
@@ -104,7 +105,7 @@ ir-bad:
 	@echo "ir-bad: the flat analysis fails the damaged grid, as it must"
 
 # TopMetal2 spacing beside wide lines, on the final GDS of each level
-GDS ?= build/flow/tpg_top_eco1/results/6_final.gds
+GDS ?= build/flow/tpg_top_eco2/results/6_final.gds
 TM2_PARTITION_GDS ?= build/flow/tpg_partition_eco/results/6_final.gds
 
 tm2-spacing:

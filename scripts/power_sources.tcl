@@ -81,6 +81,8 @@ foreach net {VDD VSS} {
             dict lappend crossing_rows $net [expr {$y - [lindex $origin 1]}]
         }
     }
+    # A strap cut by jumper windows comes as several pieces on one row.
+    dict set crossing_rows $net [lsort -integer -unique [dict get $crossing_rows $net]]
 }
 set file [open $::env(CROSSINGS_FILE) w]
 puts $file $crossing_rows

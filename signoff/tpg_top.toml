@@ -5,7 +5,7 @@ design = "design.json"
 # the partition's final folder, whose GDS the top's merges.
 [vars]
 abstract = "build/flow/abstract"
-layout = "build/flow/tpg_top_eco1/results"
+layout = "build/flow/tpg_top_eco2/results"
 partition = "build/flow/tpg_partition_eco/results"
 
 [files]

@@ -45,6 +45,9 @@ export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/keepouts.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+# The spine's edges each lie under one rail's TopMetal2 strap, so the other
+# rail crosses them by jumpers (runs/ir_hot_spots.rst).
+export POST_PDN_TCL = $(TOP_FLOW)/ir_straps.tcl
 
 # Placement
 export PLACE_DENSITY ?= 0.55
@@ -77,9 +80,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/pre_global_route.tcl
 # FIFO SRAMs. With the partition's settings global route overflowed there by
 # 122, by 6 with Metal3 at 0.35, and by 4 single tracks at the SRAMs'
 # corners with Metal4 and up at 0.1 as well. With the partition's leaf
-# clock gates, 0.05 left one Metal5 track over among the merge's registers
-# in the spine's north half.
-export METAL3_ADJUSTMENT = 0.25
+# clock gates, Metal3 at 0.25 and the rest at 0.05 left one Metal5 track
+# over among the merge's registers in the spine's north half, beside a
+# TopMetal1 strap's via stacks, and Metal3 at 0.2 left it after repair.
+export METAL3_ADJUSTMENT = 0.15
 export UPPER_ADJUSTMENT = 0.02
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 # Repair after global route is left to the clock tree's repair and the
