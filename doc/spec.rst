@@ -451,6 +451,17 @@ word.
    * - Total, 4 cycles to spare
      - 16
 
+The decode of a sample is the cycle in which the decoder's length loop takes
+its codeword, one cycle before the sample leaves the decoder, so the bound
+counts the table's 16 cycles and that one. The output is idle and no
+earlier window is pending when the end-of-window beat of the window before
+has left ``m_axis`` since ``run`` was last set, ``m_axis_tready`` stays high
+from the decode to the primitive's beat, and no other beat leaves in
+between. After ``run`` rises, a primitive of the first window can wait for
+the first item of every enabled partition, and the bound does not apply to
+it. The probe build of the testbench (``make bench-probe``) measures every
+such primitive at 17 cycles.
+
 Floorplan
 ---------
 
@@ -693,9 +704,20 @@ of sink, the gates' clock pins (and the 12 SRAM clock pins), and builds one
 balanced tree on ``clk``. Each register is exactly one gate below that
 tree at every corner, so no delay chain balances gated against ungated
 branches. The gated nets carry 8 registers at most and get no tree of their
-own. An earlier tree from the tree builder alone put chains of up to eleven
-``buf_16`` in front of the shorter branches, which spread the registers over
-0.64 ns and took 905 hold buffers (``runs/partition_clock_gates.rst``).
+own. The final partition layout (``e3``) still has the earlier tree from
+the tree builder alone, which put chains of up to eleven ``buf_16`` in front
+of the shorter branches, spread the registers over 0.64 ns and took 905 hold
+buffers. Its second ECO round took four buffers out of the chain ahead of
+the code-limit registers (``clock_trim.tcl``, since removed). The leaf gates
+gave 0.40 ns of spread and 54.4% utilization on a routed trial, whose ECO
+rounds did not yet keep its timing (``runs/partition_clock_gates.rst``).
+
+The paths from the code-limit registers into the lanes' decoders are timed
+over two cycles. A configuration write is refused unless the partition is
+idle, so a busy decoder never sees a code limit that changed at the clock
+edge before. In every run, the probe build of the testbench (``make
+bench-probe``) checks exactly that, and a run that forces such a change must
+fail.
 
 Note that the derate acts on each sink alone below the branch point. Every
 nanosecond that two sinks do not share can differ by up to 0.1 ns, late on

@@ -133,3 +133,92 @@ slow, and the gates' delays by about 0.15 ns between a gate with one
 register (0.15 ns) and one with eight (0.32 ns). The earliest registers in
 the flow run sit under gates that the tree builder hung on a branch buffer
 one level above the leaves.
+
+The routed run ``p11``
+----------------------
+
+``p11`` took the partition from synthesis to a routed database with the new
+tree (commit eba309d, with the decoder's comparison in tree form, which was
+taken back afterwards). Figures are from the same measure, on the sign-off's
+extraction of the routed database (``partition_routed``), and from our
+count of cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Old tree (``p10``, final ``e3``)
+     - New tree (``p11``, routed)
+   * - Slow spread and insertion (ns)
+     - 0.64, 3.26 (``e3``)
+     - 0.398, 2.465
+   * - Fast spread and insertion (ns)
+     - 0.372, 1.696 (``p10`` at the tree)
+     - 0.182, 1.094
+   * - Clock gates, clock buffers
+     - 310, 2,264 (135 in delay chains)
+     - 2,162, 532 (none in chains)
+   * - Hold buffers after the tree, routed
+     - 905, 1,072
+     - 121, 296
+   * - Utilization placed, tree, global route, routed
+     - 50.51%, 55.27%, 55.69%, 56.03% (``e3``)
+     - 50.37%, 53.89%, 54.42%, 54.42%
+   * - Hold WNS at fast, routed
+     - -0.034 ns (``sp1`` on ``p10``)
+     - -0.010 ns on one SRAM input
+   * - Setup WNS at slow, routed
+     - -0.438 ns (``sp1`` on ``p10``)
+     - -0.443 ns, the same decoder loop
+
+The spread misses the aim of 0.3 ns at slow. Of its 0.40 ns, 0.25 ns is the
+tree builder's own spread at the gates' clock pins, and most of the rest is
+the gates' load: a gate with one register is 0.17 ns faster than one with
+eight. The earliest registers sit under gates that the tree builder hung
+one level above the leaves. A floor on the cluster size, or a dummy load on
+small clusters, is the next step.
+
+The ECO rounds on ``p11`` made setup worse
+-------------------------------------------
+
+Three first ECO rounds on ``p11``'s routed database, all with the sign-off's
+extraction, each read +0.052 ns in their own session. We then timed each result with
+func.sdc on the sign-off's extraction of it (slow corner, OpenSTA in our own
+session, not a sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - eco.tcl
+     - RC for changed nets
+     - Setup WNS
+   * - ``e5``
+     - with rebuffer removal, second repair_design and diodes
+     - calibrated
+     - -0.86 ns
+   * - ``e5a``
+     - as for ``e1`` to ``e3``
+     - platform
+     - -0.74 ns
+   * - ``e5b``
+     - as for ``e1`` to ``e3``
+     - calibrated
+     - -0.95 ns
+
+Their worst paths run through buffers that repair_design made in the ECO
+session, for example::
+
+     1.08    0.91    4.09 ^ fanout36627/X        (sg13g2_buf_1, on bits[77] of the decoder)
+     1.70    1.43    5.80 ^ fanout36623/X        (sg13g2_buf_1, on the reset into the code-limit gates)
+
+so the ECO's own repair of loads and fanout, and not its setup moves, is
+the likely cause. ``p11`` and its rounds are therefore not the final
+partition, and ``e3`` stays final. The first task of the next run is to
+find which violation repair_design was fixing on those nets (the antenna
+diodes, which the sign-off does not count as fanout, are the first
+suspect) and to keep the ECO from splitting them.
+
+A placement trial (``p11m``) with the code limits' two-cycle path read by
+global placement gave the same placement as ``p11`` to the last digit, so
+that constraint does not move the loop's cells either.

@@ -38,3 +38,21 @@ t7e,tpg_top,85612a0,ECO,-0.334,-0.68,,0,0,,"final top: one full-reroute ECO roun
 st4,tpg_top,85612a0,sign-off,-0.334,-0.68,,,0,,"on t7e with the e3 partition: DRC and LVS pass; setup (31 rebuffer cells in series on the worst path), electrical (6 loads, 1 fanout) and antenna (2 nets) fail"
 st5,tpg_top,85612a0,sign-off,-0.334,-0.68,0.017,,0,474080,"st4's layout with the updated pending list, --record: SIGNOFF OPEN, 26 checks pass; setup, electrical, antenna open, levels open while the partition is; IR 0.86% (estimate), 349 mW"
 f4,flat,85612a0,flat timing,-0.334,-6.56,0.017,,,,"sp6 and st5 exports: 151 endpoints miss (37 per partition, 3 top); insertion 4.590 ns, skew 0.707 ns at slow"
+ctsA,tpg_partition,eba309d,clock tree,-0.46,-4.97,0.13,,,,"trial on p10's placement: leaf clock gates without a span bound; 1029 gates, 401 clock buffers; slow spread 0.797 ns (one cluster of 170 fF)"
+ctsB,tpg_partition,eba309d,clock tree,-0.40,,0.06,,,,"trial: span 40 um; 3949 gates, 826 clock buffers, 209 hold buffers; slow spread 0.227 ns, fast 0.136 ns"
+ctsC,tpg_partition,eba309d,clock tree,-0.62,,0.09,,,,"trial: span 90 um, taken into the flow; 2112 gates, 530 clock buffers, 121 hold buffers; slow spread 0.294 ns, fast 0.171 ns; utilization 53.95%"
+ctsD,tpg_partition,eba309d,clock tree,-0.64,,0.05,,,,"trial: span 130 um; 1600 gates, 477 clock buffers, 94 hold buffers; slow spread 0.344 ns"
+ctsE,tpg_partition,eba309d,clock tree,-0.64,,0.11,,,,"trial: as ctsC with buf_8 leaves; slow spread 0.339 ns, utilization 53.48%"
+p11,tpg_partition,eba309d,detailed route,-0.443,-29.98,-0.010,0,0,,"leaf clock gates, full flow; sign-off slack and electrical only: setup on the decoder loop, SRAM pins over slew and load; slow spread 0.398 ns, insertion 2.465 ns; utilization 54.42%"
+p11m,tpg_partition,eba309d,placement,,,,,,,"p11 again from the floorplan with the code limits' two-cycle path in the flow SDC: the same placement"
+e5,tpg_partition,2056790,ECO,-0.86,-59.33,,0,,,"first round on p11 with the new eco.tcl (rebuffer removal off, second repair_design, diodes): +0.052 ns in its session; our timing of the sign-off's extraction, func mode; not used"
+e5a,tpg_partition,2056790,ECO,-0.74,-53.21,,0,,,"as e5 with the eco.tcl of e1 to e3 and the platform's RC; not used"
+e5b,tpg_partition,2056790,ECO,-0.95,-62.75,,0,,,"as e5a with the calibrated RC; not used"
+rc1,tpg_partition,2056790,rc calibration,-0.135,-2.78,,,,,"e3 on the calibrated global-route estimate (sign-off -0.098): loop 0.037 ns pessimistic; placement estimate 0.207 ns optimistic; platform RC +0.339 and -0.101"
+t8e,tpg_top,2056790,ECO,0.005,0.000,0.029,0,0,,"second round from t7e on st5's extraction: 51 single-load rebuffer cells removed, repair_design at 50% margin (206 buffers), 379 diodes at macro-pin buffers; eco.tcl of 2056790 but with the platform RC, Metal3 0.25 and upper layers 0.05"
+st6,tpg_top,2056790,sign-off,0.005,0.000,0.029,,,,"--only parasitics,slack,electrical,antenna,routing on t8e: all pass"
+t9,tpg_top,42ee71f,global route,,,,1,,,"top on p11's views: one Metal5 track over beside a TopMetal1 strap in the spine until Metal3 0.15 and upper layers 0.02; stopped in detailed routing when p11 was not kept"
+ir1,tpg_top,42ee71f,IR,,,,,,,"ir_straps.tcl on a modified copy of the t7e layout: flat VDD 0.584% to 0.488%, VSS 0.829% to 0.557% at the virus power; not a flow run"
+sp7,tpg_partition,42ee71f,sign-off,-0.098,-1.47,0.048,,0,1110565,"on e3 with the code limits' two-cycle path, --record: SIGNOFF OPEN, 28 checks pass, only setup open; IR 0.078%, 74.4 mW, clock latency 2.85 ns, spread 0.61 ns, utilisation 56.03%, mutants 27/30 and 17/20"
+st7,tpg_top,42ee71f,sign-off,0.005,0.000,0.029,,0,480840,"on t8e with the e3 partition, --record: SIGNOFF OPEN, 29 checks pass (DRC, LVS, slack, electrical, antenna); levels open while the partition is; IR 0.87% (estimate), 349 mW, mutants 28/30 and 18/20"
+f5,flat,42ee71f,flat timing,-0.098,-5.88,0.029,,,,"sp7 and st7 exports: 148 endpoints miss (37 per partition); insertion 4.591 ns, skew 0.691 ns at slow, 0.330 ns at fast"
