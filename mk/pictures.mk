@@ -33,10 +33,22 @@ picture_tree = mkdir -p $(PICTURE_BUILD) && PICTURE_ODB=$(1) PICTURE_DEF=$(PICTU
 	PICTURE_CLOCK_PORT=$(PICTURE_CLOCK_PORT) $(PICTURE_OPENROAD) scripts/picture_clock.tcl \
 	|| { rm -f $(PICTURE_BUILD)/$(2).def $(PICTURE_BUILD)/$(2).clock; exit 1; }
 
-$(PICTURE_BUILD)/tpg_partition.def $(PICTURE_BUILD)/tpg_partition.clock &: $(PICTURE_PARTITION_ODB) scripts/picture_clock.tcl
+# A source file names the database that each DEF came from, so another
+# database makes it again even when that one is older.
+$(PICTURE_BUILD)/%.source: FORCE
+	mkdir -p $(PICTURE_BUILD)
+	echo "$(PICTURE_$(if $(filter tpg_top,$*),TOP,PARTITION)_ODB)" | cmp -s - $@ || \
+	  echo "$(PICTURE_$(if $(filter tpg_top,$*),TOP,PARTITION)_ODB)" > $@
+
+.PHONY: FORCE
+FORCE:
+
+$(PICTURE_BUILD)/tpg_partition.def $(PICTURE_BUILD)/tpg_partition.clock &: $(PICTURE_PARTITION_ODB) scripts/picture_clock.tcl \
+	  $(PICTURE_BUILD)/tpg_partition.source
 	$(call picture_tree,$(PICTURE_PARTITION_ODB),tpg_partition)
 
-$(PICTURE_BUILD)/tpg_top.def $(PICTURE_BUILD)/tpg_top.clock &: $(PICTURE_TOP_ODB) scripts/picture_clock.tcl
+$(PICTURE_BUILD)/tpg_top.def $(PICTURE_BUILD)/tpg_top.clock &: $(PICTURE_TOP_ODB) scripts/picture_clock.tcl \
+	  $(PICTURE_BUILD)/tpg_top.source
 	$(call picture_tree,$(PICTURE_TOP_ODB),tpg_top)
 
 pictures-partition: $(PICTURE_BUILD)/tpg_partition.def $(PICTURE_BUILD)/tpg_partition.clock
