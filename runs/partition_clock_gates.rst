@@ -213,11 +213,14 @@ session, for example::
      1.70    1.43    5.80 ^ fanout36623/X        (sg13g2_buf_1, on the reset into the code-limit gates)
 
 so the ECO's own repair of loads and fanout, and not its setup moves, is
-the likely cause. ``p11`` and its rounds are therefore not the final
-partition, and ``e3`` stays final. The first task of the next run is to
-find which violation repair_design was fixing on those nets (the antenna
-diodes, which the sign-off does not count as fanout, are the first
-suspect) and to keep the ECO from splitting them.
+the cause. On ``p11`` with the sign-off's extraction, OpenROAD reports 17
+fanout violations that the sign-off does not, because it counts the
+antenna diodes that the flow's antenna repair hung on those nets. One of
+them is ``place32017/X`` (fanout 9 against 8), which drives ``bits[77]``'s
+loads and got ``fanout36627`` in the ECO. ``p11`` and its rounds are
+therefore not the final partition, and ``e3`` stays final. The next ECO
+takes the diodes out before it repairs and leaves them to its own antenna
+rounds.
 
 A placement trial (``p11m``) with the code limits' two-cycle path read by
 global placement gave the same placement as ``p11`` to the last digit, so

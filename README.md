@@ -68,7 +68,7 @@ what is open".
 | Power at the virus workload | none | partition 74.4 mW (36.5 mW of it clock); top 349 mW with the partitions' views | sign-off `sp7`, `st7` |
 | Static IR drop, partition, fed at the crossings | at most 0.6% | 0.078% (0.94 mV) | sign-off `sp7`, 42ee71f |
 | Static IR drop, top, fed at the ten taps | at most 1.0% | VDD 0.60% (7.2 mV), VSS 0.87% (10.4 mV); an estimate, because each partition draws only what its Liberty view states | sign-off `st7`, 42ee71f |
-| Static IR drop over the hierarchy, flat | at most 1.6% at the virus power, 2% at 1.25 times it | FLAT_IR | `make ir-flat`, `make ir-flat-125`, 42ee71f |
+| Static IR drop over the hierarchy, flat | at most 1.6% at the virus power, 2% at 1.25 times it | virus power (349 mW): VDD 0.58%, VSS 0.83%; 1.25 times: VDD 0.73%, VSS 1.04%; maps in `doc/images/ir_*.png` | `make ir-flat`, `make ir-flat-125`, 42ee71f |
 | TopMetal2 spacing (TM2.bR) | no breach | none among 88 TopMetal2 shapes of the top; the partition has none | `make tm2-spacing`, 42ee71f |
 | DRC, kit's main rules | no marker | partition 0; top 0 (the partition checked by its own run) | sign-off `sp7`, `st7` |
 | LVS | clean | partition clean; top clean | sign-off `sp7`, `st7` |
