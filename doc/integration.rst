@@ -10,8 +10,8 @@ formats and registers are given in the interface document and the behaviour
 in the specification.
 
 The block is not signed off. Its figures below come from the final layouts
-and the sign-off runs ``sp6`` (partition) and ``st5`` (top), and from flat
-timing ``f4`` over both. The open items are listed at the end.
+and the sign-off runs ``sp7`` (partition) and ``st7`` (top), and from flat
+timing ``f5`` over both. The open items are listed at the end.
 
 Views
 -----
@@ -34,7 +34,7 @@ The partition's folder is there for a rebuild of the top.
      - the netlist, antenna diodes included, so that it pairs with the SPEF
        and matches the GDS
    * - ``tpg_top_slow.spef``, ``_typ``, ``_fast``
-     - the sign-off's extraction at each corner (run ``st5``)
+     - the sign-off's extraction at each corner (run ``st7``)
    * - ``tpg_top_slow.lib``, ``_typ``, ``_fast``
      - the timing view of each corner, each written in a session of its own
    * - ``tpg_top_slow.latency``, ``_typ``, ``_fast``
@@ -53,7 +53,7 @@ the functional ones, and they hold the block's own clock latency in their
 arcs, so chip timing with them needs no latency of its own for the block. The
 partitions enter them through the partition's own views, which come from the
 flow's extraction of the partition, so arcs that reach into a partition are
-estimates. Flat timing ``f4`` covers the paths inside the partitions.
+estimates. Flat timing ``f5`` covers the paths inside the partitions.
 
 OpenSTA reads the activity with ``read_saif -scope TOP/tpg_tb/dut``, and
 its README gives the window and how the run was made.
@@ -175,9 +175,9 @@ chains still reach the scan flops' data pins.
 The latencies below were measured on the final top with the sign-off's
 extraction of each corner, one corner a session, by
 ``scripts/port_latency.tcl`` (``make handoff``, layout and extraction of
-``st5``). Each register counts midway between its early and late arrival with
+``st7``). Each register counts midway between its early and late arrival with
 the 5% derates, from the clock pin with its ``sg13g2_buf_4`` driver. The
-means over all registers are the ones that ``st5`` reports.
+means over all registers are the ones that ``st7`` reports.
 
 .. list-table::
    :header-rows: 1
@@ -188,25 +188,25 @@ means over all registers are the ones that ``st5`` reports.
      - ``clk``, east stream registers (ns)
      - ``pclk``, mean over all 87 registers (ns)
    * - slow (1.08 V, 125 C)
-     - 4.045
-     - 3.905 to 3.943
-     - 4.076 to 4.199
-     - 0.555
+     - 4.061
+     - 3.933 to 3.970
+     - 4.101 to 4.196
+     - 0.556
    * - typical (1.20 V, 25 C)
-     - 2.616
-     - 2.521 to 2.550
-     - 2.628 to 2.728
-     - 0.355
+     - 2.628
+     - 2.540 to 2.569
+     - 2.646 to 2.728
+     - 0.356
    * - fast (1.32 V, -40 C)
-     - 1.839
-     - 1.772 to 1.797
-     - 1.841 to 1.923
-     - 0.240
+     - 1.848
+     - 1.786 to 1.810
+     - 1.854 to 1.925
+     - 0.241
 
 The neighbours on the stream and APB ports must be clocked at this latency.
 If the chip's clock reaches the ``clk`` pin at time T, the deserializers'
-registers should see the same edge at about T + 4.05 ns at the slow corner
-and T + 1.84 ns at the fast one, and the primitive sink's registers likewise.
+registers should see the same edge at about T + 4.06 ns at the slow corner
+and T + 1.85 ns at the fast one, and the primitive sink's registers likewise.
 The latency grows by a factor of 2.2 from fast to slow, so a neighbour's
 tree should be built from similar buffers and wire to keep that ratio. A
 neighbour clocked at the pin arrival instead would miss hold on the stream
@@ -216,9 +216,9 @@ likewise lose about 4 ns of its 3.4 ns budget. The APB master is balanced to
 the ``pclk`` figures in the same way. The scan ports need no balance at the
 25 MHz tester clock.
 
-Inside the block, flat timing ``f4`` gives an insertion delay of 4.590 ns at
-slow and 2.126 ns at fast over every register of both levels, and a skew of
-0.707 ns at slow.
+Inside the block, flat timing ``f5`` gives an insertion delay of 4.591 ns at
+slow and 2.129 ns at fast over every register of both levels, and a skew of
+0.691 ns at slow and 0.330 ns at fast.
 
 Supply
 ------
@@ -227,7 +227,8 @@ Five VDD and five VSS taps on TopMetal2 lie along the north and south edges.
 Each tap is 100 um of the rail's outermost TopMetal2 strap and must be fed
 there from the chip's ring. The straps are 20 um wide at an 80 um pitch for
 each rail and run the full width of the core. The currents below are those
-of the top's static analysis in ``st5`` at the virus power (349.1 mW at the
+of the top's static analysis in ``st5`` (the first ECO round of the same
+top, whose virus power equals ``st7``'s) at the virus power (349.1 mW at the
 typical corner, 1.20 V), summed over the grid branches that leave each tap.
 They are estimates, because in that analysis each partition draws the power
 of its own run as a whole and not cell by cell. At 1.25 times the virus power
@@ -313,18 +314,18 @@ state.
      - 0.6%
      - 0.056%
      - 0.078%
-     - ``sp6``
+     - ``sp7``
    * - top alone, fed at the taps (estimate, partitions drawing their
        power as a whole)
      - 1.0%
      - 0.60%
-     - 0.86%
-     - ``st5``
+     - 0.87%
+     - ``st7``
    * - both levels flat, at the virus power
      - 1.6%
      - 0.58%
      - 0.83%
-     - ``make ir-flat`` at commit 85612a0, on the ``sp6`` and ``st5``
+     - ``make ir-flat`` from commit 42ee71f, on the ``sp7`` and ``st7``
        layouts and powers
    * - both levels flat, at 1.25 times the virus power
      - 2.0%
@@ -417,8 +418,8 @@ held at 0.
 
 That makes 32,760 flops in all, every flop of both levels. A full load of
 the longest chain takes 1,801 x 40 ns = 72 us. The shift simulation of the
-final netlists passes every chain (``make scan-shift-top`` at commit
-85612a0, on the layouts of ``sp6`` and ``st5``).
+final netlists passes every chain (``make scan-shift-top`` from commit
+42ee71f, on the layouts of ``sp7`` and ``st7``).
 
 Memory BIST
 -----------
@@ -439,7 +440,7 @@ buffer, lane 1 channel state), and bits 16 and 17 to the low and high words
 of the output FIFO. A start while the block is not idle is refused with
 ``apb_pslverr``. The end of BIST clears the channel state, so the next run
 starts every channel afresh. The bench's ``bist`` run passes on the final
-netlists of both levels (``make bist-gate`` at commit 85612a0).
+netlists of both levels (``make bist-gate`` from commit 42ee71f).
 
 Known limits
 ------------
@@ -454,30 +455,19 @@ These items are open in the sign-off and stand in ``signoff/pending``.
      - Run
    * - partition setup at the slow corner, on the decoder's one-cycle loop
      - -0.098 ns on 37 endpoints
-     - ``sp6``
-   * - top setup at the slow corner, in the merge
-     - -0.334 ns on 3 endpoints
-     - ``st5``
-   * - setup over the flat hierarchy at the slow corner
-     - -0.334 ns on 151 endpoints
-     - ``f4``
-   * - clock skew over the flat hierarchy at the slow corner
-     - 0.707 ns against 0.7 ns
-     - ``f4``
-   * - top drivers over their load, and one fanout over 8
-     - 6 drivers, worst 659.7 fF against 600 fF
-     - ``st5``
-   * - top antenna ratio on Metal3
-     - 2 nets (``pair_bist_addr[3]``, ``pair_cfg_wdata[26]``)
-     - ``st5``
+     - ``sp7``
+   * - setup over the flat hierarchy at the slow corner, the same loop in
+       each partition
+     - -0.098 ns on 148 endpoints
+     - ``f5``
    * - partition utilization on the final layout
      - 56.03% against 53% +- 3%
-     - ``sp6``
+     - ``sp7``
 
-Setup passes at the typical and fast corners at both levels (at typical,
-+2.811 ns in ``sp6`` and +1.894 ns in ``st5``), so at 133 MHz only the slow
-corner misses. Hold passes at every corner, by +0.048 ns in ``sp6``,
-+0.017 ns in ``st5`` and +0.017 ns flat in ``f4``. The kit's extra DRC
+The top's own setup passes at every corner (+0.005 ns at slow in ``st7``).
+Setup passes at the typical and fast corners at both levels, so at 133 MHz
+only the partition's slow corner misses. Hold passes at every corner, by
++0.048 ns in ``sp7``, +0.029 ns in ``st7`` and +0.029 ns flat in ``f5``. The kit's extra DRC
 rules were not run at either level. The activity SAIF comes from a
 simulation without cell delays, so it leaves glitches out, as the sign-off's
 power does.
