@@ -205,6 +205,7 @@ PARTITION_ROUTING = FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLO
 # as it goes and an edit during a run breaks it. The partition keeps its
 # rebuffer cells: removed on the routed partition, one left its merged net
 # with a diagonal wire that the incremental global route refused (GRT-0265).
+# Its antenna diodes go before repair, since OpenROAD counts them as fanout.
 partition_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	cp -a $(PARTITION_BUILD)/results $(PARTITION_BUILD)/logs $(PARTITION_BUILD)/reports \
 	  $(PARTITION_BUILD)/objects $(3)/ && \
@@ -216,7 +217,7 @@ partition_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	  ECO_LIBS_SLOW="$(ECO_SLOW_LIBS)" ECO_LIBS_FAST="$(ECO_FAST_LIBS)" ECO_THREADS=$(FLOW_CORES) \
 	  ECO_OUT=$(3)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL=$(4) ECO_SETUP_MARGIN=$(5) ECO_PRE_REPAIR=$(6) \
-	  ECO_GUIDES=$(7) ECO_SEQUENCE=$(8) ECO_REMOVE_CHAINS=0 openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
+	  ECO_GUIDES=$(7) ECO_SEQUENCE=$(8) ECO_REMOVE_CHAINS=0 ECO_REMOVE_DIODES=1 openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
 	$(call orfs,tpg_partition,$(3),do-6_report do-gds)
 
 .PHONY: partition-routed-parasitics partition-eco partition-eco-first partition-eco-second

@@ -218,9 +218,23 @@ fanout violations that the sign-off does not, because it counts the
 antenna diodes that the flow's antenna repair hung on those nets. One of
 them is ``place32017/X`` (fanout 9 against 8), which drives ``bits[77]``'s
 loads and got ``fanout36627`` in the ECO. ``p11`` and its rounds are
-therefore not the final partition, and ``e3`` stays final. The next ECO
-takes the diodes out before it repairs and leaves them to its own antenna
-rounds.
+therefore not the final partition, and ``e3`` stays final.
+
+A fourth first round, ``e5c``, takes the antenna repair's 170 diodes out
+before it repairs (``ECO_REMOVE_DIODES``) and leaves them to its own
+antenna rounds. repair_design then found no fanout violation and added 4
+buffers where the others had added 18 to 20. At the sign-off (slack,
+electrical, antenna and routing only, out folder ``cand_c``)::
+
+   fail setup/func/slow_1p08V_125C: -0.31806 ns, g_lane[0].u_lane.u_decoder.bits[67]$_DFF_P_/Q to
+        g_lane[0].u_lane.u_decoder.busy$_DFFE_PN0P_/D; 103 of 16700 endpoints miss, by 13.02 ns in all
+   fail slew/func/slow_1p08V_125C: 7 pins over; worst g_lane[0].u_lane.u_pkt_buf.u_macro/A_BIST_DIN[8]
+        0.6061 ns (at most 0.5952)
+
+Hold, antenna and routing pass, and utilization is 54.73%. So the ECO now
+gains on the leaf-tree partition (-0.443 to -0.318 ns) instead of losing,
+but one round does not reach ``e3``'s -0.098 ns. A second round is the
+next step.
 
 A placement trial (``p11m``) with the code limits' two-cycle path read by
 global placement gave the same placement as ``p11`` to the last digit, so

@@ -16,6 +16,7 @@
 #                     ECO_ROUTE_ALL = 1 is all
 #   ECO_REMOVE_CHAINS 0 keeps the single-load rebuffer cells (default 1)
 #   ECO_DESIGN_MARGIN repair_design's slew and load margin, in percent
+#   ECO_REMOVE_DIODES 1 takes the antenna repair's diodes out before repair
 # Repair sees the sign-off's own extraction at both corners. The make
 # targets run a copy of this script in the work folder, since OpenROAD reads
 # a script as it goes and an edit during a run breaks it.
@@ -208,6 +209,27 @@ if {$::env(ECO_SETUP_MARGIN) eq ""} {
         } else {
             utl::info FLW 987 "eco.tcl: no single-load rebuffer cells"
         }
+    }
+
+    # Antenna diodes
+    # OpenROAD counts a diode as a load and the sign-off does not, so a net
+    # of eight loads with a diode is over the fanout limit for
+    # repair_design, which split 17 such nets of the routed partition with
+    # buf_1 cells, up to 0.9 ns each, on the decoder loop. With
+    # ECO_REMOVE_DIODES = 1 the antenna repair's diodes go before repair,
+    # and this session's own antenna rounds put back what the new wires
+    # need. The diodes beside a block's pins stay.
+    if {[info exists ::env(ECO_REMOVE_DIODES)] && $::env(ECO_REMOVE_DIODES) eq "1"} {
+        set diodes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && ![string match block_diode_* [$inst getName]]} {
+                lappend diodes [$inst getName]
+            }
+        }
+        foreach name $diodes {
+            delete_instance [get_cells $name]
+        }
+        utl::info FLW 984 "eco.tcl: [llength $diodes] antenna diodes removed before repair"
     }
 
     repair_design {*}$design_margin -verbose
