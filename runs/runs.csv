@@ -56,4 +56,4 @@ ir1,tpg_top,42ee71f,IR,,,,,,,"ir_straps.tcl on a modified copy of the t7e layout
 sp7,tpg_partition,42ee71f,sign-off,-0.098,-1.47,0.048,,0,1110565,"on e3 with the code limits' two-cycle path, --record: SIGNOFF OPEN, 28 checks pass, only setup open; IR 0.078%, 74.4 mW, clock latency 2.85 ns, spread 0.61 ns, utilisation 56.03%, mutants 27/30 and 17/20"
 st7,tpg_top,42ee71f,sign-off,0.005,0.000,0.029,,0,480840,"on t8e with the e3 partition, --record: SIGNOFF OPEN, 29 checks pass (DRC, LVS, slack, electrical, antenna); levels open while the partition is; IR 0.87% (estimate), 349 mW, mutants 28/30 and 18/20"
 f5,flat,42ee71f,flat timing,-0.098,-5.88,0.029,,,,"sp7 and st7 exports: 148 endpoints miss (37 per partition); insertion 4.591 ns, skew 0.691 ns at slow, 0.330 ns at fast"
-e5c,tpg_partition,d1b04f9,ECO,-0.318,-13.02,0.000,0,,,"as e5 with the antenna repair's 170 diodes taken out before repair (ECO_REMOVE_DIODES): setup better than p11 (-0.443); hold, antenna and routing pass, 7 SRAM BIST inputs 0.011 ns over slew; utilization 54.73%; not final"
+e5c,tpg_partition,d1b04f9,ECO,-0.318,-13.02,0.051,0,,,"as e5 with the antenna repair's 170 diodes taken out before repair (ECO_REMOVE_DIODES): setup better than p11 (-0.443); hold, antenna and routing pass, 7 SRAM BIST inputs 0.011 ns over slew; utilization 54.73%; not final"

@@ -114,11 +114,13 @@ Open, each with its figure in `signoff/pending`:
   `levels` check stays open while the partition's run is.
 * The leaf clock gates are in the flow but not in the final partition. On
   the routed trial `p11` they gave 0.40 ns of spread (0.61 ns on `e3`),
-  532 clock buffers instead of 2,264 and 54.42% utilization, but every ECO
-  round on `p11` made setup worse (-0.74 to -0.95 ns), through weak fanout
-  buffers that repair_design added in the ECO session. Until that is fixed,
-  `make signoff` from a clean checkout builds that partition and not `e3`,
-  and it has not been run end to end.
+  532 clock buffers instead of 2,264 and 54.42% utilization. Its first ECO
+  rounds made setup worse (-0.74 to -0.95 ns), because OpenROAD counts
+  antenna diodes as fanout and repair_design split those nets with weak
+  buffers. With the diodes taken out first (`e5c`) the round gains instead,
+  from -0.443 to -0.318 ns, with 7 SRAM BIST inputs 11 ps over their slew
+  limit. `make signoff` from a clean checkout builds this partition and not
+  `e3`, and it has not been run end to end.
 * The partition's final utilization is 56.03%, 0.03 points over the target
   of 53% +- 3% (`e3`, with the old tree and its 1,247 hold buffers).
 * The spine's IR jumpers (`flow/tpg_top/ir_straps.tcl`) took the flat drop
