@@ -291,3 +291,9 @@ top-eco-second:
 	$(call top_eco,$(TOP_ECO_FIRST_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/top_eco1/parasitics,$(TOP_ECO_SECOND_BUILD),all)
 
 top-eco: top-eco-first top-eco-second
+
+# The decoder loop on the partition's synthesized netlist (scripts/synth_loop.tcl)
+.PHONY: partition-synth-loop
+partition-synth-loop:
+	env LOOP_NETLIST=$(PARTITION_BUILD)/results/1_2_yosys.v LOOP_LIBS="$(SLOW_TIMING_LIBS)" \
+	  sta -no_init -exit $(CURDIR)/scripts/synth_loop.tcl

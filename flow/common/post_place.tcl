@@ -2,6 +2,11 @@
 # Hold is left for after the clock tree, when the real skews are known.
 # PLACE_REPAIR = 0 skips the repair, for CI, which judges constraints and
 # structure rather than slack.
+# ORFS's detailed placement reads the platform's RC again; the level's own
+# layer parasitics, where it has them, take their place for the repair.
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+    source $::env(LAYER_PARASITICS_FILE)
+}
 if {$::env(PLACE_REPAIR)} {
     set_dont_use $::env(DONT_USE_CELLS)
     repair_timing_helper -setup

@@ -24,8 +24,14 @@ export CORNERS = slow fast
 # Synthesis, mapped against the slow corner where the 7.5 ns is timed
 export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
+# ABC maps for delay. The area script has no delay target, and it left the
+# decoder's one-cycle loop as 36 cell stages with its 19-bit comparisons in
+# ripple form, which missed setup by 0.098 ns at sign-off (run sp7). The
+# delay script maps the loop in 23 stages and the partition's logic, buffers
+# aside, in 40,017 cells of 757,184 um2 against 49,869 cells of 742,472 um2
+# (runs/partition_abc_delay.rst).
 export ABC_CLOCK_PERIOD_IN_PS = 7500
-export ABC_AREA = 1
+export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL ?= 0
 
@@ -41,6 +47,10 @@ export IO_CONSTRAINTS = $(PARTITION_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PARTITION_FLOW)/macros.tcl
 export TAPCELL_TCL = $(PARTITION_FLOW)/keepouts.tcl
 export PDN_TCL = $(PARTITION_FLOW)/pdn.tcl
+
+# Parasitics: per-layer RC fitted to the sign-off's extraction, so that the
+# flow's repairs see the wires that sign-off will see (runs/partition_rc_calibration.rst)
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/rc_calibrated.tcl
 
 # Placement
 export PLACE_DENSITY ?= 0.55

@@ -1,0 +1,67 @@
+Partition: synthesis mapped for delay
+=====================================
+
+The partition's setup at sign-off missed by 0.098 ns on 37 endpoints of the
+decoder's one-cycle loop (run ``sp7`` on ``e3``), from the bit window through
+the code match to the bit count. Its worst path in place::
+
+   g_lane[0].u_lane.u_decoder.bits[64] to g_lane[0].u_lane.u_decoder.count[0]
+   6.527 ns from the window register's clock pin to the count's D pin,
+   34 cells, 3 of them placement buffers; slack -0.0982 ns
+
+Most of its cells are single-load gates of drive 1 and 2 (``nand2``,
+``o21ai``, ``nand4``), so the time is in the logic's depth, not in wires.
+
+Cause
+-----
+
+The flow synthesized with ``ABC_AREA = 1``. ORFS's area script for ABC
+(``strash; dch; map -B 0.9``, then sizing) takes no delay target: the
+clock period that the flow passes (``-D 7500``) is only read by scripts
+that hold ``{D}``, and this one doesn't. ABC therefore kept each of the
+loop's 19-bit comparisons with the code limits as a ripple chain of about
+16 ``nand2`` cells, and the comparisons in tree form that were tried at
+eba309d came out of the same mapping as the same chain. The speed script
+(``ABC_AREA = 0``: ``&syn2``, ``&if -g``, ``&synch2`` and sizing) balances
+the logic for depth.
+
+Trials
+------
+
+Both netlists are ORFS's synthesis of the frozen RTL at this commit, with
+nothing else changed (``make partition-synth PARTITION_BUILD=...
+FLOW_SETTINGS="ABC_AREA=0"``). The loop figures are from
+``make partition-synth-loop`` (``scripts/synth_loop.tcl``): lane 0 at the
+slow corner with ideal clocks and no wires, ABC's buffers still in (the
+floorplan takes them out). Cells and area are from ``synth_stat.txt``,
+with the ``buf`` cells counted apart, since the floorplan removes them and
+repair puts back what the wires need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Loop to count (ns, cells)
+     - Loop to window (ns, cells)
+     - Logic cells, buffers aside
+     - Their area (um2)
+   * - area script (as before)
+     - 7.252, 63
+     - 7.278, 61
+     - 49,869
+     - 742,472
+   * - speed script
+     - 6.121, 41
+     - 6.409, 41
+     - 40,017
+     - 757,184
+
+The speed script takes 1.1 ns off the loop to the count and 0.9 ns off the
+loop to the window before placement, with 2% more logic area (14,712 um2,
+0.55% of the core) and 9,852 fewer cells. The lane decoder synthesized on
+its own gives the same picture: 40 cells and 4.18 ns against 20 cells and
+3.49 ns on the loop.
+
+The flow now maps the partition with the speed script
+(``flow/tpg_partition/config.mk``). The top keeps the area script: its
+logic has no such loop.
