@@ -954,6 +954,12 @@ tap adds about 750 cells to a lane. Flops take half the cell area. ``TAPS``
 is set to 6, the value in the accepted range that comes nearest the plan.
 Nothing is added or removed to reach a size.
 
+These counts are from ABC's area script. The partition is now mapped with
+its delay script, which gives the decoder's one-cycle loop 41 cells in place
+of 63 before placement, and the partition's logic 40,017 cells of
+757,184 um2 in place of 49,869 of 742,472, buffers aside. The top keeps the
+area script. The run records give the trial.
+
 RTL freeze
 ----------
 

@@ -222,16 +222,19 @@ partition_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 
 .PHONY: partition-routed-parasitics partition-eco partition-eco-first partition-eco-second
 partition-routed-parasitics:
+	rm -rf build/signoff/partition_routed
 	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(PARTITION_BUILD)/results --only parasitics \
 	  --out build/signoff/partition_routed
 
 partition-eco-first:
 	$(call partition_eco,$(PARTITION_BUILD)/results/5_2_route.odb,$(CURDIR)/build/signoff/partition_routed/parasitics,$(ECO_FIRST_BUILD),$(CURDIR)/flow/tpg_partition/widen_straps.tcl,0.05,,$(PARTITION_BUILD)/results/route.guide,)
+	rm -rf build/signoff/partition_eco1
 	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(ECO_FIRST_BUILD)/results --only parasitics \
 	  --out build/signoff/partition_eco1
 
 partition-eco-second:
 	$(call partition_eco,$(ECO_FIRST_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco1/parasitics,$(ECO_SECOND_BUILD),,0.3,,$(PARTITION_BUILD)/results/route.guide,)
+	rm -rf build/signoff/partition_eco2
 	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(ECO_SECOND_BUILD)/results --only parasitics \
 	  --out build/signoff/partition_eco2
 
@@ -278,6 +281,7 @@ top_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 
 .PHONY: top-routed-parasitics top-eco top-eco-first top-eco-second
 top-routed-parasitics:
+	rm -rf build/signoff/top_routed
 	$(SIGNOFF) run signoff/tpg_top.toml -D abstract=$(TOP_ECO_VIEWS) -D layout=$(TOP_BUILD)/results \
 	  --only parasitics --out build/signoff/top_routed
 

@@ -232,6 +232,50 @@ if {$::env(ECO_SETUP_MARGIN) eq ""} {
         utl::info FLW 984 "eco.tcl: [llength $diodes] antenna diodes removed before repair"
     }
 
+    # Port buffers
+    # Every switching input port meets one buffer before any logic. A scan
+    # input that the stitching joined to its first flop directly (scan_in[0]
+    # of run p12) gets one beside its pin. Antenna diodes on the port's net
+    # are not loads here.
+    set port_buffer [lindex [get_lib_cells */sg13g2_buf_2] 0]
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [get_clocks -quiet [$bterm getName]]]} continue
+        set loads [lmap iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            $iterm getInst
+        }]
+        if {![llength $loads]} continue
+        if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[[lindex $loads 0] getMaster] getName]]} continue
+        lassign [$bterm getFirstPinLocation] found x y
+        if {!$found} {
+            utl::error FLW 979 "eco.tcl: port [$bterm getName] has no pin"
+        }
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+        # insert_buffer takes the port's diode along to the loads; it goes
+        # back beside the pin, where the net across the block's edge ends.
+        # The port's net is looked up again, since insert_buffer may leave
+        # the port on a new net.
+        set net [$bterm getNet]
+        set buffer [lindex [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm getInst
+        }] 0]
+        set inside [[$buffer findITerm X] getNet]
+        foreach iterm [$inside getITerms] {
+            if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        utl::info FLW 978 "eco.tcl: buffer [$buffer getName] behind port [$bterm getName]"
+        incr port_buffers
+    }
+
     repair_design {*}$design_margin -verbose
 
     # Macro pins

@@ -30,8 +30,13 @@ proc scan::port_net {name} {
     return [$bterm getNet]
 }
 
-# The net that an input port feeds, behind the port buffer if there is one
+# The net that an input port feeds, behind the port buffer. A scan input has
+# no load before stitching, so the flow's port buffering passes it by: it
+# gets a buffer of its own here, as every switching port must (scan_in[0]
+# of run p12 met its first flop directly, and the sign-off's port_buffers
+# check failed).
 proc scan::input_net {name} {
+    variable block
     set net [port_net $name]
     set loads [$net getITerms]
     if {[llength $loads] == 1} {
@@ -39,6 +44,16 @@ proc scan::input_net {name} {
         if {[[$inst getMaster] getName] in $::scan::buffer_masters} {
             return [[$inst findITerm X] getNet]
         }
+    }
+    if {[llength $loads] == 0} {
+        set bterm [$block findBTerm $name]
+        set pin [$bterm getBBox]
+        set buffer [place_cell sg13g2_buf_2 "scan_in_buffer_[regsub -all {[^0-9]} $name {}]" \
+            [microns [$pin xMin]] [microns [$pin yMin]]]
+        [$buffer findITerm A] connect $net
+        set inside [odb::dbNet_create $block "[$net getName]_buffered"]
+        [$buffer findITerm X] connect $inside
+        return $inside
     }
     return $net
 }
