@@ -196,7 +196,9 @@ ECO_SLOW_LIBS = $(SLOW_TIMING_LIBS)
 ECO_FAST_LIBS = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(SRAM_NAMES),$(SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib)
 ECO_FIRST_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco1
-ECO_SECOND_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco
+ECO_SECOND_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco2
+ECO_THIRD_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco
+PARTITION_LEAF_SIZE := $(shell sed -n 's/^export CLOCK_LEAF_SIZE = //p' $(CURDIR)/flow/tpg_partition/config.mk)
 
 PARTITION_ROUTING = FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 METAL3_ADJUSTMENT=0.5 UPPER_ADJUSTMENT=0.15
@@ -217,10 +219,11 @@ partition_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	  ECO_LIBS_SLOW="$(ECO_SLOW_LIBS)" ECO_LIBS_FAST="$(ECO_FAST_LIBS)" ECO_THREADS=$(FLOW_CORES) \
 	  ECO_OUT=$(3)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL=$(4) ECO_SETUP_MARGIN=$(5) ECO_PRE_REPAIR=$(6) \
-	  ECO_GUIDES=$(7) ECO_SEQUENCE=$(8) ECO_REMOVE_CHAINS=0 ECO_REMOVE_DIODES=1 openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
+	  ECO_GUIDES=$(7) ECO_SEQUENCE=$(8) ECO_REMOVE_CHAINS=0 ECO_REMOVE_DIODES=1 \
+	  CLOCK_LEAF_SIZE=$(PARTITION_LEAF_SIZE) openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
 	$(call orfs,tpg_partition,$(3),do-6_report do-gds)
 
-.PHONY: partition-routed-parasitics partition-eco partition-eco-first partition-eco-second
+.PHONY: partition-routed-parasitics partition-eco partition-eco-first partition-eco-second partition-eco-third
 partition-routed-parasitics:
 	rm -rf build/signoff/partition_routed
 	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(PARTITION_BUILD)/results --only parasitics \
@@ -238,7 +241,13 @@ partition-eco-second:
 	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(ECO_SECOND_BUILD)/results --only parasitics \
 	  --out build/signoff/partition_eco2
 
-partition-eco: partition-eco-first partition-eco-second
+# The third round splits the leaf clock gates that drive more registers
+# than the tree step's bound (clock_split.tcl), which the clock slew limit
+# at the typical corner asks for, and repairs setup and hold again.
+partition-eco-third:
+	$(call partition_eco,$(ECO_SECOND_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco2/parasitics,$(ECO_THIRD_BUILD),,0.3,$(CURDIR)/flow/tpg_partition/clock_split.tcl,$(PARTITION_BUILD)/results/route.guide,)
+
+partition-eco: partition-eco-first partition-eco-second partition-eco-third
 
 # Timing ECO of the routed top, in two rounds, each against the sign-off's
 # extraction of the database before it, with the partition's views as in

@@ -66,8 +66,12 @@ export SCAN_ORDER = south
 # clock pins and the SRAMs. The gated nets get no tree of their own. The
 # library's fanout limit of 8 holds on the tree too. Timing repair waits for
 # the SDC to be read again with the tree built.
+# A leaf holds at most four registers: sg13g2_slgcp_1, the library's only
+# clock gate, drives eight at 0.164 ns of slew at the typical corner, over
+# the clock slew limit of 150 ps, and four at 0.098 ns (run sp8). The third
+# ECO round splits any larger leaf with the same bound (clock_split.tcl).
 export PRE_CTS_TCL = $(PARTITION_FLOW)/clock_gates.tcl
-export CLOCK_LEAF_SIZE = 8
+export CLOCK_LEAF_SIZE = 4
 export CLOCK_LEAF_SPAN = 90
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
 	-repair_clock_nets -clk_nets clk
