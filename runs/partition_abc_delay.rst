@@ -65,3 +65,69 @@ its own gives the same picture: 40 cells and 4.18 ns against 20 cells and
 The flow now maps the partition with the speed script
 (``flow/tpg_partition/config.mk``). The top keeps the area script: its
 logic has no such loop.
+
+Through routing and the ECO rounds
+----------------------------------
+
+Run ``p12`` took the partition from synthesis to GDS at commit 6d802cf with
+both changes: the delay script and the calibrated RC in the flow. A twin,
+``p12b``, had the platform's RC instead and was stopped after the clock
+tree, where we timed both on the calibrated RC in our own session (func
+mode, slow corner, placement estimates; not a sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow's RC
+     - Setup WNS after the tree (ns)
+     - Endpoints missing
+   * - ``p11`` (area script, tree-form comparison)
+     - platform
+     - -0.300
+     - 235
+   * - ``p12b``
+     - platform
+     - -0.367
+     - 239
+   * - ``p12``
+     - calibrated
+     - -0.099
+     - 1
+
+So the calibrated RC is what lets the flow's repairs close the loop: with
+the platform's RC the delay script alone leaves as much to repair as before.
+The sign-off's timing of each routed stage (``--only
+parasitics,slack,electrical``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS, slow (ns)
+     - Endpoints missing
+     - Hold WNS, fast (ns)
+     - Electrical
+   * - ``p12``, routed
+     - -0.464 (the code-limit gates' enable, behind an ``o21ai_1`` at 122 fF); decoder loop -0.167
+     - 47
+     - -0.028
+     - 24 SRAM pins over slew, 1 over load; ``scan_in[0]`` without a port buffer
+   * - ``e6``, first ECO round
+     - -0.034 (decoder loop)
+     - 3
+     - met
+     - ``scan_in[0]`` only
+   * - ``e7``, second round (sign-off ``sp8``)
+     - -0.007 (decoder loop, ``bits[65]`` to ``bits[75]``)
+     - 3
+     - met
+     - pass
+
+``sp8`` ran every check on ``e7``. Its size and equivalence checks read
+the synthesized netlist of the earlier flow folder, since ``p12``'s stood
+in a folder of its own, so only its layout checks count here: DRC, LVS,
+routing, antenna, electrical, grid and macros pass, and two stay open, setup by 7 ps and the
+clock slew at the typical corner (215 ps against 150 on 3,057 of 7,204
+clock pins, the leaf gates of five to eight registers). The third round
+(``e8``) splits those gates and repairs again (``runs/partition_clock_gates.rst``).

@@ -57,3 +57,11 @@ sp7,tpg_partition,42ee71f,sign-off,-0.098,-1.47,0.048,,0,1110565,"on e3 with the
 st7,tpg_top,42ee71f,sign-off,0.005,0.000,0.029,,0,480840,"on t8e with the e3 partition, --record: SIGNOFF OPEN, 29 checks pass (DRC, LVS, slack, electrical, antenna); levels open while the partition is; IR 0.87% (estimate), 349 mW, mutants 28/30 and 18/20"
 f5,flat,42ee71f,flat timing,-0.098,-5.88,0.029,,,,"sp7 and st7 exports: 148 endpoints miss (37 per partition); insertion 4.591 ns, skew 0.691 ns at slow, 0.330 ns at fast"
 e5c,tpg_partition,d1b04f9,ECO,-0.318,-13.02,0.051,0,,,"as e5 with the antenna repair's 170 diodes taken out before repair (ECO_REMOVE_DIODES): setup better than p11 (-0.443); hold, antenna and routing pass, 7 SRAM BIST inputs 0.011 ns over slew; utilization 54.73%; not final"
+p12,tpg_partition,6d802cf,detailed route,-0.464,-7.60,-0.028,0,0,,"ABC's delay script and the calibrated RC in the flow, leaf clock gates; sign-off slack and electrical only: 47 endpoints miss, 20 of them code-limit gate enables behind an o21ai_1 at 122 fF, the decoder loop -0.167; 24 SRAM pins over slew, scan_in[0] without a port buffer; 48 minutes to GDS at 7 threads"
+p12b,tpg_partition,6d802cf,clock tree,-0.367,-23.46,,,,,"as p12 with the platform's RC in the flow; our timing after the tree on the calibrated RC: 239 endpoints miss, against -0.099 ns on 1 for p12; stopped"
+e6,tpg_partition,6d802cf,ECO,-0.034,-0.07,0.032,0,,,"first round on p12 (setup margin 0.05): sign-off slack and electrical only; 3 decoder endpoints miss, hold met, SRAM pins pass, scan_in[0] still without a buffer"
+e7,tpg_partition,008c1a2,ECO,-0.007,-0.01,0.058,0,0,,"second round (margin 0.3, 165 cells upsized, a buffer behind scan_in[0]); sign-off sp8"
+sp8,tpg_partition,008c1a2,sign-off,-0.007,-0.01,0.058,,0,1093600,"on e7, --record: SIGNOFF FAIL, 27 checks pass (DRC, LVS, routing, antenna, electrical, IR, gatesim, mutants); setup open by 7 ps on 3 decoder endpoints, clock slew at typ 215 ps (limit 150) on 3,057 clock pins under gates of five to eight registers; size and equivalence read the earlier synthesis folder's netlist; 66.9 mW"
+t10,tpg_top,6d802cf,detailed route,,,,0,0,,"top on p12's views after its tree, ir_straps.tcl in the grid (51 jumpers across the spine edges); no global-route overflow at Metal3 0.15 and upper layers 0.02"
+t10a,tpg_top,6d802cf,ECO,-0.052,-0.05,0.054,0,,,"first round on t10 with p12's routed views: sign-off slack and electrical only, 1 endpoint misses (u_merge read pointer to out_data[34]); electrical passes"
+t10b,tpg_top,008c1a2,ECO,0.218,0.000,0.056,0,,,"second round: sign-off slack, electrical and antenna pass on p12's routed views (setup +0.218 ns)"
