@@ -106,4 +106,65 @@ foreach gate $gates {
     incr split
 }
 utl::info FLW 971 "clock_split.tcl: $split of [llength $gates] gates over $::split_size registers split, $clones clones"
+
+# The clones hang from the tree's leaf buffers, whose fanout limit of 8 (the
+# library's) the first split took 76 of over (13 loads at most). A clock
+# buffer over the limit is cloned beside each further cluster of at most
+# 8 of its loads, from the same input net, and the buffers above are looked
+# at again, since each clone is one more load for them. Antenna diodes are
+# not loads.
+set ::split_size 8
+set buffer_clones 0
+set pass 0
+while 1 {
+    set over {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[[$load getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            set box [$load getBBox]
+            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {[llength $loads] > $::split_size} {
+            lappend over [list $inst $net $loads]
+        }
+    }
+    if {![llength $over]} break
+    incr pass
+    if {$pass > 10} {
+        utl::error FLW 970 "clock_split.tcl: [llength $over] clock buffers still over the fanout limit after 10 passes"
+    }
+    foreach entry $over {
+        lassign $entry inst net loads
+        set clusters [::split_clusters $loads]
+        set input [[$inst findITerm A] getNet]
+        for {set index 1} {$index < [llength $clusters]} {incr index} {
+            set name "[$inst getName]_split$index"
+            while {[$block findInst $name] ne "NULL"} {
+                append name _
+            }
+            set clone [odb::dbInst_create $block [$inst getMaster] $name]
+            set clone_net [odb::dbNet_create $block "[$net getName]_split$index"]
+            $clone_net setSigType CLOCK
+            [$clone findITerm A] connect $input
+            [$clone findITerm X] connect $clone_net
+            foreach load [lindex $clusters $index] {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $clone_net
+            }
+            lassign [::split_centre [lindex $clusters $index]] x y
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            incr buffer_clones
+        }
+    }
+}
+utl::info FLW 969 "clock_split.tcl: $buffer_clones clock buffers cloned for the fanout limit in $pass passes"
 global_connect
