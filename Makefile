@@ -90,6 +90,7 @@ signoff:
 	$(MAKE) top-final
 	$(MAKE) top-routed-parasitics
 	$(MAKE) top-eco
+	$(MAKE) top-relink
 	$(MAKE) power-sources
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-top

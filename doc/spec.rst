@@ -696,21 +696,20 @@ timing holds registers on port paths close to their mean arrival.
 
 Inside the partition every register hangs from a clock gate of its own
 leaf cluster. Before the tree is built, ``clock_gates.tcl`` splits the
-registers of each gate into clusters of at most 8 within 90 um of
+registers of each gate into clusters of at most 4 within 90 um of
 half-perimeter and puts a clone of the gate beside each one, with the
 original's enable. The ungated registers get clusters of the same kind
 behind gates whose enable is tied high. The tree builder then sees one kind
 of sink, the gates' clock pins (and the 12 SRAM clock pins), and builds one
 balanced tree on ``clk``. Each register is exactly one gate below that
 tree at every corner, so no delay chain balances gated against ungated
-branches. The gated nets carry 8 registers at most and get no tree of their
-own. The final partition layout (``e3``) still has the earlier tree from
-the tree builder alone, which put chains of up to eleven ``buf_16`` in front
-of the shorter branches, spread the registers over 0.64 ns and took 905 hold
-buffers. Its second ECO round took four buffers out of the chain ahead of
-the code-limit registers (``clock_trim.tcl``, since removed). The leaf gates
-gave 0.40 ns of spread and 54.4% utilization on a routed trial, whose ECO
-rounds did not yet keep its timing (``runs/partition_clock_gates.rst``).
+branches. The gated nets get no tree of their own. The bound of 4 comes from
+the clock slew limit of 150 ps at the typical corner: ``sg13g2_slgcp_1``,
+the library's only clock gate, drives four registers at about 0.10 ns and
+eight at 0.16 ns. The final partition was built with a bound of 8 at the
+tree, and its third ECO round split every larger leaf with the bound of 4
+(``clock_split.tcl``), cloning the tree's leaf buffers where the new gates
+took them over the fanout limit of 8 (``runs/partition_clock_gates.rst``).
 
 The paths from the code-limit registers into the lanes' decoders are timed
 over two cycles. A configuration write is refused unless the partition is

@@ -310,3 +310,19 @@ top-eco: top-eco-first top-eco-second
 partition-synth-loop:
 	env LOOP_NETLIST=$(PARTITION_BUILD)/results/1_2_yosys.v LOOP_LIBS="$(SLOW_TIMING_LIBS)" \
 	  sta -no_init -exit $(CURDIR)/scripts/synth_loop.tcl
+
+# The routed top's partition instances on the partition's final LEF
+# (relink_partition.tcl), whose supply pins the partition's ECO rounds
+# widen after the top has been placed on its earlier views; then ORFS
+# writes the final database and the GDS, with the final partition GDS,
+# again.
+.PHONY: top-relink
+top-relink:
+	mkdir -p $(TOP_ECO_SECOND_BUILD)/relink
+	cp $(ABSTRACT_BUILD)/tpg_partition.lef $(TOP_ECO_SECOND_BUILD)/relink/partition_views.lef
+	env RELINK_ODB=$(TOP_ECO_SECOND_BUILD)/results/6_final.odb \
+	  RELINK_LEF=$(TOP_ECO_SECOND_BUILD)/relink/partition_views.lef \
+	  RELINK_OUT=$(TOP_ECO_SECOND_BUILD)/results/6_1_fill.odb \
+	  openroad -no_init -exit $(CURDIR)/flow/tpg_top/relink_partition.tcl \
+	  > $(TOP_ECO_SECOND_BUILD)/relink/relink.log 2>&1 || { tail -5 $(TOP_ECO_SECOND_BUILD)/relink/relink.log; exit 1; }
+	$(call orfs,tpg_top,$(TOP_ECO_SECOND_BUILD),do-6_report do-gds) ABSTRACT_DIR=$(ABSTRACT_BUILD)

@@ -131,3 +131,38 @@ routing, antenna, electrical, grid and macros pass, and two stay open, setup by 
 clock slew at the typical corner (215 ps against 150 on 3,057 of 7,204
 clock pins, the leaf gates of five to eight registers). The third round
 (``e8``) splits those gates and repairs again (``runs/partition_clock_gates.rst``).
+
+``e9`` is the final partition. Sign-off ``sp10`` on it (commit 3ae3b2d,
+``--record``) ends SIGNOFF PASS with all 29 checks passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``e3``, sign-off ``sp7``
+     - ``e9``, sign-off ``sp10``
+   * - Setup WNS, slow (ns)
+     - -0.098 (37 endpoints)
+     - +0.043
+   * - Hold WNS, fast (ns)
+     - +0.048
+     - +0.018
+   * - Register spread and latency, slow (ns)
+     - 0.611, 2.848
+     - 0.310, 2.208
+   * - Clock slew, typical (ps)
+     - 107
+     - 138
+   * - Logic cells, synthesized
+     - 49,511
+     - 40,002
+   * - Power at the virus workload (mW)
+     - 74.4
+     - 71.4
+   * - Utilization (``make floorplan-final``)
+     - 56.03%
+     - 56.12%
+
+Utilization stays over the target of 53% +- 3%: the 2,577 leaf gates take
+2.99% of the core and the 4,122 tie cells 1.13% (our count of cell area on
+``e9``), against the old tree's 2,264 clock buffers on ``e3``.

@@ -239,3 +239,59 @@ next step.
 A placement trial (``p11m``) with the code limits' two-cycle path read by
 global placement gave the same placement as ``p11`` to the last digit, so
 that constraint does not move the loop's cells either.
+
+Clock slew at the typical corner, and the leaf size
+---------------------------------------------------
+
+The leaf-tree partition with ABC's delay script (``p12``, its rounds ``e6``
+and ``e7``; ``runs/partition_abc_delay.rst``) was the first to go through
+every sign-off check. ``sp8`` on ``e7`` found::
+
+   fail slew/func/typ_1p20V_25C: 215.22 ps (at most 150),
+        g_lane[1].u_lane.u_state_port.valid[13]$_DFFE_PN0P_/CLK; 3057 of 7204 pins over
+
+Our own reading of the slew at each gate's registers, typical corner, on
+the sign-off's extraction of ``e7`` (OpenSTA in our session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers on the gate
+     - Gates
+     - Mean slew at the registers (ns)
+   * - 1
+     - 444
+     - 0.033
+   * - 2
+     - 719
+     - 0.069
+   * - 3 and 4
+     - 536
+     - 0.094 to 0.098
+   * - 5 to 7
+     - 33
+     - 0.144 to 0.147
+   * - 8
+     - 406
+     - 0.164
+
+``sg13g2_slgcp_1`` is the library's only clock gate, and eight registers
+with their wire are more than it drives within 150 ps. The fanout bound of
+8 came from the Liberty limit alone. The tree step now clusters four
+registers a gate (``CLOCK_LEAF_SIZE = 4``), and a third ECO round splits
+any larger leaf of a routed partition by the same bisection
+(``flow/tpg_partition/clock_split.tcl``, make target
+``partition-eco-third``).
+
+Its first form (``e8``, from ``e7``) split 439 gates and met setup at the
+sign-off for the first time (``sp9``, stopped once its timing was known),
+but its clones hung from the tree's leaf buffers and took 76 of them over
+the fanout limit of 8 (13 loads at most)::
+
+   fail fanout/func/slow_1p08V_125C: 76 pins over; worst clkbuf_leaf_147_clk/X 13 (at most 8)
+
+Cloning each such buffer in place would have taken 12 of the buffers above
+them over as well, so the script now clones every clock buffer over the
+limit beside each further cluster of at most 8 of its loads and looks at
+the level above again: 88 clones in two passes, none over. ``e9`` is that
+round, again from ``e7``.

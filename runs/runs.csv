@@ -65,3 +65,6 @@ sp8,tpg_partition,008c1a2,sign-off,-0.007,-0.01,0.058,,0,1093600,"on e7, --recor
 t10,tpg_top,6d802cf,detailed route,,,,0,0,,"top on p12's views after its tree, ir_straps.tcl in the grid (51 jumpers across the spine edges); no global-route overflow at Metal3 0.15 and upper layers 0.02"
 t10a,tpg_top,6d802cf,ECO,-0.052,-0.05,0.054,0,,,"first round on t10 with p12's routed views: sign-off slack and electrical only, 1 endpoint misses (u_merge read pointer to out_data[34]); electrical passes"
 t10b,tpg_top,008c1a2,ECO,0.218,0.000,0.056,0,,,"second round: sign-off slack, electrical and antenna pass on p12's routed views (setup +0.218 ns)"
+e8,tpg_partition,5f97bb1,ECO,,,,0,,,"third round from e7: 439 leaf gates of five to eight registers split (clock_split.tcl, first form), setup and hold repair; sign-off sp9 (stopped once its timing was known): setup met, 76 clock leaf buffers over the fanout limit of 8; not used"
+e9,tpg_partition,3ae3b2d,ECO,0.043,0.000,0.018,0,0,,"third round from e7 again: 439 gates split and 88 clock buffers cloned for the fanout limit, 56 cells upsized, 23 hold buffers; the final partition; utilization 56.12%"
+sp10,tpg_partition,3ae3b2d,sign-off,0.043,0.000,0.018,,0,1113006,"on e9, --record: SIGNOFF PASS, 29 checks pass; clock spread 0.310 ns and latency 2.208 ns at slow, clock slew 138 ps at typ, 71.4 mW, IR 0.036%, 40,002 logic cells, mutants 27/30 and 17/20"
