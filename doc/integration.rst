@@ -9,9 +9,12 @@ TopMetal2 along the north and south edges feed it from the chip's ring. Ports,
 formats and registers are given in the interface document and the behaviour
 in the specification.
 
-The block is not signed off. Its figures below come from the final layouts
-and the sign-off runs ``sp7`` (partition) and ``st7`` (top), and from flat
-timing ``f5`` over both. The open items are listed at the end.
+Both levels pass their own sign-off on the final layouts, the partition in
+run ``sp10`` and the top in run ``st9`` (SIGNOFF PASS), and flat timing
+``f6`` over both passes. The block as a whole is not yet signed off: one
+clean ``make signoff`` has not been run and the partition's utilization is
+over its target (see the end). The figures below come from those runs and
+from ``make handoff`` on the same layouts.
 
 Views
 -----
@@ -34,7 +37,7 @@ The partition's folder is there for a rebuild of the top.
      - the netlist, antenna diodes included, so that it pairs with the SPEF
        and matches the GDS
    * - ``tpg_top_slow.spef``, ``_typ``, ``_fast``
-     - the sign-off's extraction at each corner (run ``st7``)
+     - the sign-off's extraction at each corner (run ``st9``)
    * - ``tpg_top_slow.lib``, ``_typ``, ``_fast``
      - the timing view of each corner, each written in a session of its own
    * - ``tpg_top_slow.latency``, ``_typ``, ``_fast``
@@ -53,7 +56,7 @@ the functional ones, and they hold the block's own clock latency in their
 arcs, so chip timing with them needs no latency of its own for the block. The
 partitions enter them through the partition's own views, which come from the
 flow's extraction of the partition, so arcs that reach into a partition are
-estimates. Flat timing ``f5`` covers the paths inside the partitions.
+estimates. Flat timing ``f6`` covers the paths inside the partitions.
 
 OpenSTA reads the activity with ``read_saif -scope TOP/tpg_tb/dut``, and
 its README gives the window and how the run was made.
@@ -175,9 +178,9 @@ chains still reach the scan flops' data pins.
 The latencies below were measured on the final top with the sign-off's
 extraction of each corner, one corner a session, by
 ``scripts/port_latency.tcl`` (``make handoff``, layout and extraction of
-``st7``). Each register counts midway between its early and late arrival with
+``st9``). Each register counts midway between its early and late arrival with
 the 5% derates, from the clock pin with its ``sg13g2_buf_4`` driver. The
-means over all registers are the ones that ``st7`` reports.
+means over all registers are the ones that ``st9`` reports.
 
 .. list-table::
    :header-rows: 1
@@ -188,37 +191,37 @@ means over all registers are the ones that ``st7`` reports.
      - ``clk``, east stream registers (ns)
      - ``pclk``, mean over all 87 registers (ns)
    * - slow (1.08 V, 125 C)
-     - 4.061
-     - 3.933 to 3.970
-     - 4.101 to 4.196
-     - 0.556
+     - 3.638
+     - 3.491 to 3.532
+     - 3.667 to 3.769
+     - 0.552
    * - typical (1.20 V, 25 C)
-     - 2.628
-     - 2.540 to 2.569
-     - 2.646 to 2.728
-     - 0.356
+     - 2.368
+     - 2.263 to 2.293
+     - 2.389 to 2.458
+     - 0.353
    * - fast (1.32 V, -40 C)
-     - 1.848
-     - 1.786 to 1.810
-     - 1.854 to 1.925
-     - 0.241
+     - 1.679
+     - 1.602 to 1.626
+     - 1.694 to 1.745
+     - 0.239
 
 The neighbours on the stream and APB ports must be clocked at this latency.
 If the chip's clock reaches the ``clk`` pin at time T, the deserializers'
-registers should see the same edge at about T + 4.06 ns at the slow corner
-and T + 1.85 ns at the fast one, and the primitive sink's registers likewise.
+registers should see the same edge at about T + 3.64 ns at the slow corner
+and T + 1.68 ns at the fast one, and the primitive sink's registers likewise.
 The latency grows by a factor of 2.2 from fast to slow, so a neighbour's
 tree should be built from similar buffers and wire to keep that ratio. A
 neighbour clocked at the pin arrival instead would miss hold on the stream
-inputs by nearly 4 ns at the slow corner, because their minimum input delay
+inputs by about 3.6 ns at the slow corner, because their minimum input delay
 is 0.0 ns from the mean arrival. A primitive sink clocked that way would
-likewise lose about 4 ns of its 3.4 ns budget. The APB master is balanced to
+likewise lose about 3.6 ns of its 3.4 ns budget. The APB master is balanced to
 the ``pclk`` figures in the same way. The scan ports need no balance at the
 25 MHz tester clock.
 
-Inside the block, flat timing ``f5`` gives an insertion delay of 4.591 ns at
-slow and 2.129 ns at fast over every register of both levels, and a skew of
-0.691 ns at slow and 0.330 ns at fast.
+Inside the block, flat timing ``f6`` gives an insertion delay of 4.114 ns at
+slow and 1.936 ns at fast over every register of both levels, and a skew of
+0.684 ns at slow and 0.349 ns at fast.
 
 Supply
 ------
@@ -227,12 +230,14 @@ Five VDD and five VSS taps on TopMetal2 lie along the north and south edges.
 Each tap is 100 um of the rail's outermost TopMetal2 strap and must be fed
 there from the chip's ring. The straps are 20 um wide at an 80 um pitch for
 each rail and run the full width of the core. The currents below are those
-of the top's static analysis in ``st5`` (the first ECO round of the same
-top, whose virus power equals ``st7``'s) at the virus power (349.1 mW at the
-typical corner, 1.20 V), summed over the grid branches that leave each tap.
-They are estimates, because in that analysis each partition draws the power
-of its own run as a whole and not cell by cell. At 1.25 times the virus power
-each current is 1.25 times larger.
+of the top's static analysis in ``st5`` (an earlier top with the earlier
+partition, at 349.1 mW at the typical corner, 1.20 V), summed over the grid
+branches that leave each tap. They have not been measured again on the
+final layouts, whose virus power is 338.0 mW (``st9``), so each is an
+estimate to be scaled by about 0.97, and the split between taps may differ.
+In that analysis each partition draws the power of its own run as a whole
+and not cell by cell. At 1.25 times the virus power each current is 1.25
+times larger.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +298,7 @@ each current is 1.25 times larger.
      - 3,145 to 3,245
      - 44.4
 
-Each rail draws 291 mA in all. The ring must hold the taps at the supply,
+Each rail drew 291 mA in all in ``st5``; at the final 338.0 mW it is 282 mA. The ring must hold the taps at the supply,
 because the block's drop budget counts from them and the ring's own drop is
 outside it.
 
@@ -312,25 +317,25 @@ state.
      - Run
    * - partition alone, fed where the top's straps cross it
      - 0.6%
-     - 0.056%
-     - 0.078%
-     - ``sp7``
+     - 0.03%
+     - 0.04%
+     - ``sp10``
    * - top alone, fed at the taps (estimate, partitions drawing their
        power as a whole)
      - 1.0%
-     - 0.60%
-     - 0.87%
-     - ``st7``
+     - 0.50%
+     - 0.69%
+     - ``st9``
    * - both levels flat, at the virus power
      - 1.6%
-     - 0.58%
-     - 0.83%
-     - ``make ir-flat`` from commit 42ee71f, on the ``sp7`` and ``st7``
+     - 0.548%
+     - 0.702%
+     - ``make ir-flat`` from commit 0758ff9, on the ``sp10`` and ``st9``
        layouts and powers
    * - both levels flat, at 1.25 times the virus power
      - 2.0%
-     - 0.73%
-     - 1.04%
+     - 0.685%
+     - 0.878%
      - ``make ir-flat-125``, as above
 
 The top's own analysis does not conduct through the partitions' TopMetal1
@@ -419,7 +424,7 @@ held at 0.
 That makes 32,760 flops in all, every flop of both levels. A full load of
 the longest chain takes 1,801 x 40 ns = 72 us. The shift simulation of the
 final netlists passes every chain (``make scan-shift-top`` from commit
-42ee71f, on the layouts of ``sp7`` and ``st7``).
+0758ff9, on the layouts of ``sp10`` and ``st9``).
 
 Memory BIST
 -----------
@@ -440,12 +445,12 @@ buffer, lane 1 channel state), and bits 16 and 17 to the low and high words
 of the output FIFO. A start while the block is not idle is refused with
 ``apb_pslverr``. The end of BIST clears the channel state, so the next run
 starts every channel afresh. The bench's ``bist`` run passes on the final
-netlists of both levels (``make bist-gate`` from commit 42ee71f).
+netlists of both levels (``make bist-gate`` from commit 0758ff9).
 
 Known limits
 ------------
 
-These items are open in the sign-off and stand in ``signoff/pending``.
+One item of the project's own checks stands in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -453,21 +458,16 @@ These items are open in the sign-off and stand in ``signoff/pending``.
    * - Item
      - Figure
      - Run
-   * - partition setup at the slow corner, on the decoder's one-cycle loop
-     - -0.098 ns on 37 endpoints
-     - ``sp7``
-   * - setup over the flat hierarchy at the slow corner, the same loop in
-       each partition
-     - -0.098 ns on 148 endpoints
-     - ``f5``
    * - partition utilization on the final layout
-     - 56.03% against 53% +- 3%
-     - ``sp7``
+     - 56.12% against 53% +- 3%
+     - ``make floorplan-final`` on ``e9``
 
-The top's own setup passes at every corner (+0.005 ns at slow in ``st7``).
-Setup passes at the typical and fast corners at both levels, so at 133 MHz
-only the partition's slow corner misses. Hold passes at every corner, by
-+0.048 ns in ``sp7``, +0.029 ns in ``st7`` and +0.029 ns flat in ``f5``. The kit's extra DRC
+Setup passes at every corner at both levels (+0.043 ns at slow in
+``sp10``, +0.218 ns in ``st9``, +0.043 ns flat in ``f6``), and so does hold,
+by +0.018 ns in ``sp10``, +0.014 ns in ``st9`` and +0.002 ns flat at the
+fast corner in ``f6``, which leaves the chip little hold margin on paths
+inside the block. The final layouts were built stage by stage, and one
+clean ``make signoff`` has not reproduced them. The kit's extra DRC
 rules were not run at either level. The activity SAIF comes from a
 simulation without cell delays, so it leaves glitches out, as the sign-off's
 power does.

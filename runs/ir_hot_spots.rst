@@ -238,3 +238,64 @@ kit's DRC and LVS decks on a GDS; ``make tm2-spacing`` on a GDS (TM2.bR was
 judged on the database copies); TopMetal2 density (two jumpers add about 3%
 to a 200 um window over the straps' 50%); current density. The maps of
 before and after are in ``build/ir_work/maps`` and have not been committed.
+
+In the flow: the final top
+--------------------------
+
+``ir_straps.tcl`` ran in the power grid step of run ``t10`` (commit
+6d802cf), the top on the delay-mapped partition's views::
+
+   [INFO FLW-0917] ir_straps.tcl: 22 VSS jumpers across the spine edge at 1580.0 um, 22 via arrays
+   [INFO FLW-0917] ir_straps.tcl: 29 VDD jumpers across the spine edge at 1940.0 um, 34 via arrays
+   [INFO FLW-0918] ir_straps.tcl: 2 margin strap gaps filled, 20 rail via stacks
+
+Global route had no overflow (Metal3 at 0.15, upper layers at 0.02), the
+detailed route ended with no violation, and after its two ECO rounds and
+``make top-relink`` the top's sign-off ``st9`` passes in both modes at every
+corner, with DRC, LVS and the antenna rule (``runs/runs.csv``). ``make
+tm2-spacing`` on its GDS finds no breach of TM2.bR among 137 TopMetal2
+shapes.
+
+Before the relink, the top's own analysis in ``st8`` read VSS 1.03% at
+(2032, 1689) um: the top still held the partition's LEF from before the
+partition's ECO rounds widened its TopMetal1 straps, so the partitions drew
+their current at the narrower pins. A copy of that layout with the 51
+jumpers taken out read 1.27% at the same point, so the jumpers lower the
+top's own figure as well, and they stay. On the final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - top alone, virus power (an estimate: each partition draws its run's power at its pins)
+     - 1.0%
+     - 5.95 mV, 0.50%
+     - 8.24 mV, 0.69%
+     - sign-off ``st9``
+   * - partition alone, virus power
+     - 0.6%
+     - 0.42 mV, 0.03%
+     - 0.43 mV, 0.04%
+     - sign-off ``sp10``
+   * - flat, virus power (338.0 mW)
+     - 1.6%
+     - 6.58 mV, 0.548% at (1151, 1625) um
+     - 8.43 mV, 0.702% at (2026, 1690) um
+     - ``make ir-flat``, 0758ff9
+   * - flat, 1.25 times the virus power
+     - 2%
+     - 8.22 mV, 0.685%
+     - 10.53 mV, 0.878%
+     - ``make ir-flat-125``, 0758ff9
+
+The worst VSS point now lies in the spine's west half, at the east end of
+a row whose Metal1 rail (y = 1,689.4 um) ends at x = 2,038.6 um and is fed
+from the TopMetal1 strap at x = 1,902.8 um alone: the next VSS stack, at
+x = 2,052.8 um, starts one row higher. The maps of both rails before the
+jumpers (``t8e``, ``doc/images/ir_*_before_jumpers.png``) and on the final
+layouts (``doc/images/ir_*_vdd.png`` and ``ir_*_vss.png``) are made by
+``make ir-maps``.

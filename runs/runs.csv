@@ -68,3 +68,10 @@ t10b,tpg_top,008c1a2,ECO,0.218,0.000,0.056,0,,,"second round: sign-off slack, el
 e8,tpg_partition,5f97bb1,ECO,,,,0,,,"third round from e7: 439 leaf gates of five to eight registers split (clock_split.tcl, first form), setup and hold repair; sign-off sp9 (stopped once its timing was known): setup met, 76 clock leaf buffers over the fanout limit of 8; not used"
 e9,tpg_partition,3ae3b2d,ECO,0.043,0.000,0.018,0,0,,"third round from e7 again: 439 gates split and 88 clock buffers cloned for the fanout limit, 56 cells upsized, 23 hold buffers; the final partition; utilization 56.12%"
 sp10,tpg_partition,3ae3b2d,sign-off,0.043,0.000,0.018,,0,1113006,"on e9, --record: SIGNOFF PASS, 29 checks pass; clock spread 0.310 ns and latency 2.208 ns at slow, clock slew 138 ps at typ, 71.4 mW, IR 0.036%, 40,002 logic cells, mutants 27/30 and 17/20"
+st8,tpg_top,3ae3b2d,sign-off,0.218,0.000,0.050,,,,"on t10b with e9's views, stopped before DRC ended: macros (the top's partition LEF differs from the final one in VDD and VSS), LVS (its GDS held e7's partition) and IR (VSS 1.03% at (2032, 1689) um) fail; everything else passes"
+t10c,tpg_top,0758ff9,relink,,,,,,,"make top-relink on t10b: the four partitions on e9's final LEF, the earlier library removed, final database and GDS written again with e9's GDS; IR on it 0.687% (power and IR only); with the spine jumpers taken out of a copy the same analysis read 1.27%, so the jumpers stay"
+st9,tpg_top,0758ff9,sign-off,0.218,0.000,0.014,,0,,"on t10c with e9's views, --record: SIGNOFF PASS, 30 checks pass, levels included; 338 mW, IR VDD 0.50% and VSS 0.69% (estimate), mutants 28/30 and 18/20, clock latency 3.638 ns"
+f6,flat,0758ff9,flat timing,0.043,0.000,0.002,,,,"sp10 and st9 exports: every mode and corner passes; insertion 4.114 ns and skew 0.684 ns at slow, 1.936 and 0.349 ns at fast; hold margin at fast 2 ps"
+ir2,flat,0758ff9,IR,,,,,,,"make ir-flat on the final layouts, 338.0 mW: VDD 6.58 mV (0.548%) at (1151, 1625) um, VSS 8.43 mV (0.702%) at (2026, 1690) um"
+rp1,tpg_partition,0758ff9,release,0.043,0.000,0.018,,0,,"signoff run --release on e9: SIGNOFF PASS, 30 checks, record 20 of 20 within 2% of sp10; the kit's extra DRC rules left out (a release of over 10,000 cells)"
+rt1,tpg_top,0758ff9,release,0.218,0.000,0.014,,0,,"signoff run --release on t10c: SIGNOFF PASS, 31 checks, record 19 of 19 within 2% of st9; the kit's extra DRC rules left out"
