@@ -295,3 +295,9 @@ them over as well, so the script now clones every clock buffer over the
 limit beside each further cluster of at most 8 of its loads and looks at
 the level above again: 88 clones in two passes, none over. ``e9`` is that
 round, again from ``e7``.
+
+On ``e9`` the sign-off ``sp10`` passes the clock slew (138 ps at the
+typical corner, limit 150), the fanout limit and every other check. Over
+the 7,204 registers it reads a spread of 0.310 ns and a mean latency of
+2.208 ns at the slow corner, against 0.611 and 2.848 ns on ``e3``; the
+aim of 0.3 ns is missed by 10 ps.
