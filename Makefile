@@ -82,25 +82,35 @@ OWN_CHECKS := floorplan-final scan-shift-partition scan-shift-top bist-gate flat
 	ir-flat ir-flat-125 ir-maps tm2-spacing fourstate
 
 .PHONY: signoff signoff-partition signoff-top own-checks
+# The partition's sign-off runs beside the top's layout, once the top's
+# floorplan has given the supply sources of both levels. The hand-off views
+# come before the own checks, so that a failing check still leaves them.
 signoff:
 	$(MAKE) partition-final
 	$(MAKE) partition-routed-parasitics
 	$(MAKE) partition-eco
 	$(MAKE) partition-abstract
-	$(MAKE) top-final
-	$(MAKE) top-routed-parasitics
-	$(MAKE) top-eco
-	$(MAKE) top-relink
+	$(MAKE) top-floorplan
 	$(MAKE) power-sources
-	$(MAKE) signoff-partition
+	$(MAKE) -j 2 signoff-partition top-layout
 	$(MAKE) signoff-top
-	$(MAKE) -k own-checks
 	$(MAKE) handoff
+	$(MAKE) -k own-checks
 
+.PHONY: top-layout
+top-layout:
+	$(MAKE) -j 1 top-final
+	$(MAKE) -j 1 top-routed-parasitics
+	$(MAKE) -j 1 top-eco
+	$(MAKE) -j 1 top-relink
+
+# A full build moves the main figures, so both sign-offs renew
+# runs/signoff.csv (--record), which is then committed with the run.
+SIGNOFF_RECORD ?= --record
 signoff-partition:
-	$(SIGNOFF) run signoff/tpg_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/tpg_partition
+	$(SIGNOFF) run signoff/tpg_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tpg_partition
 
 signoff-top:
-	$(SIGNOFF) run signoff/tpg_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/tpg_top
+	$(SIGNOFF) run signoff/tpg_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tpg_top
 
 own-checks: $(OWN_CHECKS)

@@ -1,6 +1,6 @@
 # Implementation through placement on OpenROAD-flow-scripts, both levels
 
-FLOW_CORES ?= 8
+FLOW_CORES ?= 12
 FLOW_BUILD := $(CURDIR)/build/flow
 CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -247,7 +247,11 @@ partition-eco-second:
 partition-eco-third:
 	$(call partition_eco,$(ECO_SECOND_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco2/parasitics,$(ECO_THIRD_BUILD),,0.3,$(CURDIR)/flow/tpg_partition/clock_split.tcl,$(PARTITION_BUILD)/results/route.guide,)
 
-partition-eco: partition-eco-first partition-eco-second partition-eco-third
+# One round after the other, also under make -j
+partition-eco:
+	$(MAKE) -j 1 partition-eco-first
+	$(MAKE) -j 1 partition-eco-second
+	$(MAKE) -j 1 partition-eco-third
 
 # Timing ECO of the routed top, in two rounds, each against the sign-off's
 # extraction of the database before it, with the partition's views as in
@@ -303,7 +307,9 @@ top-eco-first:
 top-eco-second:
 	$(call top_eco,$(TOP_ECO_FIRST_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/top_eco1/parasitics,$(TOP_ECO_SECOND_BUILD),all)
 
-top-eco: top-eco-first top-eco-second
+top-eco:
+	$(MAKE) -j 1 top-eco-first
+	$(MAKE) -j 1 top-eco-second
 
 # The decoder loop on the partition's synthesized netlist (scripts/synth_loop.tcl)
 .PHONY: partition-synth-loop

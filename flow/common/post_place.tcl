@@ -7,6 +7,11 @@
 if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
     source $::env(LAYER_PARASITICS_FILE)
 }
+# Ties close together are shared (tie_share.tcl) where the level asks for it
+if {[info exists ::env(TIE_SHARE)] && $::env(TIE_SHARE)} {
+    source [file dirname [info script]]/tie_share.tcl
+    tie_share::run
+}
 if {$::env(PLACE_REPAIR)} {
     set_dont_use $::env(DONT_USE_CELLS)
     repair_timing_helper -setup

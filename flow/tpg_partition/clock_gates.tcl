@@ -140,6 +140,12 @@ foreach cluster [::leaf_clusters $free_sinks] {
 }
 utl::info FLW 981 "clock_gates.tcl: [llength $gates] gates, $clones clones, $index gates always on for [llength $free_sinks] registers"
 
+# The always-on gates' ties are shared like the registers' (post_place.tcl)
+if {[info exists ::env(TIE_SHARE)] && $::env(TIE_SHARE)} {
+    source [file dirname [info script]]/../common/tie_share.tcl
+    tie_share::run
+}
+
 global_connect
 detailed_placement
 

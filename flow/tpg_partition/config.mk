@@ -57,6 +57,10 @@ export PLACE_DENSITY ?= 0.55
 export PLACE_REPAIR ?= 1
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/post_place.tcl
+# Registers without a reset and the always-on leaf gates each got a tie cell
+# of their own: 4,122 ties, 1.13% of the core in run e9. Ties within 30 um
+# share one, up to the fanout limit of 8 (tie_share.tcl).
+export TIE_SHARE = 1
 export SCAN_CHAINS = clk=0,1,2,3
 export SCAN_ORDER = south
 
