@@ -11,6 +11,9 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
 if {[info exists ::env(TIE_SHARE)] && $::env(TIE_SHARE)} {
     source [file dirname [info script]]/tie_share.tcl
     tie_share::run
+    # The removed ties leave the estimated parasitics stale (EST-0104 in the
+    # repair that follows).
+    estimate_parasitics -placement
 }
 if {$::env(PLACE_REPAIR)} {
     set_dont_use $::env(DONT_USE_CELLS)

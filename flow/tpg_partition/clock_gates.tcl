@@ -144,6 +144,9 @@ utl::info FLW 981 "clock_gates.tcl: [llength $gates] gates, $clones clones, $ind
 if {[info exists ::env(TIE_SHARE)] && $::env(TIE_SHARE)} {
     source [file dirname [info script]]/../common/tie_share.tcl
     tie_share::run
+    # The removed ties leave the estimated parasitics stale (EST-0104 in the
+    # repair that follows).
+    estimate_parasitics -placement
 }
 
 global_connect
