@@ -79,7 +79,7 @@ floorplan-final:
 # CI.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := floorplan-final scan-shift-partition scan-shift-top bist-gate flat-timing \
-	ir-flat ir-flat-125 ir-maps tm2-spacing fourstate
+	ir-flat ir-flat-125 ir-taps ir-maps tm2-spacing fourstate
 
 .PHONY: signoff signoff-partition signoff-top own-checks
 # The partition's sign-off runs beside the top's layout, once the top's

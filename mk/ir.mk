@@ -33,7 +33,7 @@ IR_MAP_DIR ?= doc/images
 IR_FLAT_SETTINGS = --judged-volts $(IR_JUDGED_VOLTS) --config signoff/tpg_top.toml --power $(IR_TOP_POWER) \
 	--block-power tpg_partition=$(IR_PARTITION_POWER) --power-kind "$(IR_POWER_KIND)"
 
-.PHONY: ir-estimate ir-flat ir-flat-125 ir-levels ir-maps ir-bad tm2-spacing tm2-bad
+.PHONY: ir-estimate ir-flat ir-flat-125 ir-levels ir-maps ir-bad ir-taps ir-taps-bad tm2-spacing tm2-bad
 
 # Flat database of one analysis: $(call ir_flatten,FOLDER)
 ir_flatten = mkdir -p $(1) && $(IR_OPENROAD) -python scripts/ir/flatten.py --top $(IR_TOP_ODB) \
@@ -103,6 +103,41 @@ ir-bad:
 	grep -q "^FAIL VDD" $(IR_BUILD)/bad/result.txt && grep -q "^FAIL VSS" $(IR_BUILD)/bad/result.txt && test $$status -eq 1 \
 	  || { echo "ir-bad: the damaged grid was not failed on both rails (status $$status)"; exit 1; }
 	@echo "ir-bad: the flat analysis fails the damaged grid, as it must"
+
+# Current of each of the top's supply taps at the virus power, from the flat
+# analysis with its branch currents. A drop over the limit is ir-flat's
+# verdict, so here only an analysis that cannot run stops the target.
+IR_TAPS := $(IR_BUILD)/taps
+IR_TAP_CHECK = $(IR_PYTHON) scripts/ir/tap_currents.py --taps 5 --tolerance 2
+
+ir-taps:
+	$(call ir_flatten,$(IR_TAPS))
+	status=0; $(IR_PYTHON) scripts/ir/ir_drop.py --odb $(IR_TAPS)/flat.odb --flat $(IR_TAPS)/flat.odb.json \
+	  $(IR_FLAT_SETTINGS) --limit 1.6 --currents --label taps-$(IR_RUN) --out $(IR_TAPS) || status=$$?; \
+	test $$status -le 1
+	$(IR_TAP_CHECK) --analysis $(IR_TAPS) --config signoff/tpg_top.toml --tsv $(IR_TAPS)/taps.tsv
+
+# Negative cases on the analysis of ir-taps: a list with one VDD tap left out
+# must fail the count and the sum, and a damaged current file or a folder
+# without an analysis must not run.
+IR_TAPS_BAD := $(IR_BUILD)/taps_bad
+
+ir-taps-bad:
+	$(IR_PYTHON) tests/cases/ir_taps_bad/damage.py --analysis $(IR_TAPS) --config signoff/tpg_top.toml --out $(IR_TAPS_BAD)
+	set -o pipefail; status=0; $(IR_TAP_CHECK) --analysis $(IR_TAPS) --config $(IR_TAPS_BAD)/sources.toml \
+	  --tsv $(IR_TAPS_BAD)/left_out.tsv | tee $(IR_TAPS_BAD)/left_out.txt || status=$$?; \
+	grep -q "^FAIL VDD: the list gives 4 taps" $(IR_TAPS_BAD)/left_out.txt && grep -q "^FAIL VDD: 4 taps give" $(IR_TAPS_BAD)/left_out.txt \
+	  && grep -q "^PASS VSS: 5 taps give" $(IR_TAPS_BAD)/left_out.txt && test $$status -eq 1 && test ! -e $(IR_TAPS_BAD)/left_out.tsv \
+	  || { echo "ir-taps-bad: the list without a tap was not failed (status $$status)"; exit 1; }
+	set -o pipefail; status=0; $(IR_TAP_CHECK) --analysis $(IR_TAPS_BAD)/damaged --config signoff/tpg_top.toml \
+	  --tsv $(IR_TAPS_BAD)/damaged.tsv | tee $(IR_TAPS_BAD)/damaged.txt || status=$$?; \
+	grep -q "^TAPS CANNOT RUN: cannot parse line [0-9]* of .*VDD.current.csv" $(IR_TAPS_BAD)/damaged.txt && test $$status -eq 2 \
+	  || { echo "ir-taps-bad: the damaged current file was not refused (status $$status)"; exit 1; }
+	set -o pipefail; status=0; $(IR_TAP_CHECK) --analysis $(IR_TAPS_BAD)/empty --config signoff/tpg_top.toml \
+	  --tsv $(IR_TAPS_BAD)/empty.tsv | tee $(IR_TAPS_BAD)/empty.txt || status=$$?; \
+	grep -q "^TAPS CANNOT RUN: no .*run.json" $(IR_TAPS_BAD)/empty.txt && test $$status -eq 2 \
+	  || { echo "ir-taps-bad: the folder without an analysis was not refused (status $$status)"; exit 1; }
+	@echo "ir-taps-bad: the tap check fails the missing tap, the damaged file and the missing analysis, as it must"
 
 # TopMetal2 spacing beside wide lines, on the final GDS of each level
 GDS ?= build/flow/tpg_top_eco2/results/6_final.gds

@@ -142,5 +142,20 @@ foreach {name points} $::env(IR_SOURCES) {
     }
     $pin setPlacementStatus FIRM
 
-    analyze_power_grid -net $name -voltage_file $::env(IR_OUT)/$name.voltage.csv
+    # Branch currents and the source squares, for the tap currents
+    if {[info exists ::env(IR_CURRENTS)] && $::env(IR_CURRENTS) eq "1"} {
+        set units [$block getDbUnitsPerMicron]
+        set record [open $::env(IR_OUT)/$name.sources.tsv w]
+        puts $record [join {layer x_min_um y_min_um x_max_um y_max_um} \t]
+        foreach source $sources {
+            lassign $source layer left low right high
+            set corners [lmap value [list $left $low $right $high] {format %.4f [expr {double($value) / $units}]}]
+            puts $record [join [list [$layer getName] {*}$corners] \t]
+        }
+        close $record
+        analyze_power_grid -net $name -voltage_file $::env(IR_OUT)/$name.voltage.csv \
+            -enable_em -em_outfile $::env(IR_OUT)/$name.current.csv
+    } else {
+        analyze_power_grid -net $name -voltage_file $::env(IR_OUT)/$name.voltage.csv
+    }
 }

@@ -137,12 +137,14 @@ def main():
     parser.add_argument("--judged-volts", type=float, default=1.08, help="supply that the percentage is taken of")
     parser.add_argument("--power-kind", default="sign-off", help="where the powers come from, for the record")
     parser.add_argument("--label", required=True, help="name of the run, for the record and the maps")
+    parser.add_argument("--currents", action="store_true",
+                        help="also write each net's branch currents and source squares, for tap_currents.py")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for old in [*out.glob("*.voltage.csv"), out / "run.json"]:
+    for old in [*out.glob("*.voltage.csv"), *out.glob("*.current.csv"), *out.glob("*.sources.tsv"), out / "run.json"]:
         old.unlink(missing_ok=True)
     try:
         if not Path(args.odb).is_file():
@@ -163,6 +165,7 @@ def main():
             "IR_SOURCES": " ".join("%s {%s}" % (net, " ".join("{%s %s %s}" % tuple(point) for point in sources.get(net, [])))
                                    for net in nets),
             "IR_OUT": str(out.resolve()),
+            "IR_CURRENTS": "1" if args.currents else "",
         }
         started = time.time()
         log = out / "analyze.log"
@@ -183,6 +186,9 @@ def main():
             drop, row = worst(out / f"{net}.voltage.csv", supply, net == "VSS")
             results[net] = {"drop_mv": 1e3 * drop, "pct": 100 * drop / args.judged_volts, "pct_of_supply": 100 * drop / supply,
                             "at": row["Instance"], "x_um": float(row["X location"]), "y_um": float(row["Y location"])}
+            for written in [f"{net}.current.csv", f"{net}.sources.tsv"] if args.currents else []:
+                if not (out / written).is_file():
+                    raise CannotRun(f"analyze_power_grid wrote no {out / written}")
     except (CannotRun, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"IR CANNOT RUN {args.label}: {error}")
         return 2
