@@ -200,6 +200,7 @@ ECO_SECOND_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco2
 ECO_THIRD_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco
 PARTITION_LEAF_SIZE := $(shell sed -n 's/^export CLOCK_LEAF_SIZE = //p' $(CURDIR)/flow/tpg_partition/config.mk)
 
+comma := ,
 PARTITION_ROUTING = FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CURDIR)/flow/common \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 METAL3_ADJUSTMENT=0.5 UPPER_ADJUSTMENT=0.15
 # $(call partition_eco,FROM_ODB,SPEF_FOLDER,BUILD,BEFORE_FILL,SETUP_MARGIN,PRE_REPAIR,GUIDES,SEQUENCE)
@@ -243,9 +244,14 @@ partition-eco-second:
 
 # The third round splits the leaf clock gates that drive more registers
 # than the tree step's bound (clock_split.tcl), which the clock slew limit
-# at the typical corner asks for, and repairs setup and hold again.
+# at the typical corner asks for, and repairs setup and hold again. It
+# starts from the database's own guides, which the earlier rounds kept up to
+# date, and repairs setup by sizing and pin swaps only: on the flow's guide
+# file, whose nets the first two rounds had changed, a buffer move stopped
+# the clean build's third round (RSZ-0074, a net with routes to 1 of its 8
+# pins).
 partition-eco-third:
-	$(call partition_eco,$(ECO_SECOND_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco2/parasitics,$(ECO_THIRD_BUILD),,0.3,$(CURDIR)/flow/tpg_partition/clock_split.tcl,$(PARTITION_BUILD)/results/route.guide,)
+	$(call partition_eco,$(ECO_SECOND_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco2/parasitics,$(ECO_THIRD_BUILD),,0.3,$(CURDIR)/flow/tpg_partition/clock_split.tcl,db,sizeup$(comma)swap)
 
 # One round after the other, also under make -j
 partition-eco:
