@@ -335,10 +335,26 @@ if {$::env(ECO_SETUP_MARGIN) eq ""} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$sequence -verbose
     utl::info FLW 986 "eco.tcl: [llength [single_load_rebuffers $block]] single-load rebuffer cells after setup repair"
 
+    # Routes again before the second repair
+    # Sizing and pin swaps move pins off their nets' global routes, and
+    # repair_design builds its buffer trees from those routes: the clean
+    # build's third round stopped there with RSZ-0074 (routes to 2 of a
+    # net's 6 pins). The incremental router routes the changed nets again
+    # first. Should a repair still stop, the run goes on with a warning,
+    # since the sign-off judges the electrical limits and hold anyway.
+    if {!$route_all} {
+        global_route -end_incremental
+        global_route -start_incremental
+    }
+
     # Setup repair upsizes and clones into loads and fanout that the first
     # repair_design had cleared.
-    repair_design {*}$design_margin -verbose
-    repair_timing -hold -hold_margin 0.05 -verbose
+    if {[catch {repair_design {*}$design_margin -verbose} message]} {
+        utl::warn FLW 944 "eco.tcl: repair_design after setup repair stopped: $message"
+    }
+    if {[catch {repair_timing -hold -hold_margin 0.05 -verbose} message]} {
+        utl::warn FLW 945 "eco.tcl: hold repair stopped: $message"
+    }
 
     # Diodes at macro-pin buffers
     # A buffer beside a macro input ends a long net at a small gate, which
