@@ -197,7 +197,8 @@ ECO_FAST_LIBS = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(SRAM_NAMES),$(SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib)
 ECO_FIRST_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco1
 ECO_SECOND_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco2
-ECO_THIRD_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco
+ECO_THIRD_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco3
+ECO_FOURTH_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco
 PARTITION_LEAF_SIZE := $(shell sed -n 's/^export CLOCK_LEAF_SIZE = //p' $(CURDIR)/flow/tpg_partition/config.mk)
 
 comma := ,
@@ -224,7 +225,8 @@ partition_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	  CLOCK_LEAF_SIZE=$(PARTITION_LEAF_SIZE) openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
 	$(call orfs,tpg_partition,$(3),do-6_report do-gds)
 
-.PHONY: partition-routed-parasitics partition-eco partition-eco-first partition-eco-second partition-eco-third
+.PHONY: partition-routed-parasitics partition-eco partition-eco-first partition-eco-second partition-eco-third \
+	partition-eco-fourth
 partition-routed-parasitics:
 	rm -rf build/signoff/partition_routed
 	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(PARTITION_BUILD)/results --only parasitics \
@@ -252,12 +254,35 @@ partition-eco-second:
 # pins).
 partition-eco-third:
 	$(call partition_eco,$(ECO_SECOND_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco2/parasitics,$(ECO_THIRD_BUILD),,0.3,$(CURDIR)/flow/tpg_partition/clock_split.tcl,db,sizeup$(comma)swap)
+	rm -rf build/signoff/partition_eco3
+	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(ECO_THIRD_BUILD)/results --only parasitics \
+	  --out build/signoff/partition_eco3
+
+# The fourth round fixes what the third left over its slew limits, found by
+# the timer on the sign-off's extraction (slew_list.tcl): a register clock
+# pin over 145 ps at the typical corner gets its leaf gate split, and a
+# macro input over its limit at the slow corner a buffer beside it
+# (slew_fixes.tcl). The clean build's third round left four clock pins at
+# 153 ps and one SRAM input at 0.66 ns against 0.60.
+SLEW_LIST := $(FLOW_BUILD)/slew_list/pins.txt
+partition-eco-fourth:
+	rm -rf $(dir $(SLEW_LIST)) && mkdir -p $(dir $(SLEW_LIST)) && touch $(SLEW_LIST)
+	for corner in typ slow; do \
+	  spef=$$(ls $(CURDIR)/build/signoff/partition_eco3/parasitics/$${corner}_*.spef) && \
+	  $(call openroad,flow/tpg_partition/slew_list.tcl,SLEW_ODB=$(ECO_THIRD_BUILD)/results/6_final.odb \
+	    SLEW_SDC=$(CURDIR)/constraints/tpg_partition/func.sdc SLEW_CORNER=$$corner SLEW_SPEF=$$spef \
+	    SLEW_LIST=$(SLEW_LIST)) > $(dir $(SLEW_LIST))/$$corner.log 2>&1 || { tail -3 $(dir $(SLEW_LIST))/$$corner.log; exit 1; }; \
+	done
+	cat $(SLEW_LIST)
+	export SLEW_LIST=$(SLEW_LIST); \
+	$(call partition_eco,$(ECO_THIRD_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco3/parasitics,$(ECO_FOURTH_BUILD),,0.05,$(CURDIR)/flow/tpg_partition/slew_fixes.tcl,db,sizeup$(comma)swap)
 
 # One round after the other, also under make -j
 partition-eco:
 	$(MAKE) -j 1 partition-eco-first
 	$(MAKE) -j 1 partition-eco-second
 	$(MAKE) -j 1 partition-eco-third
+	$(MAKE) -j 1 partition-eco-fourth
 
 # Timing ECO of the routed top, in two rounds, each against the sign-off's
 # extraction of the database before it, with the partition's views as in
