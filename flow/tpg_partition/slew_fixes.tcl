@@ -23,10 +23,11 @@ close $stream
 # Leaf gates of the listed clock pins
 set gates {}
 foreach name $clock_pins {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
         utl::error FLW 908 "slew_fixes.tcl: no pin $name"
     }
+    set iterm [sta::sta_to_db_pin $pin]
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] getMaster] ne $gate_master} {
         utl::error FLW 909 "slew_fixes.tcl: $name is not driven by a leaf clock gate"
@@ -81,10 +82,11 @@ utl::info FLW 925 "slew_fixes.tcl: [llength $gates] leaf gates split for [llengt
 set buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0]
 set buffers 0
 foreach name $data_pins {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
         utl::error FLW 908 "slew_fixes.tcl: no pin $name"
     }
+    set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} {
         utl::error FLW 926 "slew_fixes.tcl: $name is not a macro input, and no fix is written for it"
@@ -98,7 +100,7 @@ foreach name $data_pins {
         [expr {$pin_x - [$box xMin]}] [list [expr {$x - 12.0}] $y] \
         [expr {[$box xMax] - $pin_x}] [list [expr {$x + 12.0}] $y]]
     set location [lindex [lsort -real -stride 2 -index 0 $edges] 1]
-    insert_buffer -load_pins [get_pins $name] -buffer_cell $buffer_cell -location $location \
+    insert_buffer -load_pins $pin -buffer_cell $buffer_cell -location $location \
         -buffer_name eco_slew_buffer_$buffers -net_name eco_slew_net_$buffers
     incr buffers
 }
