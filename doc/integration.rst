@@ -10,11 +10,14 @@ formats and registers are given in the interface document and the behaviour
 in the specification.
 
 Both levels pass their own sign-off on the final layouts, the partition in
-run ``sp10`` and the top in run ``st9`` (SIGNOFF PASS), and flat timing
-``f6`` over both passes. The block as a whole is not yet signed off: one
-clean ``make signoff`` has not been run and the partition's utilization is
-over its target (see the end). The figures below come from those runs and
-from ``make handoff`` on the same layouts.
+run ``sp12`` and the top in run ``st10`` (SIGNOFF PASS), and flat timing
+``f7`` over both passes. The layouts come from the clean build ``cb1``, in
+which ``make signoff``'s targets rebuilt both levels from an empty build
+folder (with the stops and fixes that the run's record lists), and the
+flow's last change for them is commit b943723. The project's own checks
+pass on the same layouts, the partition's utilization included (see the
+end). The figures below come from those runs and from ``make handoff`` on
+the same layouts.
 
 Views
 -----
@@ -37,7 +40,7 @@ The partition's folder is there for a rebuild of the top.
      - the netlist, antenna diodes included, so that it pairs with the SPEF
        and matches the GDS
    * - ``tpg_top_slow.spef``, ``_typ``, ``_fast``
-     - the sign-off's extraction at each corner (run ``st9``)
+     - the sign-off's extraction at each corner (run ``st10``)
    * - ``tpg_top_slow.lib``, ``_typ``, ``_fast``
      - the timing view of each corner, each written in a session of its own
    * - ``tpg_top_slow.latency``, ``_typ``, ``_fast``
@@ -56,7 +59,7 @@ the functional ones, and they hold the block's own clock latency in their
 arcs, so chip timing with them needs no latency of its own for the block. The
 partitions enter them through the partition's own views, which come from the
 flow's extraction of the partition, so arcs that reach into a partition are
-estimates. Flat timing ``f6`` covers the paths inside the partitions.
+estimates. Flat timing ``f7`` covers the paths inside the partitions.
 
 OpenSTA reads the activity with ``read_saif -scope TOP/tpg_tb/dut``, and
 its README gives the window and how the run was made.
@@ -175,12 +178,14 @@ The specification's limits set the stream, primitive and APB figures. The
 scan ports keep the streams' budget in the functional mode because the idle
 chains still reach the scan flops' data pins.
 
-The latencies below were measured on the final top with the sign-off's
-extraction of each corner, one corner a session, by
-``scripts/port_latency.tcl`` (``make handoff``, layout and extraction of
-``st9``). Each register counts midway between its early and late arrival with
-the 5% derates, from the clock pin with its ``sg13g2_buf_4`` driver. The
-means over all registers are the ones that ``st9`` reports.
+The latencies below are taken from the hand-off's latency files
+(``tpg_top_slow.latency``, ``_typ``, ``_fast``), which
+``scripts/port_latency.tcl`` measured on the final top with the sign-off's
+extraction of each corner, one corner a session (``make handoff``, layout
+and extraction of ``st10``). Each register counts midway between its early
+and late arrival with the 5% derates, from the clock pin with its
+``sg13g2_buf_4`` driver. The means over all registers agree with the clock
+arrivals that ``st10`` reports to the last digit given.
 
 .. list-table::
    :header-rows: 1
@@ -191,37 +196,37 @@ means over all registers are the ones that ``st9`` reports.
      - ``clk``, east stream registers (ns)
      - ``pclk``, mean over all 87 registers (ns)
    * - slow (1.08 V, 125 C)
-     - 3.638
-     - 3.491 to 3.532
-     - 3.667 to 3.769
+     - 3.463
+     - 3.318 to 3.354
+     - 3.503 to 3.583
      - 0.552
    * - typical (1.20 V, 25 C)
-     - 2.368
-     - 2.263 to 2.293
-     - 2.389 to 2.458
-     - 0.353
+     - 2.257
+     - 2.152 to 2.181
+     - 2.289 to 2.330
+     - 0.351
    * - fast (1.32 V, -40 C)
-     - 1.679
-     - 1.602 to 1.626
-     - 1.694 to 1.745
-     - 0.239
+     - 1.601
+     - 1.522 to 1.549
+     - 1.624 to 1.653
+     - 0.235
 
 The neighbours on the stream and APB ports must be clocked at this latency.
 If the chip's clock reaches the ``clk`` pin at time T, the deserializers'
-registers should see the same edge at about T + 3.64 ns at the slow corner
-and T + 1.68 ns at the fast one, and the primitive sink's registers likewise.
+registers should see the same edge at about T + 3.46 ns at the slow corner
+and T + 1.60 ns at the fast one, and the primitive sink's registers likewise.
 The latency grows by a factor of 2.2 from fast to slow, so a neighbour's
 tree should be built from similar buffers and wire to keep that ratio. A
 neighbour clocked at the pin arrival instead would miss hold on the stream
-inputs by about 3.6 ns at the slow corner, because their minimum input delay
+inputs by about 3.5 ns at the slow corner, because their minimum input delay
 is 0.0 ns from the mean arrival. A primitive sink clocked that way would
-likewise lose about 3.6 ns of its 3.4 ns budget. The APB master is balanced to
+likewise lose about 3.5 ns of its 3.4 ns budget. The APB master is balanced to
 the ``pclk`` figures in the same way. The scan ports need no balance at the
 25 MHz tester clock.
 
-Inside the block, flat timing ``f6`` gives an insertion delay of 4.114 ns at
-slow and 1.936 ns at fast over every register of both levels, and a skew of
-0.684 ns at slow and 0.349 ns at fast.
+Inside the block, flat timing ``f7`` gives an insertion delay of 3.937 ns at
+slow and 1.855 ns at fast over every register of both levels, and a skew of
+0.523 ns at slow and 0.266 ns at fast.
 
 Supply
 ------
@@ -229,15 +234,15 @@ Supply
 Five VDD and five VSS taps on TopMetal2 lie along the north and south edges.
 Each tap is 100 um of the rail's outermost TopMetal2 strap and must be fed
 there from the chip's ring. The straps are 20 um wide at an 80 um pitch for
-each rail and run the full width of the core. The currents below are those
-of the top's static analysis in ``st5`` (an earlier top with the earlier
-partition, at 349.1 mW at the typical corner, 1.20 V), summed over the grid
-branches that leave each tap. They have not been measured again on the
-final layouts, whose virus power is 338.0 mW (``st9``), so each is an
-estimate to be scaled by about 0.97, and the split between taps may differ.
-In that analysis each partition draws the power of its own run as a whole
-and not cell by cell. At 1.25 times the virus power each current is 1.25
-times larger.
+each rail and run the full width of the core. The currents below were
+measured on the final layouts at the virus power of ``st10`` (331.8 mW at
+the typical corner, 1.20 V) by ``make ir-taps`` from commit b943723. Each
+is the sum of the branch currents that leave the tap's source squares (where
+the solver holds the grid at the supply) in the flat analysis, and the five
+taps of a rail must add up to the rail's current within 2%. In that analysis
+every cell and SRAM of both levels draws the power that the sign-off found
+for it, with the partition's figures for each copy. At 1.25 times the virus
+power each current is 1.25 times larger.
 
 .. list-table::
    :header-rows: 1
@@ -251,56 +256,57 @@ times larger.
      - north
      - 3,493.78 to 3,513.78
      - 305 to 405
-     - 47.6
+     - 43.07
    * - VSS
      - north
      - 3,453.78 to 3,473.78
      - 1,015 to 1,115
-     - 77.8
+     - 64.12
    * - VDD
      - north
      - 3,493.78 to 3,513.78
      - 1,725 to 1,825
-     - 53.1
+     - 56.49
    * - VSS
      - north
      - 3,453.78 to 3,473.78
      - 2,435 to 2,535
-     - 81.1
+     - 67.43
    * - VDD
      - north
      - 3,493.78 to 3,513.78
      - 3,145 to 3,245
-     - 41.8
+     - 46.53
    * - VSS
      - south
      - 13.78 to 33.78
      - 305 to 405
-     - 39.6
+     - 46.08
    * - VDD
      - south
      - 53.78 to 73.78
      - 1,015 to 1,115
-     - 75.4
+     - 66.17
    * - VSS
      - south
      - 13.78 to 33.78
      - 1,725 to 1,825
-     - 48.1
+     - 54.05
    * - VDD
      - south
      - 53.78 to 73.78
      - 2,435 to 2,535
-     - 73.1
+     - 64.28
    * - VSS
      - south
      - 13.78 to 33.78
      - 3,145 to 3,245
-     - 44.4
+     - 44.84
 
-Each rail drew 291 mA in all in ``st5``; at the final 338.0 mW it is 282 mA. The ring must hold the taps at the supply,
-because the block's drop budget counts from them and the ring's own drop is
-outside it.
+Each rail carries 276.5 mA in all (331.8 mW at 1.20 V), and the five taps
+of either rail add up to it within 0.1 mA. The ring must hold the taps at
+the supply, because the block's drop budget counts from them and the ring's
+own drop is outside it.
 
 The specification allows 2% of static drop per rail at 1.25 times the
 virus power, which is 1.6% at the virus power itself. The two levels share
@@ -317,25 +323,25 @@ state.
      - Run
    * - partition alone, fed where the top's straps cross it
      - 0.6%
-     - 0.03%
-     - 0.04%
-     - ``sp10``
+     - 0.062%
+     - 0.051%
+     - ``sp12``
    * - top alone, fed at the taps (estimate, partitions drawing their
        power as a whole)
      - 1.0%
      - 0.50%
-     - 0.69%
-     - ``st9``
+     - 0.55%
+     - ``st10``
    * - both levels flat, at the virus power
      - 1.6%
-     - 0.548%
-     - 0.702%
-     - ``make ir-flat`` from commit 0758ff9, on the ``sp10`` and ``st9``
-       layouts and powers
+     - 0.491%
+     - 0.560%
+     - ``make ir-flat`` (``ir3``) from commit b943723, on the ``sp12`` and
+       ``st10`` layouts and powers
    * - both levels flat, at 1.25 times the virus power
      - 2.0%
-     - 0.685%
-     - 0.878%
+     - 0.614%
+     - 0.700%
      - ``make ir-flat-125``, as above
 
 The top's own analysis does not conduct through the partitions' TopMetal1
@@ -423,8 +429,9 @@ held at 0.
 
 That makes 32,760 flops in all, every flop of both levels. A full load of
 the longest chain takes 1,801 x 40 ns = 72 us. The shift simulation of the
-final netlists passes every chain (``make scan-shift-top`` from commit
-0758ff9, on the layouts of ``sp10`` and ``st9``).
+final netlists passes every chain (``make scan-shift-partition`` and
+``make scan-shift-top`` from commit b943723, on the layouts of ``sp12`` and
+``st10``).
 
 Memory BIST
 -----------
@@ -445,29 +452,21 @@ buffer, lane 1 channel state), and bits 16 and 17 to the low and high words
 of the output FIFO. A start while the block is not idle is refused with
 ``apb_pslverr``. The end of BIST clears the channel state, so the next run
 starts every channel afresh. The bench's ``bist`` run passes on the final
-netlists of both levels (``make bist-gate`` from commit 0758ff9).
+netlists of both levels (``make bist-gate`` from commit b943723).
 
 Known limits
 ------------
 
-One item of the project's own checks stands in ``signoff/pending``:
+The partition's utilization on the final layout, the last item that
+``signoff/pending`` listed, is 55.09% in ``sp12`` (55.1% in
+``make floorplan-final`` on ``e13``), within the target of 53% +- 3%.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Run
-   * - partition utilization on the final layout
-     - 56.12% against 53% +- 3%
-     - ``make floorplan-final`` on ``e9``
-
-Setup passes at every corner at both levels (+0.043 ns at slow in
-``sp10``, +0.218 ns in ``st9``, +0.043 ns flat in ``f6``), and so does hold,
-by +0.018 ns in ``sp10``, +0.014 ns in ``st9`` and +0.002 ns flat at the
-fast corner in ``f6``, which leaves the chip little hold margin on paths
-inside the block. The final layouts were built stage by stage, and one
-clean ``make signoff`` has not reproduced them. The kit's extra DRC
-rules were not run at either level. The activity SAIF comes from a
-simulation without cell delays, so it leaves glitches out, as the sign-off's
-power does.
+Setup passes at every corner at both levels (+0.016 ns at slow in
+``sp12``, +0.099 ns in ``st10``, +0.016 ns flat in ``f7``), and so does
+hold, by +0.053 ns in ``sp12``, +0.045 ns in ``st10`` and +0.045 ns flat at
+the fast corner in ``f7``. The clean build did not go through in one piece.
+It stopped five times, and each time the cause was fixed and committed and
+the build went on with the next targets in the same folder
+(``runs/clean_build.rst``). The kit's extra DRC rules were not run at
+either level. The activity SAIF comes from a simulation without cell delays,
+so it leaves glitches out, as the sign-off's power does.

@@ -6,7 +6,7 @@ We cloned the repository into a folder of its own, gave it an empty
 (``FLOW_CORES``) and the sign-off at 8 (``SIGNOFF_JOBS``). The first start,
 at 23afa0a, stopped ten minutes in, and we started again from an empty
 folder at d736d67. The build is run
-``c1``. Its partition is ``p13`` with ECO rounds ``e10`` to ``e13``, its top
+``cb1``. Its partition is ``p13`` with ECO rounds ``e10`` to ``e13``, its top
 ``t11`` with rounds ``t11a`` and ``t11b`` and the relink ``t11c``, and its
 sign-off runs are ``sp11`` and ``sp12`` (partition) and ``st10`` (top).
 

@@ -75,7 +75,7 @@ f6,flat,0758ff9,flat timing,0.043,0.000,0.002,,,,"sp10 and st9 exports: every mo
 ir2,flat,0758ff9,IR,,,,,,,"make ir-flat on the final layouts, 338.0 mW: VDD 6.58 mV (0.548%) at (1151, 1625) um, VSS 8.43 mV (0.702%) at (2026, 1690) um"
 rp1,tpg_partition,0758ff9,release,0.043,0.000,0.018,,0,,"signoff run --release on e9: SIGNOFF PASS, 30 checks, record 20 of 20 within 2% of sp10; the kit's extra DRC rules left out (a release of over 10,000 cells)"
 rt1,tpg_top,0758ff9,release,0.218,0.000,0.014,,0,,"signoff run --release on t10c: SIGNOFF PASS, 31 checks, record 19 of 19 within 2% of st9; the kit's extra DRC rules left out"
-c1,both,d736d67,clean build,,,,,,,"make signoff's targets from an empty build folder in a clone of its own, FLOW_CORES 12 and SIGNOFF_JOBS 8, started at d736d67 after a first start at 23afa0a had stopped in placement; four more stops, each fixed and the build continued at the fixing commit up to b943723 (runs/clean_build.rst)"
+cb1,both,d736d67,clean build,,,,,,,"make signoff's targets from an empty build folder in a clone of its own, FLOW_CORES 12 and SIGNOFF_JOBS 8, started at d736d67 after a first start at 23afa0a had stopped in placement; four more stops, each fixed and the build continued at the fixing commit up to b943723 (runs/clean_build.rst)"
 p13,tpg_partition,d736d67,detailed route,-0.267,-8.0,,0,0,1455204,"leaves of four at the tree, shared ties (1,072 of 4,122 left); our timing of the sign-off's extraction at the first ECO round's start: 96 endpoints miss; the first start at 23afa0a stopped in placement on EST-0104"
 e10,tpg_partition,d736d67,ECO,0.062,0.000,0.050,0,,1463603,"first round on p13 (margin 0.05): 19 cells upsized, 35 pin swaps, 86 hold buffers, 1,452 nets routed again; figures are the round's own"
 e11,tpg_partition,d736d67,ECO,0.229,0.000,,0,,1464234,"second round (margin 0.3): 156 cells upsized, 162 pin swaps, no hold miss; sign-off extraction at the third round's start read -0.026 ns on 161 endpoints"
@@ -90,7 +90,7 @@ t11c,tpg_top,b943723,relink,,,,,,,"make top-relink on t11b: the partitions on e1
 st10,tpg_top,b943723,sign-off,0.099,0.000,0.045,,0,,"on t11c with e13's views, --record: SIGNOFF PASS, 29 checks pass, levels included; 331.8 mW, IR 0.552% (estimate), mutants 28/30 and 18/20"
 f7,flat,b943723,flat timing,0.016,0.000,0.045,,,,"sp12 and st10 exports: every mode and corner passes; insertion 3.937 ns and skew 0.523 ns at slow, 1.855 and 0.266 ns at fast"
 rp2,tpg_partition,b943723,release,0.016,0.000,0.053,,0,,"signoff run --release on e13: SIGNOFF PASS, 29 checks; the kit's extra DRC rules left out (a release of over 10,000 cells)"
-ir3,flat,b943723,IR,,,,,,,"make ir-flat and ir-flat-125 on c1's layouts, 331.8 mW: VDD 5.90 mV (0.491%) at (1587, 1595) um, VSS 6.72 mV (0.560%) at (2017, 1697) um; at 1.25 times VDD 0.614%, VSS 0.700%"
-taps1,flat,b943723,IR,,,,,,,"make ir-taps on c1's layouts: taps 43.07 to 67.43 mA, each rail's five add up to 276.54 mA (+0.00%); on t10c with e9 the same method gave 44.48 to 67.61 mA and 281.66 mA"
-own3,both,b943723,own checks,,,,,,,"on c1's layouts: floorplan-final (utilization 55.1%), scan shift of both levels, bist-gate, flat timing, ir-flat, ir-flat-125, ir-taps, ir-maps, tm2-spacing and fourstate all pass"
+ir3,flat,b943723,IR,,,,,,,"make ir-flat and ir-flat-125 on cb1's layouts, 331.8 mW: VDD 5.90 mV (0.491%) at (1587, 1595) um, VSS 6.72 mV (0.560%) at (2017, 1697) um; at 1.25 times VDD 0.614%, VSS 0.700%"
+taps1,flat,b943723,IR,,,,,,,"make ir-taps on cb1's layouts: taps 43.07 to 67.43 mA, each rail's five add up to 276.54 mA (+0.00%); on t10c with e9 the same method gave 44.48 to 67.61 mA and 281.66 mA"
+own3,both,b943723,own checks,,,,,,,"on cb1's layouts: floorplan-final (utilization 55.1%), scan shift of both levels, bist-gate, flat timing, ir-flat, ir-flat-125, ir-taps, ir-maps, tm2-spacing and fourstate all pass"
 rt2,tpg_top,b943723,release,0.099,0.000,0.045,,0,,"signoff run --release on t11c: SIGNOFF PASS, 30 checks; the kit's extra DRC rules left out"

@@ -32,7 +32,7 @@ its clock tree by level are in `doc/images/`, made by `make pictures`.
 
 ## Targets and results
 
-The design is **signed off** on the layouts of the clean build `c1`: the
+The design is **signed off** on the layouts of the clean build `cb1`: the
 partition's run `sp12` ends SIGNOFF PASS with 28 checks passing and the
 top's run `st10` ends SIGNOFF PASS with 29, the levels check included, and
 `signoff run --release` passes at both levels (`rp2`, `rt2`). Every project
@@ -42,7 +42,7 @@ the virus power and at 1.25 times it, the supply tap currents, scan shift,
 memory BIST on the final netlists, the four-state check and the TopMetal2
 spacing rule. `signoff/pending` is empty and has been removed.
 
-The final layouts come from the clean build `c1` (`runs/clean_build.rst`):
+The final layouts come from the clean build `cb1` (`runs/clean_build.rst`):
 the repository cloned into a folder of its own with an empty `build/`, and
 `make signoff`'s targets run there in order. A first start at commit
 23afa0a stopped in placement on a tool error after the tie sharing and was
@@ -152,7 +152,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 rests on the clean build `c1` (`runs/clean_build.rst`) and on
+Release 1.0 rests on the clean build `cb1` (`runs/clean_build.rst`) and on
 commit b943723, the flow's last change for its layouts: the partition
 `e13` (build/flow/tpg_partition_eco) and the top `t11c`
 (build/flow/tpg_top_eco2), signed off by `sp12` and `st10`. `signoff run
@@ -160,7 +160,7 @@ commit b943723, the flow's last change for its layouts: the partition
 SIGNOFF PASS: the partition's run `rp2` with 29 checks and the top's run
 `rt2` with 30, each comparing its figures with the record that `sp12` and
 `st10` wrote. Both left out the kit's extra DRC rules, as a release of
-over 10,000 cells does. Note that `c1` went on after stops at the commits
+over 10,000 cells does. Note that `cb1` went on after stops at the commits
 that fixed them, so the release does not rest on one uninterrupted `make
 signoff`; that run has not been made at b943723.
 
