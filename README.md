@@ -51,10 +51,10 @@ started again from nothing at d736d67. That build stopped four more times
 third round's slew misses at sign-off); each time the cause was fixed and
 committed, and the build went on with the next targets in the same folder
 at the new commit. The partition is run `p13` with four ECO rounds, `e10`
-to `e13` (build/flow/tpg_partition_eco), and the top is run `t11` on the
-views of the third round `e12` (the fourth changed one leaf gate and one
-buffer inside the partition, and the top's sign-off read its views), with
-two ECO rounds, `t11a` and `t11b`, and the
+to `e13` (build/flow/tpg_partition_eco), and the top is run `t11` (built and
+first ECO'd on the views of the third round `e12`; its second round, the
+relink and `st10` read those of `e13`, whose round changed one leaf gate
+and one buffer inside the partition), with two ECO rounds, `t11a` and `t11b`, and the
 relink onto the final partition LEF and GDS, `t11c`
 (build/flow/tpg_top_eco2). The flow's last change for these layouts is
 commit b943723; sign-off runs `sp12` and `st10` ran with `--record` from
