@@ -123,6 +123,71 @@ if {!$route_all} {
     global_route -start_incremental
 }
 
+# Stale guides
+# Repair builds a buffer tree from a net's global route, and stops when the
+# route misses one of the net's pins (RSZ-0074). The flow's guide file holds
+# the nets as the flow routed them: the second partition round of the clean
+# build cb2 stopped on net29723, which the first round had given new loads
+# (a route to 1 of its 7 pins), and the database's own guides left such a
+# net in the third round of cb1 (net23846, 2 of 6). Every signal net with two
+# pins or more whose guides miss a pin, or that has none, is marked for the
+# incremental router by taking one of its pins off and on again, and routed
+# again here, before the parasitics are read.
+proc guides_miss_pin {net} {
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    if {![llength $boxes]} {
+        return 1
+    }
+    set points [lmap iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        list $x $y
+    }]
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend points [list $x $y]
+        }
+    }
+    foreach point $points {
+        lassign $point x y
+        set inside 0
+        foreach box $boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            return 1
+        }
+    }
+    return 0
+}
+if {!$route_all} {
+    set stale 0
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] + [llength [$net getBTerms]] < 2 || ![llength $iterms]} continue
+        if {![guides_miss_pin $net]} continue
+        if {[llength [$net getGuides]]} {
+            incr stale
+        } else {
+            incr unguided
+        }
+        set iterm [lindex $iterms 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    utl::info FLW 946 "eco.tcl: $stale nets whose guides miss a pin and $unguided without guides, routed again"
+    if {$stale + $unguided} {
+        global_route -end_incremental
+        global_route -start_incremental
+    }
+}
+
 if {[info exists ::env(ECO_PRE_REPAIR)] && $::env(ECO_PRE_REPAIR) ne ""} {
     source $::env(ECO_PRE_REPAIR)
 }
@@ -332,7 +397,17 @@ if {$::env(ECO_SETUP_MARGIN) eq ""} {
     if {[info exists ::env(ECO_SEQUENCE)] && $::env(ECO_SEQUENCE) ne ""} {
         set sequence [list -sequence $::env(ECO_SEQUENCE)]
     }
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$sequence -verbose
+    # repair_design and the buffers above changed nets inside this session,
+    # so the incremental router routes them before setup repair reads their
+    # routes. Should setup repair still stop, the run goes on with a
+    # warning: the sign-off judges setup, and a later round repairs again.
+    if {!$route_all} {
+        global_route -end_incremental
+        global_route -start_incremental
+    }
+    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$sequence -verbose} message]} {
+        utl::warn FLW 947 "eco.tcl: setup repair stopped: $message"
+    }
     utl::info FLW 986 "eco.tcl: [llength [single_load_rebuffers $block]] single-load rebuffer cells after setup repair"
 
     # Routes again before the second repair
