@@ -4,7 +4,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all model cases lint bench-top bench-partition ci ci-function-top ci-function-partition ci-early
+.PHONY: all model cases lint bench-top bench-partition ci ci-function-top ci-function-partition ci-early \
+	ci-early-checks ci-function ci-layout
 
 all: model
 
@@ -45,7 +46,11 @@ include mk/handoff.mk
 # (primitive latency and the code limits' multicycle path), the sign-off's
 # function group with coverage at both levels, the partition through placement, and
 # the early constraint checks.
+# The function group (8 sign-off jobs) and the CI's layout (6 flow threads)
+# run side by side, so that the machine's 15 cores are not oversubscribed and
+# the mutant proofs keep their time.
 CI_JOBS ?= 8
+CI_FLOW_CORES ?= 6
 
 ci-function-top:
 	$(SIGNOFF) run signoff/tpg_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
@@ -54,15 +59,28 @@ ci-function-partition:
 	$(SIGNOFF) run signoff/tpg_partition.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_partition
 
 ci-early: ci-flow ci-top-synth
+	$(MAKE) ci-early-checks
+
+ci-early-checks:
 	$(SIGNOFF) run signoff/tpg_partition.toml --early build/flow/ci/tpg_partition/results/3_place.odb --out build/signoff/ci_early_partition
 	$(SIGNOFF) run signoff/tpg_top.toml -D abstract=build/flow/ci/abstract --early build/flow/ci/tpg_top/results/1_2_yosys.v --out build/signoff/ci_early_top
 
-# The mutant proofs give up after about a minute, so the long parts run one
-# after another and the machine is never overloaded.
-ci: model fourstate fourstate-bad bench-probe
+# The mutant proofs give up after about a minute, so each branch keeps its
+# jobs and threads pinned: the function branch (bench probe, then both
+# levels' function groups) beside the layout branch (the partition through
+# placement and its checks, then the top's synthesis), and the early
+# constraint checks once both have ended.
+ci: model fourstate fourstate-bad
+	$(MAKE) --no-print-directory --output-sync=recurse -j 2 ci-function ci-layout
+	$(MAKE) ci-early-checks
+
+ci-function: bench-probe
 	$(MAKE) ci-function-partition
 	$(MAKE) ci-function-top
-	$(MAKE) ci-early
+
+ci-layout:
+	$(MAKE) ci-flow FLOW_CORES=$(CI_FLOW_CORES)
+	$(MAKE) ci-top-synth FLOW_CORES=$(CI_FLOW_CORES)
 
 # Layout pictures of the routed levels and the partition's congestion map,
 # for the README
@@ -85,6 +103,8 @@ OWN_CHECKS := floorplan-final scan-shift-partition scan-shift-top bist-gate flat
 # The partition's sign-off runs beside the top's layout, once the top's
 # floorplan has given the supply sources of both levels. The hand-off views
 # come before the own checks, so that a failing check still leaves them.
+# The own checks run three at a time, the IR maps last, since they draw the
+# flat analysis's results; every check runs even when one fails.
 signoff:
 	$(MAKE) partition-final
 	$(MAKE) partition-routed-parasitics
@@ -95,7 +115,8 @@ signoff:
 	$(MAKE) -j 2 signoff-partition top-layout
 	$(MAKE) signoff-top
 	$(MAKE) handoff
-	$(MAKE) -k own-checks
+	status=0; $(MAKE) -k -j 3 $(filter-out ir-maps,$(OWN_CHECKS)) || status=$$?; \
+	  $(MAKE) ir-maps || status=1; exit $$status
 
 .PHONY: top-layout
 top-layout:
