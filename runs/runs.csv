@@ -94,3 +94,4 @@ ir3,flat,b943723,IR,,,,,,,"make ir-flat and ir-flat-125 on cb1's layouts, 331.8 
 taps1,flat,b943723,IR,,,,,,,"make ir-taps on cb1's layouts: taps 43.07 to 67.43 mA, each rail's five add up to 276.54 mA (+0.00%); on t10c with e9 the same method gave 44.48 to 67.61 mA and 281.66 mA"
 own3,both,b943723,own checks,,,,,,,"on cb1's layouts: floorplan-final (utilization 55.1%), scan shift of both levels, bist-gate, flat timing, ir-flat, ir-flat-125, ir-taps, ir-maps, tm2-spacing and fourstate all pass"
 rt2,tpg_top,b943723,release,0.099,0.000,0.045,,0,,"signoff run --release on t11c: SIGNOFF PASS, 30 checks; the kit's extra DRC rules left out"
+cb2,both,5f7fe64,clean build,,,,,,,"make signoff from a fresh clone with an empty build folder and HOME: the partition flow and the first ECO round ran (65 min), then the second round stopped in setup repair on RSZ-0074 (net29723, a route to 1 of 7 pins from the flow's guide file); fixed in c3c4641 and started again as cb3"
