@@ -10,14 +10,12 @@ formats and registers are given in the interface document and the behaviour
 in the specification.
 
 Both levels pass their own sign-off on the final layouts, the partition in
-run ``sp12`` and the top in run ``st10`` (SIGNOFF PASS), and flat timing
-``f7`` over both passes. The layouts come from the clean build ``cb1``, in
-which ``make signoff``'s targets rebuilt both levels from an empty build
-folder (with the stops and fixes that the run's record lists), and the
-flow's last change for them is commit b943723. The project's own checks
-pass on the same layouts, the partition's utilization included (see the
-end). The figures below come from those runs and from ``make handoff`` on
-the same layouts.
+run ``sp13`` and the top in run ``st11`` (SIGNOFF PASS), and flat timing
+``f8`` over both passes. The layouts come from the clean build ``cb3``, one
+uninterrupted ``make signoff`` from an empty build folder at commit
+7d744bc. The project's own checks pass on the same layouts, the
+partition's utilization included (see the end). The figures below come
+from those runs and from ``make handoff`` on the same layouts.
 
 Views
 -----
@@ -40,7 +38,7 @@ The partition's folder is there for a rebuild of the top.
      - the netlist, antenna diodes included, so that it pairs with the SPEF
        and matches the GDS
    * - ``tpg_top_slow.spef``, ``_typ``, ``_fast``
-     - the sign-off's extraction at each corner (run ``st10``)
+     - the sign-off's extraction at each corner (run ``st11``)
    * - ``tpg_top_slow.lib``, ``_typ``, ``_fast``
      - the timing view of each corner, each written in a session of its own
    * - ``tpg_top_slow.latency``, ``_typ``, ``_fast``
@@ -59,7 +57,7 @@ the functional ones, and they hold the block's own clock latency in their
 arcs, so chip timing with them needs no latency of its own for the block. The
 partitions enter them through the partition's own views, which come from the
 flow's extraction of the partition, so arcs that reach into a partition are
-estimates. Flat timing ``f7`` covers the paths inside the partitions.
+estimates. Flat timing ``f8`` covers the paths inside the partitions.
 
 OpenSTA reads the activity with ``read_saif -scope TOP/tpg_tb/dut``, and
 its README gives the window and how the run was made.
@@ -182,10 +180,10 @@ The latencies below are taken from the hand-off's latency files
 (``tpg_top_slow.latency``, ``_typ``, ``_fast``), which
 ``scripts/port_latency.tcl`` measured on the final top with the sign-off's
 extraction of each corner, one corner a session (``make handoff``, layout
-and extraction of ``st10``). Each register counts midway between its early
+and extraction of ``st11``). Each register counts midway between its early
 and late arrival with the 5% derates, from the clock pin with its
 ``sg13g2_buf_4`` driver. The means over all registers agree with the clock
-arrivals that ``st10`` reports to the last digit given.
+arrivals that ``st11`` reports to the last digit given.
 
 .. list-table::
    :header-rows: 1
@@ -196,37 +194,37 @@ arrivals that ``st10`` reports to the last digit given.
      - ``clk``, east stream registers (ns)
      - ``pclk``, mean over all 87 registers (ns)
    * - slow (1.08 V, 125 C)
-     - 3.463
-     - 3.318 to 3.354
-     - 3.503 to 3.583
-     - 0.552
+     - 3.375
+     - 3.236 to 3.286
+     - 3.355 to 3.505
+     - 0.558
    * - typical (1.20 V, 25 C)
-     - 2.257
-     - 2.152 to 2.181
-     - 2.289 to 2.330
-     - 0.351
+     - 2.194
+     - 2.100 to 2.134
+     - 2.178 to 2.289
+     - 0.358
    * - fast (1.32 V, -40 C)
-     - 1.601
-     - 1.522 to 1.549
-     - 1.624 to 1.653
-     - 0.235
+     - 1.551
+     - 1.483 to 1.510
+     - 1.537 to 1.622
+     - 0.241
 
 The neighbours on the stream and APB ports must be clocked at this latency.
 If the chip's clock reaches the ``clk`` pin at time T, the deserializers'
-registers should see the same edge at about T + 3.46 ns at the slow corner
-and T + 1.60 ns at the fast one, and the primitive sink's registers likewise.
+registers should see the same edge at about T + 3.375 ns at the slow corner
+and T + 1.551 ns at the fast one, and the primitive sink's registers likewise.
 The latency grows by a factor of 2.2 from fast to slow, so a neighbour's
 tree should be built from similar buffers and wire to keep that ratio. A
 neighbour clocked at the pin arrival instead would miss hold on the stream
-inputs by about 3.5 ns at the slow corner, because their minimum input delay
+inputs by about 3.4 ns at the slow corner, because their minimum input delay
 is 0.0 ns from the mean arrival. A primitive sink clocked that way would
-likewise lose about 3.5 ns of its 3.4 ns budget. The APB master is balanced to
+likewise lose about 3.4 ns of its 3.4 ns budget. The APB master is balanced to
 the ``pclk`` figures in the same way. The scan ports need no balance at the
 25 MHz tester clock.
 
-Inside the block, flat timing ``f7`` gives an insertion delay of 3.937 ns at
-slow and 1.855 ns at fast over every register of both levels, and a skew of
-0.523 ns at slow and 0.266 ns at fast.
+Inside the block, flat timing ``f8`` gives an insertion delay of 3.869 ns at
+slow and 1.817 ns at fast over every register of both levels, and a skew of
+0.472 ns at slow and 0.261 ns at fast.
 
 Supply
 ------
@@ -235,14 +233,14 @@ Five VDD and five VSS taps on TopMetal2 lie along the north and south edges.
 Each tap is 100 um of the rail's outermost TopMetal2 strap and must be fed
 there from the chip's ring. The straps are 20 um wide at an 80 um pitch for
 each rail and run the full width of the core. The currents below were
-measured on the final layouts at the virus power of ``st10`` (331.8 mW at
-the typical corner, 1.20 V) by ``make ir-taps`` from commit b943723. Each
-is the sum of the branch currents that leave the tap's source squares (where
-the solver holds the grid at the supply) in the flat analysis, and the five
-taps of a rail must add up to the rail's current within 2%. In that analysis
-every cell and SRAM of both levels draws the power that the sign-off found
-for it, with the partition's figures for each copy. At 1.25 times the virus
-power each current is 1.25 times larger.
+measured on the final layouts at the virus power of ``st11`` (331.7 mW at
+the typical corner, 1.20 V) by ``make ir-taps`` (``taps2``) from commit
+7d744bc. Each is the sum of the branch currents that leave the tap's source
+squares (where the solver holds the grid at the supply) in the flat
+analysis, and the five taps of a rail must add up to the rail's current
+within 2%. In that analysis every cell and SRAM of both levels draws the
+power that the sign-off found for it, with the partition's figures for each
+copy. At 1.25 times the virus power each current is 1.25 times larger.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +254,7 @@ power each current is 1.25 times larger.
      - north
      - 3,493.78 to 3,513.78
      - 305 to 405
-     - 43.07
+     - 43.08
    * - VSS
      - north
      - 3,453.78 to 3,473.78
@@ -266,17 +264,17 @@ power each current is 1.25 times larger.
      - north
      - 3,493.78 to 3,513.78
      - 1,725 to 1,825
-     - 56.49
+     - 56.48
    * - VSS
      - north
      - 3,453.78 to 3,473.78
      - 2,435 to 2,535
-     - 67.43
+     - 67.40
    * - VDD
      - north
      - 3,493.78 to 3,513.78
      - 3,145 to 3,245
-     - 46.53
+     - 46.49
    * - VSS
      - south
      - 13.78 to 33.78
@@ -286,24 +284,24 @@ power each current is 1.25 times larger.
      - south
      - 53.78 to 73.78
      - 1,015 to 1,115
-     - 66.17
+     - 66.15
    * - VSS
      - south
      - 13.78 to 33.78
      - 1,725 to 1,825
-     - 54.05
+     - 54.02
    * - VDD
      - south
      - 53.78 to 73.78
      - 2,435 to 2,535
-     - 64.28
+     - 64.24
    * - VSS
      - south
      - 13.78 to 33.78
      - 3,145 to 3,245
-     - 44.84
+     - 44.80
 
-Each rail carries 276.5 mA in all (331.8 mW at 1.20 V), and the five taps
+Each rail carries 276.4 mA in all (331.7 mW at 1.20 V), and the five taps
 of either rail add up to it within 0.1 mA. The ring must hold the taps at
 the supply, because the block's drop budget counts from them and the ring's
 own drop is outside it.
@@ -325,23 +323,23 @@ state.
      - 0.6%
      - 0.062%
      - 0.051%
-     - ``sp12``
+     - ``sp13``
    * - top alone, fed at the taps (estimate, partitions drawing their
        power as a whole)
      - 1.0%
-     - 0.50%
-     - 0.55%
-     - ``st10``
+     - 0.52%
+     - 0.52%
+     - ``st11``
    * - both levels flat, at the virus power
      - 1.6%
-     - 0.491%
-     - 0.560%
-     - ``make ir-flat`` (``ir3``) from commit b943723, on the ``sp12`` and
-       ``st10`` layouts and powers
+     - 0.512%
+     - 0.519%
+     - ``make ir-flat`` (``ir4``) from commit 7d744bc, on the ``sp13`` and
+       ``st11`` layouts and powers
    * - both levels flat, at 1.25 times the virus power
      - 2.0%
-     - 0.614%
-     - 0.700%
+     - 0.640%
+     - 0.649%
      - ``make ir-flat-125``, as above
 
 The top's own analysis does not conduct through the partitions' TopMetal1
@@ -430,8 +428,8 @@ held at 0.
 That makes 32,760 flops in all, every flop of both levels. A full load of
 the longest chain takes 1,801 x 40 ns = 72 us. The shift simulation of the
 final netlists passes every chain (``make scan-shift-partition`` and
-``make scan-shift-top`` from commit b943723, on the layouts of ``sp12`` and
-``st10``).
+``make scan-shift-top`` from commit 7d744bc, on the layouts of ``sp13`` and
+``st11``).
 
 Memory BIST
 -----------
@@ -452,21 +450,20 @@ buffer, lane 1 channel state), and bits 16 and 17 to the low and high words
 of the output FIFO. A start while the block is not idle is refused with
 ``apb_pslverr``. The end of BIST clears the channel state, so the next run
 starts every channel afresh. The bench's ``bist`` run passes on the final
-netlists of both levels (``make bist-gate`` from commit b943723).
+netlists of both levels (``make bist-gate`` from commit 7d744bc).
 
 Known limits
 ------------
 
 The partition's utilization on the final layout, the last item that
-``signoff/pending`` listed, is 55.09% in ``sp12`` (55.1% in
-``make floorplan-final`` on ``e13``), within the target of 53% +- 3%.
+``signoff/pending`` listed, is 55.09% in ``sp13`` (55.1% in
+``make floorplan-final`` on ``e17``), within the target of 53% +- 3%.
 
-Setup passes at every corner at both levels (+0.016 ns at slow in
-``sp12``, +0.099 ns in ``st10``, +0.016 ns flat in ``f7``), and so does
-hold, by +0.053 ns in ``sp12``, +0.045 ns in ``st10`` and +0.045 ns flat at
-the fast corner in ``f7``. The clean build did not go through in one piece.
-It stopped five times, and each time the cause was fixed and committed and
-the build went on with the next targets in the same folder
-(``runs/clean_build.rst``). The kit's extra DRC rules were not run at
-either level. The activity SAIF comes from a simulation without cell delays,
-so it leaves glitches out, as the sign-off's power does.
+Setup passes at every corner at both levels (+0.006 ns at slow in
+``sp13``, +0.198 ns in ``st11``, +0.006 ns flat in ``f8``), and so does
+hold, by +0.052 ns in ``sp13``, +0.057 ns in ``st11`` and +0.052 ns flat at
+the fast corner in ``f8``. The clean build went through in one piece,
+without a stop and with nothing done by hand (``runs/clean_build2.rst``).
+The kit's extra DRC rules were not run at either level. The activity SAIF
+comes from a simulation without cell delays, so it leaves glitches out, as
+the sign-off's power does.

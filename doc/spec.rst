@@ -499,9 +499,9 @@ them. The synthesized partition holds about 0.99 mm2 of cells once scan
 flops replace plain ones and placement has repaired it, so it needs
 (0.38 + 0.99) / 0.53 = 2.58 mm2, and 2.58 mm2 / 1,700 um = 1,520 um. We give
 it 1,580 um, which places it at 51.4% (run ``p5``). The clock tree, hold
-buffers and antenna diodes bring the final layout to 55.09% (1,085,545 um2
+buffers and antenna diodes bring the final layout to 55.09% (1,085,704 um2
 of cells and 378,894 um2 of macros over a core of 2,658,372 um2, sign-off
-``sp12``), within the target of 53% +- 3%.
+``sp13``), within the target of 53% +- 3%.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -711,11 +711,12 @@ the library's only clock gate, drives four registers at about 0.10 ns and
 eight at 0.16 ns. The final partition was built with the bound of 4 at the
 tree, so its third ECO round found no leaf to split (``clock_split.tcl``,
 0 of 2,527 gates). The fourth round (``slew_fixes.tcl``) split the one leaf
-whose four clock pins the third round's sign-off (``sp11``) put at 153 ps,
-and cloned one leaf buffer that the new gate took over the fanout limit of
-8. The final partition has 2,528 leaf gates and a worst clock slew of
-134.7 ps at the typical corner (``sp12``, ``runs/partition_clock_gates.rst``,
-``runs/clean_build.rst``).
+whose four clock pins the timer put over 145 ps on the sign-off's
+extraction of the third round (``slew_list.tcl``), and cloned one leaf
+buffer that the new gate took over the fanout limit of 8. The final
+partition has 2,528 leaf gates and a worst clock slew of 135.0 ps at the
+typical corner (``sp13``, ``runs/partition_clock_gates.rst``,
+``runs/clean_build2.rst``).
 
 The paths from the code-limit registers into the lanes' decoders are timed
 over two cycles. A configuration write is refused unless the partition is

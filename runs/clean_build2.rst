@@ -53,3 +53,130 @@ flow's own fresh guides too (7,060), so most flagged nets have a pin whose
 centre lies just outside its guides rather than a route that misses it.
 The criterion is conservative: a flagged net only gets a new global route,
 and its wires stay unless the round changes its pins.
+
+cb3: one ``make signoff`` at 7d744bc
+------------------------------------
+
+``cb3`` started at 7d744bc at 11:45 UTC and ran to its end without a stop.
+A trial of the fix on ``cb2``'s folder (3 threads) ran beside its first
+hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Runs
+     - Ended (UTC)
+   * - partition flow to detailed routing, and its extraction
+     - ``p14``
+     - 12:29
+   * - partition ECO rounds, each with its extraction
+     - ``e14``, ``e15``, ``e16``, ``e17`` (the fourth round)
+     - 12:49, 13:15, 13:33, 13:51
+   * - partition views, top floorplan, supply sources
+     -
+     - 13:54
+   * - partition sign-off, beside the top's flow
+     - ``sp13``
+     - 14:15
+   * - top flow, ECO rounds and relink
+     - ``t12``, ``t12a``, ``t12b``, ``t12c``
+     - 14:22, 14:40, 14:56
+   * - top sign-off
+     - ``st11``
+     - 15:15
+   * - hand-off views
+     -
+     - 15:34
+   * - own checks, three at a time, then the IR maps
+     - ``f8``, ``ir4``, ``taps2``, ``own4``
+     - 15:56
+
+No ECO round warned with FLW-0944, FLW-0945 or FLW-0947, so every
+``repair_design``, setup repair and hold repair ran to its end, the third
+round's second ``repair_design`` too. The fourth round's list held four
+clock pins under one leaf gate and no macro input (``cb1``: four clock pins
+and one SRAM input).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cb1`` (``sp12``, ``st10``, ``f7``)
+     - ``cb3`` (``sp13``, ``st11``, ``f8``)
+   * - partition setup, slow
+     - +0.016 ns
+     - +0.006 ns
+   * - partition hold, fast
+     - +0.053 ns
+     - +0.052 ns
+   * - partition clock slew, typical
+     - 134.7 ps
+     - 135.0 ps
+   * - partition register spread, slow
+     - 0.286 ns
+     - 0.297 ns
+   * - partition utilization
+     - 55.09%
+     - 55.09%
+   * - top setup, slow
+     - +0.099 ns
+     - +0.198 ns
+   * - top hold, fast
+     - +0.045 ns
+     - +0.057 ns
+   * - top power, virus
+     - 331.8 mW
+     - 331.7 mW
+   * - top IR drop (estimate)
+     - 0.552%
+     - 0.518%
+   * - flat setup, slow / hold, fast
+     - +0.016 / +0.045 ns
+     - +0.006 / +0.052 ns
+   * - flat insertion delay, slow / fast
+     - 3.937 / 1.855 ns
+     - 3.869 / 1.817 ns
+   * - flat skew, slow / fast
+     - 0.523 / 0.266 ns
+     - 0.472 / 0.261 ns
+   * - top ECO's end on ``scan_en`` (untimed at sign-off)
+     - -0.565 ns
+     - -0.330 ns
+
+The partition's setup margin is thinner than in ``cb1``. Its worst path is
+the decoder loop again, and the flat figure is the partition's own.
+
+``make signoff`` ended with exit status 0 after 15,044 s (4 hours 11
+minutes). Both sign-offs end SIGNOFF PASS (``sp13`` with 28 checks,
+``st11`` with 29, the levels check included; the lock check reads "not
+applicable" in a clone outside the workspace, and ``signoff lock`` passes in
+the workspace). Every own check passes:
+
+.. code-block:: text
+
+   utilization 55.1% of 2658372 um2
+   PASS scan shift of tpg_partition: 4 chains, 7204 flops, in 112 s
+   PASS scan shift of tpg_top: 20 chains, 32760 flops, in 257 s
+   PASS bist on build/flow/tpg_top_eco2/results/6_final.v with build/flow/tpg_partition_eco/results/6_final.v, in 297 s
+   PASS VDD: 6.14 mV, 0.512% of 1.2 V (0.512% of 1.2 V), limit 1.6%, at FILLER_420_3333 (1605.12, 1595.16)
+   PASS VSS: 6.23 mV, 0.519% of 1.2 V (0.519% of 1.2 V), limit 1.6%, at FILLER_476_4204 (2023.2, 1803.06)
+   PASS VDD: 7.67 mV, 0.640% of 1.2 V (0.640% of 1.2 V), limit 2%, at FILLER_420_3333 (1605.12, 1595.16)
+   PASS VSS: 7.79 mV, 0.649% of 1.2 V (0.649% of 1.2 V), limit 2%, at FILLER_476_4204 (2023.2, 1803.06)
+   PASS VDD: 5 taps give 276.44 mA, and the rail draws 276.43 mA (+0.00%, limit 2%)
+   PASS VSS: 5 taps give 276.43 mA, and the rail draws 276.43 mA (+0.00%, limit 2%)
+   TM2 PASS build/flow/tpg_top_eco2/results/6_final.gds: 0 breaches of TM2.bR
+   FOURSTATE PASS
+
+Flat timing ``f8`` passes in both modes at both corners (setup +0.006 ns at
+slow, hold +0.052 ns at fast). The tap currents (``taps2``) run from 43.08
+to 67.40 mA, within 0.05 mA of ``cb1``'s. The IR maps in ``doc/images/``
+and the layout pictures were made from ``cb3``'s results at the same
+commit.
+
+After the build, ``signoff run --release`` ran on the same layouts from the
+same clone at both levels (7 jobs each, side by side) and ended SIGNOFF
+PASS: the partition's run ``rp3`` with 29 checks and the top's run ``rt3``
+with 30, each comparing its figures with the record that ``sp13`` and
+``st11`` wrote. Both left out the kit's extra DRC rules, as a release of
+over 10,000 cells does.

@@ -95,3 +95,22 @@ taps1,flat,b943723,IR,,,,,,,"make ir-taps on cb1's layouts: taps 43.07 to 67.43 
 own3,both,b943723,own checks,,,,,,,"on cb1's layouts: floorplan-final (utilization 55.1%), scan shift of both levels, bist-gate, flat timing, ir-flat, ir-flat-125, ir-taps, ir-maps, tm2-spacing and fourstate all pass"
 rt2,tpg_top,b943723,release,0.099,0.000,0.045,,0,,"signoff run --release on t11c: SIGNOFF PASS, 30 checks; the kit's extra DRC rules left out"
 cb2,both,5f7fe64,clean build,,,,,,,"make signoff from a fresh clone with an empty build folder and HOME: the partition flow and the first ECO round ran (65 min), then the second round stopped in setup repair on RSZ-0074 (net29723, a route to 1 of 7 pins from the flow's guide file); fixed in c3c4641 and started again as cb3"
+cb3,both,7d744bc,clean build,,,,,,,"make signoff from a fresh clone with an empty build folder and HOME, in one piece: exit 0 after 15,044 s (4 h 11 min); sp13 and st11 SIGNOFF PASS, every own check passes (own4); runs/clean_build2.rst"
+p14,tpg_partition,7d744bc,route,,,,,,,"cb3's partition flow, synthesis to detailed routing (synthesis 1.9 min, global placement 3.6, tree 3.7, global route 5.8, detailed route 20.3)"
+e14,tpg_partition,7d744bc,ECO,,,,,,,"cb3, first round on p14: FLW-0946 routed 7,060 nets again; 86 hold buffers, 1,452 nets routed again"
+e15,tpg_partition,7d744bc,ECO,,,,,,,"cb3, second round: FLW-0946 routed 7,353 nets with guides missing a pin and 484 without guides again; setup repair ran to its end (cb2 stopped here on RSZ-0074); 2 hold buffers"
+e16,tpg_partition,7d744bc,ECO,,,,,,,"cb3, third round on the database's guides: FLW-0946 7,221 nets; no FLW-0944 (cb1's RSZ-0074 in the second repair_design did not come back); 473 nets routed again"
+e17,tpg_partition,7d744bc,ECO,,,,,,,"cb3, fourth round: slew list of 4 clock pins under one leaf gate, no macro input; 36 nets routed again; final partition layout"
+sp13,tpg_partition,7d744bc,signoff,0.006,0.000,0.052,,0,1085704,"SIGNOFF PASS, 28 checks, --record: clock slew 135.0 ps, spread 0.297 ns, latency 2.200 ns, 69.9 mW, IR 0.062%, utilization 55.09%, mutants 27/30 17/20; worst setup g_lane[1] decoder bits[64] to bits[21]"
+t12,tpg_top,7d744bc,route,,,,,,,"cb3's top flow to detailed routing on e17's views"
+t12a,tpg_top,7d744bc,ECO,-0.406,,,,,,"cb3, first top round: 6 single-load rebuffer cells removed, 24 hold buffers, 2,864 nets routed again; the session's worst is the untimed-at-sign-off scan_en of u_part1"
+t12b,tpg_top,7d744bc,ECO,-0.330,,,,,,"cb3, second top round: 2 hold buffers, 307 nets routed again; worst again u_part1/scan_en, which the sign-off holds by case analysis"
+t12c,tpg_top,7d744bc,relink,,,,,,,"cb3, the top put on e17's final LEF and GDS"
+st11,tpg_top,7d744bc,signoff,0.198,0.000,0.057,,0,481963,"SIGNOFF PASS, 29 checks incl. levels, --record: 331.7 mW, IR 0.518% (estimate), mutants 28/30 18/20"
+f8,flat,7d744bc,flat timing,0.006,0.000,0.052,,,,"cb3: every mode at both corners; clk insertion 3.869 ns slow and 1.817 ns fast, skew 0.472 and 0.261 ns"
+ir4,flat,7d744bc,IR,,,,,,,"cb3, make ir-flat and ir-flat-125 at 331.7 mW: VDD 6.14 mV (0.512%) at (1605, 1595) um, VSS 6.23 mV (0.519%) at (2023, 1803) um; at 1.25 times VDD 0.640%, VSS 0.649%"
+taps2,flat,7d744bc,IR,,,,,,,"cb3, make ir-taps: taps 43.08 to 67.40 mA, each rail's five add up to 276.43 mA (+0.00%)"
+own4,both,7d744bc,own checks,,,,,,,"cb3: floorplan-final (55.1%), scan shift of both levels, bist-gate, flat timing, ir-flat, ir-flat-125, ir-taps, ir-maps, tm2-spacing and fourstate all pass, three at a time"
+ci5,both,567b930,CI,,,,,,,"local CI on a clean clone with an empty HOME, function group beside the CI layout: exit 0 in 1,359 s while cb3's hand-off and own checks ran beside it"
+rp3,tpg_partition,7d744bc,release,0.006,0.000,0.052,,0,,"signoff run --release on e17 (cb3): SIGNOFF PASS, 29 checks; the kit's extra DRC rules left out (a release of over 10,000 cells)"
+rt3,tpg_top,7d744bc,release,0.198,0.000,0.057,,0,,"signoff run --release on t12c (cb3): SIGNOFF PASS, 30 checks; the kit's extra DRC rules left out"

@@ -3,34 +3,34 @@ tpg_partition,bench_cycles,25926
 tpg_partition,bench_samples_per_cycle,7.87
 tpg_partition,bench_virus_end_ns,194449
 tpg_partition,bench_virus_start_ns,27152
-tpg_partition,cell_area_um2,1.08554e+06
+tpg_partition,cell_area_um2,1.0857e+06
 tpg_partition,core_area_um2,2.65837e+06
 tpg_partition,die_area_um2,2.686e+06
 tpg_partition,excepted_endpoints,492
 tpg_partition,exceptions,9
-tpg_partition,hold_slack_ns,0.052714
+tpg_partition,hold_slack_ns,0.052232
 tpg_partition,max_delays_ns,7.5
 tpg_partition,multicycles,3
 tpg_partition,period_ns,7.5
-tpg_partition,power_mw,69.898
-tpg_partition,setup_slack_ns,0.015895
+tpg_partition,power_mw,69.9042
+tpg_partition,setup_slack_ns,0.006487
 tpg_partition,synth_cells,83828
 tpg_partition,timed_endpoints,38085
-tpg_partition,wire_length_um,3.73099e+06
+tpg_partition,wire_length_um,3.72627e+06
 tpg_top,bench_cycles,25926
 tpg_top,bench_samples_per_cycle,7.87
 tpg_top,bench_virus_end_ns,194449
 tpg_top,bench_virus_start_ns,27152
-tpg_top,cell_area_um2,479983
+tpg_top,cell_area_um2,481963
 tpg_top,core_area_um2,1.24328e+07
 tpg_top,die_area_um2,1.2496e+07
 tpg_top,excepted_endpoints,322
 tpg_top,exceptions,16
-tpg_top,hold_slack_ns,0.044902
+tpg_top,hold_slack_ns,0.056626
 tpg_top,max_delays_ns,7.5
 tpg_top,period_ns,7.5
-tpg_top,power_mw,331.842
-tpg_top,setup_slack_ns,0.098872
+tpg_top,power_mw,331.711
+tpg_top,setup_slack_ns,0.198389
 tpg_top,synth_cells,20060
 tpg_top,timed_endpoints,20364
-tpg_top,wire_length_um,2.08617e+06
+tpg_top,wire_length_um,2.10619e+06
