@@ -256,8 +256,30 @@ The output carries two kinds of 64-bit beats, told apart by bits 63:62.
      - reserved
      - 0
 
-Types ``2'b00`` and ``2'b11`` are never sent. On the top output
-``m_axis_tlast`` equals bit 63.
+.. list-table:: Restart beat (type ``2'b11``), partition output only
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - type
+     - ``2'b11``
+   * - 61:52
+     - reserved
+     - 0
+   * - 51:36
+     - window
+     - first window after a rewind
+   * - 35:0
+     - reserved
+     - 0
+
+A partition sends a restart beat after the end-of-window beat of its last
+window before a rewind, and ahead of every beat of the windows after it. The
+top merge takes restart beats and never passes one on, so the top output
+carries types ``2'b01`` and ``2'b10`` only, and type ``2'b00`` is never sent.
+On the top output ``m_axis_tlast`` equals bit 63.
 
 Register map
 ------------
@@ -357,6 +379,11 @@ reads 0.
      - RO
      - 0
      - [17:0] one bit per macro, set when its test failed
+   * - 0xC90 + 4p
+     - ``REWIND[p]``
+     - RO, write clears
+     - 0
+     - [15:0] rewinds of partition p, saturating
 
 A write to a read-only register (``ID``, ``STATUS``, ``BIST_FAIL``) changes
 nothing and completes without error. ``CMD`` reads as 0, and a write with
@@ -545,7 +572,8 @@ pin and flop.
      - 10
      - One-cycle error pulses: 0 long, 1 short, 2 marker, 3 window,
        4 resync, 5 abandon, 6 and 7 decode (lane 0, lane 1), 8 and 9
-       discontinuity (lane 0, lane 1)
+       discontinuity (lane 0, lane 1). Bits 3 and 4 together are a rewind,
+       which counts in neither ``WINDOW`` nor ``RESYNC``
    * - ``bist_en``
      - in
      - 1

@@ -83,13 +83,26 @@ window W is accepted when ``W - Wc`` lies in 0 to 3, taken modulo 2^16 as
 serial numbers, and Wc then becomes W. Window numbers are always compared this
 way.
 
-A source that resumes after a gap of more than three windows would otherwise
-be locked out. When four consecutive headers are rejected for their window,
-all with the same window W and with ``W - Wc`` in 4 to 32767 (ahead of Wc),
-the fourth is accepted, Wc becomes W and ``RESYNC`` is counted. The first
-three are counted in ``WINDOW``. Any accepted header, or a rejected header
-with another window, restarts the count. A jump backwards is not
-resynchronized, and is recovered only by clearing and setting ``run``.
+A source that resumes after a gap of more than three windows, or that
+restarts its window count (a front-end reset, say), would otherwise be locked
+out. When four consecutive headers are rejected for their window, all with
+the same window W, the fourth is accepted and Wc becomes W. The first three
+are counted in ``WINDOW``. Any accepted header, or a rejected header with
+another window, restarts the count. Where ``W - Wc`` lies in 4 to 32767 (ahead
+of Wc) this is a forward resynchronization and ``RESYNC`` is counted. Where it
+lies in 32768 to 65535 (behind Wc) it is a rewind and ``REWIND`` is counted.
+For example, with Wc at 1000 and a source that restarts at window 10, the
+first three headers of window 10 are dropped and the fourth starts the
+partition again at window 10. Release 1.0 has no rewind. There a header
+behind Wc is always dropped as ``WINDOW``, and only clearing and setting
+``run`` recovers. Release 1.1 adds the rewind as a functional ECO on the
+released layouts.
+
+A rewind sends a restart to both lanes, in stream order. The lane that owns
+the fourth packet gets it with the packet's descriptor and the other lane
+gets it as a window mark. Every packet accepted before the rewind is decoded
+and passed on ahead of the restart, and every packet after it behind. The
+intake holds the fourth header until both lanes' descriptor queues have room.
 
 When the intake accepts a header whose window is later than Wc, and at the
 first accepted header after ``run`` rises, it also sends a window mark to the
@@ -238,6 +251,15 @@ When ``run`` is clear and the lane has no descriptor left, it sends a marker
 for its current window and then counts as stopped. A stopped lane has closed
 every window.
 
+A restart (a descriptor or window mark sent by a rewind) with window W ends
+the lane's earlier windows. The lane sends an end-of-window marker for its
+current window, then a restart beat for W, and takes W as its current window,
+whatever the order of the two windows. Each channel's first packet after a
+rewind does not follow the channel's last window, so it is a discontinuity as
+described above. The filter history starts at zero and the open hit is
+dropped, and the pedestal is kept, because the channel's baseline has not
+changed.
+
 The whole lane stalls on one enable when its output FIFO is full. That enable
 also drives the lane's clock gate.
 
@@ -261,13 +283,74 @@ reports both stopped and empty. The merge passes primitives of window C from
 its inputs in rotating order. When every input has closed C and some input has
 delivered a marker for C or later, the merge sends one end-of-window beat for
 C and moves to C+1. A primitive of a window before C is passed one cycle
-later. It can only follow a resynchronization or a discontinuity and is
-counted nowhere.
+later. It can only follow a resynchronization, a rewind or a discontinuity
+and is counted nowhere.
 
 The top merge ignores a partition whose ``PART_EN`` bit is 0. Its beats are
 taken and dropped, so a dead input can be masked during a run. The top output
 carries exactly one end-of-window beat for each window, with ``m_axis_tlast``
 high.
+
+Restarts
+~~~~~~~~
+
+A rewind reaches the merges as restart beats. The two merges take them
+differently, because the partition merge knows that both of its lanes will
+restart, while the top merge cannot know whether the other partitions will.
+
+The partition merge holds a lane's restart beat at the head of that input.
+The lane has then closed every window that it will send before the restart,
+so it counts as having closed C. The merge goes on with the other lane and
+sends the end-of-window beats that become due. Once every lane that takes
+part shows a restart beat and no end-of-window beat is due, the merge takes
+both restart beats, takes the earliest of their windows as its new C and
+sends one restart beat for C on its output. The second lane's restart is
+bounded, since the intake sent it at the same point of the stream and the
+merge keeps taking that lane's earlier items.
+
+The top merge takes a partition's restart beat at once, and the partition is
+then out of step. An input out of step counts as having closed C, so it never
+holds back the other partitions. Its primitives of windows at or before C are
+passed at once, and those of later windows wait for C as usual. The merge
+keeps, for each input out of step, the next window that it can still send:
+the restart beat's window, then one past each marker that it delivers. An
+input that delivers a marker for C or a later window is back in step. A run
+restart (``run`` rising) also ends every input's out-of-step state.
+
+When every enabled partition that is not stopped and empty is out of step,
+and no end-of-window beat is due, the top merge takes the earliest of their
+next windows as its new C. Each input has then closed every window before
+its own next window. The top output carries no restart beat, so the
+consumer sees the window numbers step back after the end-of-window beat of
+the last window before the jump.
+
+Three cases show how these rules work. In each, the partitions were at
+window 1000 when the jump came.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Top output
+   * - Partition 0 alone restarts at window 10
+     - The other three partitions carry on, with one end-of-window beat for
+       each of their windows. Partition 0's primitives of windows 10 onwards
+       are passed as late items, at once and with no end-of-window beat of
+       their own, until partition 0 catches up with C or all partitions
+       restart. Nothing waits for partition 0.
+   * - All four partitions restart at window 10, within a few windows of
+       each other
+     - The windows that every partition has closed get their end-of-window
+       beats. Primitives of window 10 onwards from the partitions that
+       restarted first are passed as late items. When the last partition
+       restarts, C steps back to the earliest next window among them, and
+       every window from there on gets exactly one end-of-window beat. A
+       window that a partition passed as late items before that is closed
+       again by its beat.
+   * - Partition 0 restarts while window 1000 is still pending at the top
+     - Partition 0 delivered its marker for 1000 before its restart beat, so
+       window 1000 closes as soon as the other partitions close it, and its
+       end-of-window beat goes out before any restart of C.
 
 Output FIFO
 ~~~~~~~~~~~
