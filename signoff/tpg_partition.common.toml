@@ -1,5 +1,3 @@
-design = "designs/tpg_partition.json"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/tpg_partition/func.sdc"]

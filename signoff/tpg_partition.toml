@@ -1,4 +1,5 @@
 include = ["signoff/tpg_partition.limits.toml", "signoff/tpg_partition.sources.toml", "signoff/tpg_partition.common.toml"]
+design = "designs/tpg_partition.json"
 
 # The layout is the timing ECO's, unless -D layout names the flow's own.
 [vars]

@@ -1,4 +1,5 @@
 include = ["signoff/tpg_partition.limits.toml", "signoff/tpg_partition.sources.toml", "signoff/tpg_partition.common.toml"]
+design = "designs/tpg_partition.json"
 
 # The kit's whole deck, main and extra rules, on the released GDS. The extra
 # rules alone had not ended after 45 minutes on the partition, so every tool

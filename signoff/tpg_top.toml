@@ -1,4 +1,5 @@
 include = ["signoff/tpg_top.limits.toml", "signoff/tpg_top.sources.toml", "signoff/tpg_top.common.toml"]
+design = "design.json"
 
 # The layout is the timing ECO's; -D layout names another. partition names
 # the partition's final folder, whose GDS the top's merges.

@@ -1,4 +1,5 @@
 include = ["signoff/tpg_top.limits.toml", "signoff/tpg_top.sources.toml", "signoff/tpg_top.common.toml"]
+design = "design.json"
 
 # The kit's whole deck, main and extra rules, on the released GDS. The extra
 # rules alone had not ended after 45 minutes on the partition, so every tool
