@@ -90,10 +90,14 @@ the same window W, the fourth is accepted and Wc becomes W. The first three
 are counted in ``WINDOW``. Any accepted header, or a rejected header with
 another window, restarts the count. Where ``W - Wc`` lies in 4 to 32767 (ahead
 of Wc) this is a forward resynchronization and ``RESYNC`` is counted. Where it
-lies in 32768 to 65535 (behind Wc) it is a rewind and ``REWIND`` is counted.
-For example, with Wc at 1000 and a source that restarts at window 10, the
-first three headers of window 10 are dropped and the fourth starts the
-partition again at window 10. Release 1.0 has no rewind. There a header
+lies in 32768 to 65520 (16 to 32768 windows behind Wc) it is a rewind and
+``REWIND`` is counted. For example, with Wc at 1000 and a source that
+restarts at window 10, the first three headers of window 10 are dropped and
+the fourth starts the partition again at window 10. Headers 1 to 15 windows
+behind Wc never rewind and stay dropped as ``WINDOW``. Such a source is
+accepted again once its count reaches Wc, after at most 15 windows of lost
+data, whereas a rewind would leave the partition out of step at the top for
+the rest of the run (see Restarts below). Release 1.0 has no rewind. There a header
 behind Wc is always dropped as ``WINDOW``, and only clearing and setting
 ``run`` recovers. Release 1.1 adds the rewind as a functional ECO on the
 released layouts.

@@ -973,6 +973,256 @@ def held_mark():
     return case
 
 
+
+# rewinds
+
+REWIND_FIRST = 996
+REWIND_TARGET = 10
+
+
+class RewindCase(Case):
+    """A case whose sources restart their window count. Besides the usual
+    files it writes origin.hex, with the source partition and the number of
+    rewinds that partition made before each primitive of expect.hex, and
+    rewinds.hex with REWIND[0] to REWIND[3]. The checker needs the origin
+    because a partition that has rewound is out of step at the top merge,
+    where its primitives may leave as late items in any later window."""
+
+    def __init__(self, name, config, seed, plan):
+        super().__init__(name, config, seed)
+        self.plan = plan
+
+    def write(self, root=CASES_DIR):
+        text = super().write(root)
+        beats, _ = self.expected()
+        partitions = [Partition(self.config, p) for p in range(4)]
+        outputs = [part.run(self.streams[p].words) for p, part in enumerate(partitions)]
+        origins = beat_origins(beats, outputs)
+        folder = os.path.join(root, self.name)
+        write_hex(folder, "origin.hex", [f"{origin:02X}" for origin in origins])
+        rewinds = [part.rewinds() for part in partitions]
+        write_hex(folder, "rewinds.hex", [f"{min(count, 0xFFFF):04X}" for count in rewinds])
+        ends = [(beat >> 36) & 0xFFFF for beat in beats if beat >> 62 == 2]
+        if ends != self.plan:
+            # The plan is our reading of the specification. A model that
+            # disagrees is reported, and the vectors stay the model's.
+            text += f"\n{'':10s} NOTE end-of-window beats {ends} differ from the plan {self.plan}"
+        return text
+
+
+def beat_origins(beats, outputs):
+    """Partition and rewind count of every primitive of the top output,
+    found in order in the partition outputs. End beats get 0."""
+    found = [[] for _ in outputs]
+    for p, items in enumerate(outputs):
+        restarts = 0
+        for item in items:
+            if item[0] == "restart":
+                restarts += 1
+            elif item[0] == "primitive":
+                found[p].append([item[2], restarts, False])
+    origins = []
+    for beat in beats:
+        if beat >> 62 != 1:
+            origins.append(0)
+            continue
+        partition = ((beat >> 52) & 0x3FF) >> 7
+        for entry in found[partition]:
+            if entry[0] == beat and not entry[2]:
+                entry[2] = True
+                assert entry[1] < 16
+                origins.append(partition << 4 | entry[1])
+                break
+        else:
+            raise RuntimeError(f"primitive {beat:016X} is in no partition output")
+    return origins
+
+
+def rewind_config(rng, channels=12):
+    """Detector 128p + c, so that a primitive names its partition."""
+    table = code_from_samples([waveform(rng, 1, 900, 3.0) for _ in range(20)])
+    remap = [list(range(128)) for _ in range(4)]
+    for p in range(1, 4):
+        for channel in range(channels):
+            remap[p][channel] = 128 * p + channel
+    return Config(table, COEFFICIENTS, threshold=64, gap=2, pedestal_limit=16, remap=remap, taps=TAPS)
+
+
+def busy_waves(rng, p, windows, rate=0.015):
+    return {channel: windows_of(waveform(rng, windows, 900 + 40 * p + 11 * channel, 3.0, rate))
+            for channel in range(6)}
+
+
+class RewindStream:
+    """Packets of one partition, with the waveforms of each channel taken in
+    order, so that a channel's samples run on across a rewind."""
+
+    def __init__(self, case, p, waves):
+        self.case = case
+        self.p = p
+        self.waves = waves
+        self.used = dict.fromkeys(waves, 0)
+
+    def next_samples(self, channel):
+        samples = self.waves[channel][self.used[channel]]
+        self.used[channel] += 1
+        return samples
+
+    def send(self, channel, window, **options):
+        self.case.packet(self.p, channel, window & 0xFFFF, self.next_samples(channel), **options)
+
+    def window(self, window, channels=range(6)):
+        for channel in channels:
+            self.send(channel, window)
+
+    def bad_marker(self, channel, window):
+        words = packet.encode_packet(self.case.config.table, channel, window, self.next_samples(channel))
+        words[0] = packet.header(channel, window, marker=0x5A)
+        self.case.streams[self.p].add(words)
+
+
+def rewind_sequence(stream, target, channels, rest=range(6)):
+    """Four headers of the target window. The first three are dropped and
+    the fourth rewinds. The dropped channels then send the target window
+    again, and the other channels of rest follow."""
+    for channel in channels:
+        stream.send(channel, target)
+    for channel in rest:
+        if channel != channels[-1]:
+            stream.send(channel, target)
+
+
+def rewind_one():
+    """Partition 0 jumps from window 1000 back to 10 while the others carry
+    on to 1008. An open hit is dropped at the jump and a level step after it
+    shows the kept pedestal."""
+    rng = random.Random(14)
+    config = rewind_config(rng)
+    last = REWIND_FIRST + 12
+    case = RewindCase("rewind_one", config, 114, list(range(REWIND_FIRST, last + 1)))
+    for p in range(4):
+        waves = busy_waves(rng, p, 16)
+        stream = RewindStream(case, p, waves)
+        if p == 0:
+            # Window 1000 leaves a hit open on channel 4. In window 10,
+            # channel 5 starts 300 counts up for ten samples, which is a hit
+            # only against the kept pedestal.
+            waves[4][4] = with_pulse(waves[4][4], 60, 450)
+            waves[5][5] = [s + 300 if i < 10 else s for i, s in enumerate(waves[5][5])]
+            waves[1][8] = with_pulse(waves[1][8], 20, 400)
+            waves[2][7] = with_pulse(waves[2][7], 35, 400)
+            for window in range(REWIND_FIRST, REWIND_FIRST + 5):
+                stream.window(window)
+            rewind_sequence(stream, REWIND_TARGET, (0, 1, 2, 3))
+            for window in (REWIND_TARGET + 1, REWIND_TARGET + 2):
+                stream.window(window)
+        else:
+            for window in range(REWIND_FIRST, last + 1):
+                stream.window(window)
+    return case
+
+
+def rewind_all():
+    """Every partition jumps back to window 10, a window after the one
+    before: partition 0 after window 1000, partition 3 after 1003. The
+    fourth header goes to lane 1 in partitions 0 and 2 and to lane 0 in 1
+    and 3, and partition 2 has five packets queued in lane 0 when its
+    rewind comes."""
+    rng = random.Random(15)
+    config = rewind_config(rng, 16)
+    first = REWIND_FIRST + 2
+    after = REWIND_TARGET + 4
+    fourth = [(0, 1, 2, 3), (1, 3, 5, 2), (0, 2, 4, 5), (1, 3, 5, 0)]
+    plan = list(range(first, 1004)) + list(range(REWIND_TARGET, after + 1))
+    case = RewindCase("rewind_all", config, 115, plan)
+    for p in range(4):
+        waves = busy_waves(rng, p, 12)
+        for channel in range(6, 16, 2):
+            waves[channel] = windows_of(waveform(rng, 1, 1500 + 100 * channel, 3.0, 0.02))
+        stream = RewindStream(case, p, waves)
+        for window in range(first, 1001 + p):
+            stream.window(window)
+            if p == 2 and window == 1002:
+                for channel in range(6, 16, 2):
+                    stream.send(channel, window)
+        rewind_sequence(stream, REWIND_TARGET, fourth[p])
+        for window in range(REWIND_TARGET + 1, after + 1):
+            stream.window(window)
+    return case
+
+
+def rewind_pending():
+    """Partition 1 holds window 1000 open with a pause inside one of its
+    packets, and the other partitions rewind to window 10 meanwhile.
+    Partition 1 rewinds last, after the pause, so the end beat of 1000 must
+    come before the output steps back."""
+    rng = random.Random(16)
+    config = rewind_config(rng)
+    first = REWIND_FIRST + 2
+    after = REWIND_TARGET + 3
+    plan = list(range(first, 1001)) + list(range(REWIND_TARGET, after + 1))
+    case = RewindCase("rewind_pending", config, 116, plan)
+    case.params = [1000 - first, 3000, 1000]
+    for p in range(4):
+        waves = busy_waves(rng, p, 10, 0.03)
+        stream = RewindStream(case, p, waves)
+        for window in range(first, 1001):
+            stream.window(window)
+        rewind_sequence(stream, REWIND_TARGET, ((0, 1, 2, 3), (5, 3, 1, 4))[p % 2])
+        for window in range(REWIND_TARGET + 1, after + 1):
+            stream.window(window)
+    return case
+
+
+def rewind_step():
+    """Backward steps of one window. Partition 2 sends four headers of
+    Wc - 1 and rewinds. Partition 3 does the same with a bad marker among
+    them, which leaves the count as it is. Partition 0 sends three headers
+    of Wc - 1 twice, restarted once by an accepted header and once by
+    another window behind, and partition 1 alternates headers behind and
+    ahead. Neither of these two may rewind."""
+    rng = random.Random(17)
+    config = rewind_config(rng)
+    first = REWIND_FIRST + 1
+    last = 1003
+    case = RewindCase("rewind_step", config, 117, list(range(first, last + 1)))
+    for p in range(4):
+        waves = busy_waves(rng, p, 14, 0.02)
+        stream = RewindStream(case, p, waves)
+        for window in range(first, 1000):
+            stream.window(window)
+        if p == 0:
+            stream.window(1000, (0, 1, 2, 4, 5))
+            for channel in (0, 1, 2):
+                stream.send(channel, 999)
+            stream.send(3, 1000)
+            for channel in (4, 5, 0):
+                stream.send(channel, 999)
+            stream.send(1, 997)
+            stream.send(2, 999)
+        elif p == 1:
+            stream.window(1000)
+            for channel in range(8):
+                stream.send(channel % 6, 999 if channel % 2 == 0 else 1010)
+        elif p == 2:
+            stream.window(1000)
+            rewind_sequence(stream, 999, (0, 1, 2, 3))
+            stream.window(1000)
+        else:
+            stream.window(1000)
+            stream.send(0, 999)
+            stream.send(1, 999)
+            stream.bad_marker(2, 999)
+            stream.send(3, 999)
+            stream.send(4, 999)
+            for channel in (5, 0, 1, 2, 3):
+                stream.send(channel, 999)
+            stream.window(1000)
+        for window in range(1001, last + 1):
+            stream.window(window)
+    return case
+
+
 CASES = {
     "smoke": smoke,
     "throughput": throughput,
@@ -988,6 +1238,10 @@ CASES = {
     "limits": limits,
     "pedestal": pedestal,
     "held_mark": held_mark,
+    "rewind_one": rewind_one,
+    "rewind_all": rewind_all,
+    "rewind_pending": rewind_pending,
+    "rewind_step": rewind_step,
 }
 
 

@@ -138,6 +138,31 @@ class Markers(unittest.TestCase):
                   descriptor(1, 9, [1000] * 64)]
         self.assertEqual(lane.run(events), [("marker", 5), ("marker", 8), ("marker", 9)])
 
+    def test_restart_closes_current_window(self):
+        lane = make_lane([32, 32], threshold=30, gap=1, pedestal_limit=16)
+        events = [descriptor(0, 1000, [1000] * 64), WindowMark(0, 1002), WindowMark(0, 10, True),
+                  descriptor(0, 10, [1000] * 64)]
+        self.assertEqual(lane.run(events), [("marker", 1001), ("marker", 1002), ("restart", 10),
+                                            ("marker", 10)])
+        self.assertEqual(lane.discontinuities, 1)
+
+    def test_restart_to_a_later_window(self):
+        lane = make_lane([32, 32], threshold=30, gap=1, pedestal_limit=16)
+        events = [descriptor(0, 7, [1000] * 64), WindowMark(0, 20, True), WindowMark(0, 21)]
+        self.assertEqual(lane.run(events), [("marker", 7), ("restart", 20), ("marker", 20), ("marker", 21)])
+
+    def test_restart_keeps_pedestal_and_drops_hit(self):
+        lane = make_lane([32, 32], threshold=30, gap=1, pedestal_limit=16)
+        lane.run([descriptor(0, 500, [1000] * 60 + [1400] * 4), WindowMark(0, 5, True),
+                  descriptor(0, 5, [1000] * 64)])
+        self.assertEqual((lane.discontinuities, lane.dropped_hits), (1, 1))
+        self.assertEqual(lane.states[0].pedestal, 1000)
+
+    def test_item_times(self):
+        lane = make_lane([32, 32], threshold=30, gap=1, pedestal_limit=16)
+        lane.run([descriptor(0, 1, [1000] * 64), WindowMark(0, 2)], [10, 20], stop_time=500)
+        self.assertEqual(lane.times, [78, 500])
+
     def test_idle_lane_sends_nothing(self):
         self.assertEqual(make_lane([1], 0, 0, 1).run([]), [])
 

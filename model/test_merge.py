@@ -11,6 +11,14 @@ def marker(window):
     return ("marker", window)
 
 
+def restart(window):
+    return ("restart", window)
+
+
+def windows_of(items):
+    return [item[:2] for item in items if item[0] != "primitive"]
+
+
 def grouped(items):
     groups, current = [], []
     for item in items:
@@ -65,6 +73,36 @@ class Merge(unittest.TestCase):
         lane1 = [marker(4)]
         groups, _ = grouped(merge([lane0, lane1], 3))
         self.assertEqual(groups, [(3, ["late"]), (4, [])])
+
+    def test_partition_holds_restart_until_both_lanes_show_one(self):
+        lane0 = [hit(1000, "a"), marker(1000), restart(10), hit(10, "b"), marker(10)]
+        lane1 = [hit(1000, "c"), hit(1001, "d"), marker(1001), restart(10), marker(10)]
+        items = merge([lane0, lane1], 1000, hold_restarts=True)
+        self.assertEqual(windows_of(items), [("marker", 1000), ("marker", 1001), ("restart", 10), ("marker", 10)])
+        self.assertEqual(items.index(hit(1001, "d")), 3)
+        self.assertEqual(items.index(hit(10, "b")), 6)
+
+    def test_partition_restart_waits_for_a_due_end_beat(self):
+        lane0 = [marker(1000), restart(10), marker(10)]
+        lane1 = [marker(1000), marker(1001), marker(1002), restart(10), marker(10)]
+        items = merge([lane0, lane1], 999, hold_restarts=True)
+        self.assertEqual(windows_of(items), [("marker", 999), ("marker", 1000), ("marker", 1001), ("marker", 1002),
+                                             ("restart", 10), ("marker", 10)])
+
+    def test_top_takes_restart_at_once(self):
+        part0 = [marker(1000), restart(10), hit(10, "a"), marker(10)]
+        part1 = [hit(1000, "x"), marker(1000), hit(1001, "y"), marker(1001)]
+        late = []
+        items = merge([part0, part1], 1000, late=late)
+        self.assertEqual([w for kind, w in windows_of(items)], [1000, 1001])
+        self.assertEqual([items[i] for i in late], [hit(10, "a")])
+
+    def test_back_in_step_at_current_window(self):
+        part0 = [marker(5), restart(6), hit(6, "a"), marker(6), hit(7, "b"), marker(7)]
+        part1 = [marker(5), marker(6), marker(7)]
+        times = [[0, 1, 2, 3, 4, 5], [0, 10, 20]]
+        groups, _ = grouped(merge([part0, part1], 5, times=times))
+        self.assertEqual(groups, [(5, []), (6, ["a"]), (7, ["b"])])
 
     def test_earliest_in_serial_order(self):
         self.assertEqual(earliest([0x0002, 0xFFFE, None, 0x0000]), 0xFFFE)

@@ -13,8 +13,6 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Mode
-# Shift moves data along the chains with every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
 # Test mode passes the reset pin through each reset synchronizer.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds the reset high so that shifting never clears a chain.
@@ -26,6 +24,10 @@ set_load 0.020 [concat [all_inputs] [all_outputs]]
 
 # Port budgets
 # The same 3.0 ns on each side of the boundary as in functional mode.
+# scan_en is one of the data inputs here and gets no case analysis. The
+# tester lowers it after the last shift edge and raises it again after the
+# capture edge, so its tree to every scan flop and clock gate must settle
+# within one tester period and hold past the edge, as any other input.
 set outside [at_mean_arrival clk]
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {

@@ -18,8 +18,6 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Mode
-# Shift moves data along the chains with every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
 # Test mode passes the reset pins through the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds rst_n high so that shifting never clears a chain.
@@ -53,7 +51,10 @@ set_output_delay {*}$apb_side -min 0.0 [get_ports {apb_prdata apb_pready apb_psl
 
 # Test ports
 # Chains 0 to 18 shift on clk and chain 19 on pclk. test_mode is static and
-# shares the budget of the scan ports.
+# shares the budget of the scan ports. scan_en gets no case analysis. The
+# tester lowers it after the last shift edge and raises it after the capture
+# edge, so its paths to every scan flop and to the partitions' scan_en pins
+# are timed with the scan ports' budget.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
@@ -68,6 +69,16 @@ set_input_delay {*}$apb_side -max 10.0 [get_ports {scan_in[19]}]
 set_input_delay {*}$apb_side -min 0.0 [get_ports {scan_in[19]}]
 set_output_delay {*}$apb_side -max 10.0 [get_ports {scan_out[19]}]
 set_output_delay {*}$apb_side -min 0.0 [get_ports {scan_out[19]}]
+# scan_en also reaches the pclk chain, whose flops it must reach within a
+# pclk tester period, so it gets the same budget against pclk.
+set_input_delay {*}$apb_side -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_side -min 0.0 -add_delay [get_ports scan_en]
+# The tester moves scan_en once a tester cycle, within the budget after the
+# edges of both clocks, and each clock's flops are timed above against their
+# own edge. scan_en seen against the other clock is that same change timed
+# across the crossing bound below, so neither path is checked.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # APB crossing
 # No chain crosses between the clocks, but the functional crossings are still

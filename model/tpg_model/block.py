@@ -1,7 +1,9 @@
 """The whole block: four partitions and the top merge."""
 
+from collections import namedtuple
+
 from .intake import DECODE, DISCONT, Intake
-from .lane import Lane, Settings, end_of_window
+from .lane import NEVER, Lane, Settings, end_of_window
 from .merge import earliest, first_window, merge
 
 COUNTER_MAX = 0xFFFF
@@ -48,13 +50,21 @@ class Partition:
         self.intake = Intake(config.remap[index])
         self.lanes = [Lane(config.settings()) for _ in range(2)]
         self.output = []
+        self.times = []
 
-    def run(self, words):
+    def run(self, words, stop_time=NEVER):
+        """Gives the partition's output items. stop_time is when the lanes
+        see run fall, on the clock of the word indices."""
         events = self.intake.run(words)
-        lane_items = [lane.run(events[i]) for i, lane in enumerate(self.lanes)]
+        lane_items = [lane.run(events[i], self.intake.times[i], stop_time) for i, lane in enumerate(self.lanes)]
+        self.times = []
         if self.intake.first_window is not None:
-            self.output = merge(lane_items, self.intake.first_window)
+            self.output = merge(lane_items, self.intake.first_window, hold_restarts=True,
+                                times=[lane.times for lane in self.lanes], output_times=self.times)
         return self.output
+
+    def rewinds(self):
+        return min(self.intake.rewinds, COUNTER_MAX)
 
     def errors(self):
         counts = list(self.intake.errors)
@@ -63,16 +73,32 @@ class Partition:
         return [min(c, COUNTER_MAX) for c in counts]
 
 
-def run_block(config, streams):
-    """streams holds four lists of (data, tlast), each starting with the
-    sync packet. Gives the expected output beats and ERR[p][k]."""
-    partitions = [Partition(config, p) for p in range(4)]
-    outputs = [part.run(streams[p]) for p, part in enumerate(partitions)]
+Result = namedtuple("Result", "beats errors rewinds late")
 
-    enabled = [outputs[p] for p in range(4) if config.part_enable >> p & 1]
-    start = earliest(first_window(items) for items in enabled)
+
+def simulate(config, streams):
+    """streams holds four lists of (data, tlast), each starting with the
+    sync packet. Gives the expected output beats, ERR[p][k], REWIND[p] and
+    the indices in beats of the primitives passed late. Those come after a
+    rewind, resynchronization or discontinuity, and their place among the
+    end-of-window beats depends on timing, which the model only guesses
+    from the word indices of the inputs."""
+    partitions = [Partition(config, p) for p in range(4)]
+    stop_time = max(len(words) for words in streams)
+    outputs = [part.run(streams[p], stop_time) for p, part in enumerate(partitions)]
+
+    enabled = [p for p in range(4) if config.part_enable >> p & 1]
+    start = earliest(first_window(outputs[p]) for p in enabled)
     beats = []
+    late = []
     if start is not None:
-        for item in merge(enabled, start):
+        items = merge([outputs[p] for p in enabled], start, times=[partitions[p].times for p in enabled], late=late)
+        for item in items:
             beats.append(item[2] if item[0] == "primitive" else end_of_window(item[1]))
-    return beats, [part.errors() for part in partitions]
+    return Result(beats, [part.errors() for part in partitions], [part.rewinds() for part in partitions], late)
+
+
+def run_block(config, streams):
+    """The expected output beats and ERR[p][k] of a run."""
+    result = simulate(config, streams)
+    return result.beats, result.errors

@@ -11,7 +11,8 @@ MAX_WORDS = 65
 MIN_WORDS = 4
 
 Descriptor = namedtuple("Descriptor", "lane slot detector window words")
-WindowMark = namedtuple("WindowMark", "lane window")
+# a mark with restart set is the restart of a rewind
+WindowMark = namedtuple("WindowMark", "lane window restart", defaults=(False,))
 
 
 def window_ahead(window, current):
@@ -25,7 +26,9 @@ class Intake:
 
     words is a list of (data, tlast) as accepted after run rises. A packet
     still open at the end of the list is abandoned, as when run is cleared
-    and the source sends no more.
+    and the source sends no more. times holds, beside each lane's events,
+    the index of the word that sent the event, which the top merge uses as
+    a rough clock.
     """
 
     def __init__(self, remap):
@@ -35,12 +38,16 @@ class Intake:
         self.first_window = None
         self.resync_window = None
         self.resync_count = 0
+        self.rewinds = 0
         self.events = [[], []]
+        self.times = [[], []]
+        self.position = 0
 
     def run(self, words):
         state = "sync"
         packet = []
-        for data, tlast in words:
+        for position, (data, tlast) in enumerate(words):
+            self.position = position
             if state == "sync":
                 if tlast:
                     state = "header"
@@ -86,18 +93,20 @@ class Intake:
             self.accept(window, lane)
             return True
 
-        if 4 <= ahead:
-            if self.resync_count and window == self.resync_window:
-                self.resync_count += 1
-            else:
-                self.resync_window = window
-                self.resync_count = 1
-            if self.resync_count == 4:
-                self.errors[RESYNC] += 1
-                self.accept(window, lane)
-                return True
+        # the fourth far header in a row with one window is taken
+        if self.resync_count and window == self.resync_window:
+            self.resync_count += 1
         else:
-            self.resync_count = 0
+            self.resync_window = window
+            self.resync_count = 1
+        if self.resync_count == 4 and ahead > 0:
+            self.errors[RESYNC] += 1
+            self.accept(window, lane)
+            return True
+        if self.resync_count == 4:
+            self.rewinds += 1
+            self.rewind(window)
+            return True
         self.errors[WINDOW] += 1
         return False
 
@@ -107,11 +116,24 @@ class Intake:
             self.first_window = window
         elif window != self.current:
             # the other lane closes the earlier windows even without traffic
-            self.events[1 - lane].append(WindowMark(1 - lane, window))
+            self.send(WindowMark(1 - lane, window))
         self.current = window
+
+    def rewind(self, window):
+        """Both lanes restart at the rewind's header. The lane that owns the
+        packet then gets its descriptor as usual, which is the same to the
+        lane as a restart that carries the descriptor."""
+        self.resync_count = 0
+        for lane in range(2):
+            self.send(WindowMark(lane, window, True))
+        self.current = window
+
+    def send(self, event):
+        self.events[event.lane].append(event)
+        self.times[event.lane].append(self.position)
 
     def push(self, packet):
         channel = (packet[0] >> 16) & 0x7F
         lane = channel & 1
         window = packet[0] & 0xFFFF
-        self.events[lane].append(Descriptor(lane, channel >> 1, self.remap[channel], window, packet[1:]))
+        self.send(Descriptor(lane, channel >> 1, self.remap[channel], window, packet[1:]))

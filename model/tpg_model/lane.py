@@ -6,6 +6,11 @@ from .intake import Descriptor, window_ahead
 SAMPLE_MASK = (1 << RAW_BITS) - 1
 PRIMITIVE = 0b01
 END_OF_WINDOW = 0b10
+RESTART = 0b11
+
+# rough lane clock: cycles a packet takes, and the time of the stop marker
+PACKET_CYCLES = 68
+NEVER = float("inf")
 
 
 def saturate(value, low, high):
@@ -96,10 +101,26 @@ def end_of_window(window):
     return (END_OF_WINDOW << 62) | ((window & 0xFFFF) << 36)
 
 
+def restart_beat(window):
+    return (RESTART << 62) | ((window & 0xFFFF) << 36)
+
+
+def beat_of(item):
+    """The 64-bit beat of a lane or merge item."""
+    if item[0] == "primitive":
+        return item[2]
+    if item[0] == "restart":
+        return restart_beat(item[1])
+    return end_of_window(item[1])
+
+
 class Lane:
     """Processes the lane's descriptors and marks in order.
 
-    Output items are ('primitive', window, beat) and ('marker', window).
+    Output items are ('primitive', window, beat), ('marker', window) and
+    ('restart', window). times gives beside each item a rough time, from
+    the event times and PACKET_CYCLES for each packet, which only the top
+    merge uses.
     """
 
     def __init__(self, settings):
@@ -108,25 +129,46 @@ class Lane:
         self.states = [ChannelState(settings.taps) for _ in range(64)]
         self.current = None
         self.output = []
+        self.times = []
+        self.clock = 0
         self.decode_errors = 0
         self.discontinuities = 0
         self.dropped_hits = 0
 
-    def run(self, events):
-        for event in events:
-            self.take_window(event.window)
+    def run(self, events, times=None, stop_time=NEVER):
+        for event, time in zip(events, times or [0] * len(events)):
+            self.clock = max(self.clock, time)
             if isinstance(event, Descriptor):
+                self.take_window(event.window)
+                self.clock += PACKET_CYCLES
                 self.process(event)
+            elif event.restart:
+                self.restart(event.window)
+            else:
+                self.take_window(event.window)
         if self.current is not None:
-            self.output.append(("marker", self.current))
+            self.clock = max(self.clock, stop_time)
+            self.emit(("marker", self.current))
         return self.output
+
+    def emit(self, item):
+        self.output.append(item)
+        self.times.append(self.clock)
 
     def take_window(self, window):
         if self.current is None:
             self.current = window
         elif window_ahead(window, self.current) > 0:
-            self.output.append(("marker", (window - 1) & 0xFFFF))
+            self.emit(("marker", (window - 1) & 0xFFFF))
             self.current = window
+
+    def restart(self, window):
+        """Close the current window and start again at window, whichever
+        of the two is later."""
+        if self.current is not None:
+            self.emit(("marker", self.current))
+        self.emit(("restart", window))
+        self.current = window
 
     def process(self, descriptor):
         settings = self.settings
@@ -208,5 +250,5 @@ class Lane:
         if state.gap > self.settings.gap:
             beat = primitive(descriptor.detector, descriptor.window, index,
                              state.span, state.peak, state.total)
-            self.output.append(("primitive", descriptor.window, beat))
+            self.emit(("primitive", descriptor.window, beat))
             state.clear_hit()
