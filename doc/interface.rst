@@ -426,7 +426,8 @@ A ``v`` at or above ``CODE_LIMIT[18]`` that matches the escape is an escape
      - headers outside the accepted window range, packet dropped
    * - 4
      - ``RESYNC``
-     - window resynchronizations
+     - forward window resynchronizations (``W - Wc`` in 4 to 32767). A
+       rewind is counted in ``REWIND[p]``
    * - 5
      - ``ABANDON``
      - packets left incomplete after ``run`` was cleared, dropped
@@ -488,7 +489,7 @@ Requests that meet
      - write during traffic
      - Takes effect at once. A disabled partition's beats are taken and
        dropped by the top merge
-   * - ``ERR`` counters
+   * - ``ERR`` and ``REWIND`` counters
      - write-to-clear in the cycle of an error
      - The clear wins and that error is not counted
    * - Packet buffer (two-port)

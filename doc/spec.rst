@@ -102,11 +102,22 @@ behind Wc is always dropped as ``WINDOW``, and only clearing and setting
 ``run`` recovers. Release 1.1 adds the rewind as a functional ECO on the
 released layouts.
 
-A rewind sends a restart to both lanes, in stream order. The lane that owns
-the fourth packet gets it with the packet's descriptor and the other lane
-gets it as a window mark. Every packet accepted before the rewind is decoded
-and passed on ahead of the restart, and every packet after it behind. The
-intake holds the fourth header until both lanes' descriptor queues have room.
+A rewind sends a restart mark to both lanes when its header is accepted,
+behind every earlier descriptor and mark of each lane. Every packet accepted
+before the rewind is decoded and passed on ahead of the restart, and every
+packet after it behind. The fourth packet then follows in its own lane as an
+ordinary descriptor. It may still be dropped as ``SHORT``, cut or abandoned,
+because the restart does not depend on it. A restart mark is never dropped
+or merged with another mark. The intake holds the fourth header until both
+lanes can take the restart mark.
+
+A forward resynchronization behaves as in release 1.0 and sends no restart.
+Note that a front end that restarts its count lands ahead of Wc about half
+the time, in serial order. The lanes then send an end-of-window marker for
+the window before W, the merges send one end-of-window beat for each window
+from Wc up to it (up to 32,767 beats), and the top holds that partition's
+primitives until the other partitions reach W. This keeps the existing
+resynchronization behaviour unchanged.
 
 When the intake accepts a header whose window is later than Wc, and at the
 first accepted header after ``run`` rises, it also sends a window mark to the
@@ -255,14 +266,14 @@ When ``run`` is clear and the lane has no descriptor left, it sends a marker
 for its current window and then counts as stopped. A stopped lane has closed
 every window.
 
-A restart (a descriptor or window mark sent by a rewind) with window W ends
-the lane's earlier windows. The lane sends an end-of-window marker for its
-current window, then a restart beat for W, and takes W as its current window,
-whatever the order of the two windows. Each channel's first packet after a
-rewind does not follow the channel's last window, so it is a discontinuity as
-described above. The filter history starts at zero and the open hit is
-dropped, and the pedestal is kept, because the channel's baseline has not
-changed.
+A restart mark with window W ends the lane's earlier windows. The lane sends
+an end-of-window marker for its current window, then a restart beat for W,
+and takes W as its current window, whatever the order of the two windows. A
+channel's first packet after a rewind is judged by the discontinuity rule as
+usual. After a rewind of 16 windows or more it never follows the channel's
+last window, so it counts ``DISCONT``, its filter history starts at zero and
+its open hit is dropped. The pedestal is kept, because the channel's
+baseline has not changed.
 
 The whole lane stalls on one enable when its output FIFO is full. That enable
 also drives the lane's clock gate.
@@ -292,8 +303,8 @@ and is counted nowhere.
 
 The top merge ignores a partition whose ``PART_EN`` bit is 0. Its beats are
 taken and dropped, so a dead input can be masked during a run. The top output
-carries exactly one end-of-window beat for each window, with ``m_axis_tlast``
-high.
+carries exactly one end-of-window beat for each window between two steps
+back of C, with ``m_axis_tlast`` high.
 
 Restarts
 ~~~~~~~~
@@ -305,28 +316,38 @@ restart, while the top merge cannot know whether the other partitions will.
 The partition merge holds a lane's restart beat at the head of that input.
 The lane has then closed every window that it will send before the restart,
 so it counts as having closed C. The merge goes on with the other lane and
-sends the end-of-window beats that become due. Once every lane that takes
-part shows a restart beat and no end-of-window beat is due, the merge takes
-both restart beats, takes the earliest of their windows as its new C and
-sends one restart beat for C on its output. The second lane's restart is
-bounded, since the intake sent it at the same point of the stream and the
-merge keeps taking that lane's earlier items.
+sends the end-of-window beats that become due. Once both lanes show a
+restart beat (a lane that is stopped and empty does not count) and no
+end-of-window beat is due, the merge takes both restart beats, takes the
+earliest of their windows as its new C and sends one restart beat for C on
+its output. Taking the restart beats clears what each lane has delivered, as
+a run start does, so a lane closes the new C only with a marker sent after
+its restart beat. The second lane's restart is bounded, since the intake sent
+it at the same point of the stream and the merge keeps taking that lane's
+earlier items.
 
 The top merge takes a partition's restart beat at once, and the partition is
-then out of step. An input out of step counts as having closed C, so it never
-holds back the other partitions. Its primitives of windows at or before C are
-passed at once, and those of later windows wait for C as usual. The merge
-keeps, for each input out of step, the next window that it can still send:
-the restart beat's window, then one past each marker that it delivers. An
-input that delivers a marker for C or a later window is back in step. A run
+then out of step, with the restart beat's window as its next window. Each
+marker that it delivers makes its next window one past that marker. An input
+out of step counts as having closed C, and its primitives are passed at once
+whatever their window, so it never holds back the other partitions and is
+never held itself. It is back in step as soon as its next window lies from C
+to C+3. It then counts as having delivered a marker for the window before
+its next window, in place of every marker that it delivered before. A run
 restart (``run`` rising) also ends every input's out-of-step state.
 
-When every enabled partition that is not stopped and empty is out of step,
-and no end-of-window beat is due, the top merge takes the earliest of their
-next windows as its new C. Each input has then closed every window before
-its own next window. The top output carries no restart beat, so the
-consumer sees the window numbers step back after the end-of-window beat of
-the last window before the jump.
+A partition whose ``PART_EN`` bit is set during a run is out of step until
+its first item, which gives its next window (the item's window for a
+primitive, one past it for a marker). By the rule above, a partition whose
+source kept counting is then back in step at once, as in release 1.0, while
+one whose source restarted while it was masked does not hold the merge.
+
+When every enabled partition that is not stopped and empty is out of step
+with a known next window, and no end-of-window beat is due, C becomes the
+first of their next windows met counting forward from C (the smallest
+``next - C`` modulo 2^16). At least that partition is then back in step. The
+top output carries no restart beat, so the consumer sees the window numbers
+step back after the end-of-window beat of the last window before the jump.
 
 Three cases show how these rules work. In each, the partitions were at
 window 1000 when the jump came.
@@ -347,10 +368,11 @@ window 1000 when the jump came.
      - The windows that every partition has closed get their end-of-window
        beats. Primitives of window 10 onwards from the partitions that
        restarted first are passed as late items. When the last partition
-       restarts, C steps back to the earliest next window among them, and
-       every window from there on gets exactly one end-of-window beat. A
-       window that a partition passed as late items before that is closed
-       again by its beat.
+       restarts, C steps back to the first of their next windows counting
+       forward from C, every partition whose next window lies within three
+       windows of it is back in step, and every window from there on gets
+       exactly one end-of-window beat. The late items of those windows come
+       out ahead of their beats.
    * - Partition 0 restarts while window 1000 is still pending at the top
      - Partition 0 delivered its marker for 1000 before its restart beat, so
        window 1000 closes as soon as the other partitions close it, and its
