@@ -35,6 +35,7 @@ bench-partition:
 	$(SIGNOFF) run signoff/tpg_partition.toml -j $(JOBS) --only lock,design,bench --out build/signoff/function_partition
 
 -include flow/flow.mk
+include mk/abstract_signoff.mk
 include mk/fourstate.mk
 include mk/gatesim.mk
 include mk/ir.mk
@@ -88,8 +89,9 @@ include mk/pictures.mk
 
 # Floorplan targets on the final layouts
 .PHONY: floorplan-final
+FLOORPLAN_FINAL_ODB ?= build/flow/tpg_partition_eco/results/6_final.odb
 floorplan-final:
-	$(call openroad,scripts/check_floorplan.tcl,CHECK_ODB=build/flow/tpg_partition_eco/results/6_final.odb \
+	$(call openroad,scripts/check_floorplan.tcl,CHECK_ODB=$(FLOORPLAN_FINAL_ODB) \
 	  CHECK_LEVEL=tpg_partition CHECK_CONFIG=$(CURDIR)/flow/tpg_partition/config.mk)
 
 # Every level from a clean checkout to GDS, the sign-off of both, and the
@@ -110,6 +112,7 @@ signoff:
 	$(MAKE) partition-routed-parasitics
 	$(MAKE) partition-eco
 	$(MAKE) partition-abstract
+	$(MAKE) partition-abstract-signoff
 	$(MAKE) top-floorplan
 	$(MAKE) power-sources
 	$(MAKE) -j 2 signoff-partition top-layout

@@ -114,3 +114,4 @@ own4,both,7d744bc,own checks,,,,,,,"cb3: floorplan-final (55.1%), scan shift of 
 ci5,both,567b930,CI,,,,,,,"local CI on a clean clone with an empty HOME, function group beside the CI layout: exit 0 in 1,359 s while cb3's hand-off and own checks ran beside it"
 rp3,tpg_partition,7d744bc,release,0.006,0.000,0.052,,0,,"signoff run --release on e17 (cb3): SIGNOFF PASS, 29 checks; the kit's extra DRC rules left out (a release of over 10,000 cells)"
 rt3,tpg_top,7d744bc,release,0.198,0.000,0.057,,0,,"signoff run --release on t12c (cb3): SIGNOFF PASS, 30 checks; the kit's extra DRC rules left out"
+av1,tpg_top,working copy after d887e5c (partition-abstract-signoff),sign-off timing,0.198,,0.057,,,,"st11 layout on partition views from each corner's sign-off SPEF; worst slacks unchanged, boundary setup +0.884 to +0.719 ns (rst_n into u_part3, slow), boundary hold +0.113 to +0.094 ns (cfg_rdata[8], fast)"

@@ -2,9 +2,11 @@ include = ["signoff/tpg_top.limits.toml", "signoff/tpg_top.sources.toml", "signo
 design = "design.json"
 
 # The layout is the timing ECO's; -D layout names another. partition names
-# the partition's final folder, whose GDS the top's merges.
+# the partition's final folder, whose GDS the top's merges, and abstract its
+# views, written from the sign-off's extraction of each corner
+# (make partition-abstract-signoff).
 [vars]
-abstract = "build/flow/abstract"
+abstract = "build/flow/abstract_signoff"
 layout = "build/flow/tpg_top_eco2/results"
 partition = "build/flow/tpg_partition_eco/results"
 

@@ -7,9 +7,11 @@ design = "design.json"
 patience = 20
 
 # The layout is the timing ECO's; -D layout names another. partition names
-# the partition's final folder, whose GDS the top's merges.
+# the partition's final folder, whose GDS the top's merges, and abstract its
+# views, written from the sign-off's extraction of each corner
+# (make partition-abstract-signoff).
 [vars]
-abstract = "build/flow/abstract"
+abstract = "build/flow/abstract_signoff"
 layout = "build/flow/tpg_top_eco2/results"
 partition = "build/flow/tpg_partition_eco/results"
 
