@@ -1,7 +1,9 @@
 # Hand-off views of both levels for chip integration
 
-HANDOFF_DIR := $(CURDIR)/build/handoff
-HANDOFF_WORK := $(CURDIR)/build/handoff_work
+# HANDOFF_DIR moves the hand-off, and its work folder with it.
+HANDOFF_DIR ?= build/handoff
+override HANDOFF_DIR := $(abspath $(HANDOFF_DIR))
+HANDOFF_WORK := $(HANDOFF_DIR)_work
 HANDOFF_OPENROAD := openroad -no_init -threads 1 -exit
 
 # Final layouts, and the sign-off runs whose extraction and virus run the
@@ -11,7 +13,7 @@ HANDOFF_PARTITION_LAYOUT ?= build/flow/tpg_partition_eco/results
 HANDOFF_TOP_LAYOUT ?= build/flow/tpg_top_eco2/results
 HANDOFF_PARTITION_SIGNOFF ?= build/signoff/tpg_partition
 HANDOFF_TOP_SIGNOFF ?= build/signoff/tpg_top
-HANDOFF_TOP_PARTITION_VIEWS ?= build/flow/abstract
+HANDOFF_TOP_PARTITION_VIEWS ?= build/flow/abstract_signoff
 
 # Each corner with the name of its sign-off extraction
 HANDOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
@@ -27,8 +29,33 @@ handoff_need = for file in $(1); do \
 # $(call handoff_run,COMMAND,LOG)
 handoff_run = $(1) > $(2) 2>&1 || { echo "handoff: failed, see $(2)" >&2; exit 1; }
 
+# Self-contained SDCs
+# handoff_sdc.tcl writes a mode's SDC out for one corner with every value
+# evaluated, since the register that the port budgets count from can differ
+# between corners. handoff_sdc_check.tcl reads the file back in a plain
+# OpenSTA session with the hand-off netlist, the corner's Liberty and the
+# hand-off SPEF. The read-back fails on any warning or error in its log, and
+# when the file times the netlist unlike its source SDC.
+# $(call handoff_sdc,LEVEL,ODB,OUTPUT,WORK,LIBS), in a loop that sets mode and corner
+HANDOFF_MODES := func shift
+handoff_sdc = \
+	$(call handoff_run,env HANDOFF_SDC_ODB=$(2) HANDOFF_SDC_SPEF=$(3)/$(1)_$$corner.spef \
+	  HANDOFF_SDC_CORNER=$$corner HANDOFF_SDC_LIBS="$(5)" HANDOFF_SDC_SOURCE=constraints/$(1)/$$mode.sdc \
+	  HANDOFF_SDC_OUT=$(3)/$(1)_$${mode}_$$corner.sdc HANDOFF_SDC_FIGURES=$(4)/$${mode}_$$corner.figures \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl,$(4)/$${mode}_$$corner.sdc.log); \
+	$(call handoff_run,env HANDOFF_CHECK_CORNER=$$corner HANDOFF_CHECK_LIBS="$(5)" \
+	  HANDOFF_CHECK_NETLIST=$(3)/$(1).v HANDOFF_CHECK_TOP=$(1) HANDOFF_CHECK_SPEF=$(3)/$(1)_$$corner.spef \
+	  HANDOFF_CHECK_SDC=$(3)/$(1)_$${mode}_$$corner.sdc HANDOFF_CHECK_FIGURES=$(4)/$${mode}_$$corner.figures \
+	  sta -no_init -exit scripts/handoff_sdc_check.tcl,$(4)/$${mode}_$$corner.check.log); \
+	if grep -E '^(Warning|Error)' $(4)/$${mode}_$$corner.check.log; then \
+	  echo "handoff: $(1)_$${mode}_$$corner.sdc reads back with the messages above, see $(4)/$${mode}_$$corner.check.log" >&2; \
+	  exit 1; \
+	fi; \
+	grep '^PASS handoff_sdc_check.tcl' $(4)/$${mode}_$$corner.check.log || \
+	  { echo "handoff: $(1)_$${mode}_$$corner.sdc failed its read-back, see $(4)/$${mode}_$$corner.check.log" >&2; exit 1; }
+
 .PHONY: handoff handoff-views handoff-partition handoff-partition-views handoff-partition-latency \
-	handoff-top handoff-top-views handoff-top-latency handoff-activity
+	handoff-partition-sdc handoff-top handoff-top-views handoff-top-latency handoff-top-sdc handoff-activity
 
 handoff: handoff-views
 
@@ -41,12 +68,12 @@ handoff-views: handoff-partition handoff-top handoff-activity
 	  done; } > MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 
-handoff-partition: handoff-partition-views handoff-partition-latency
+handoff-partition: handoff-partition-views handoff-partition-latency handoff-partition-sdc
 
-handoff-top: handoff-top-views handoff-top-latency
+handoff-top: handoff-top-views handoff-top-latency handoff-top-sdc
 
 # Partition
-# GDS, SDC and the sign-off's SPEF of each corner are copied. abstract.tcl
+# GDS and the sign-off's SPEF of each corner are copied. abstract.tcl
 # writes each corner's Liberty in a session of its own and the LEF in the
 # slow one. handoff_views.tcl then adds the pins' antenna data to that LEF
 # and writes the netlist that pairs with the SPEF.
@@ -60,7 +87,6 @@ handoff-partition-views:
 	rm -rf $(HANDOFF_PARTITION) $(HANDOFF_PARTITION_WORK)
 	mkdir -p $(HANDOFF_PARTITION) $(HANDOFF_PARTITION_WORK)
 	cp $(HANDOFF_PARTITION_LAYOUT)/6_final.gds $(HANDOFF_PARTITION)/tpg_partition.gds
-	cp constraints/tpg_partition/func.sdc constraints/tpg_partition/shift.sdc $(HANDOFF_PARTITION)/
 	for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%%:*}; \
 	  cp $(HANDOFF_PARTITION_SIGNOFF)/parasitics/$${pair#*:}.spef $(HANDOFF_PARTITION)/tpg_partition_$$corner.spef || exit 1; \
@@ -87,6 +113,15 @@ handoff-partition-latency: handoff-partition-views
 	    $(HANDOFF_OPENROAD) scripts/port_latency.tcl,$(HANDOFF_PARTITION_WORK)/$$corner.latency.log); \
 	done
 
+# Each mode's SDC at each corner, read back
+handoff-partition-sdc: handoff-partition-views
+	for mode in $(HANDOFF_MODES); do \
+	  for pair in $(HANDOFF_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    $(call handoff_sdc,tpg_partition,$(HANDOFF_PARTITION_ODB),$(HANDOFF_PARTITION),$(HANDOFF_PARTITION_WORK)); \
+	  done; \
+	done
+
 # Top
 # Its own LEF comes from its final database, in the session that writes the
 # netlist and measures the pins' antenna data. Each corner's Liberty is
@@ -103,7 +138,6 @@ handoff-top-views: handoff-partition-views
 	rm -rf $(HANDOFF_TOP) $(HANDOFF_TOP_WORK)
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_TOP_WORK)
 	cp $(HANDOFF_TOP_LAYOUT)/6_final.gds $(HANDOFF_TOP)/tpg_top.gds
-	cp constraints/tpg_top/func.sdc constraints/tpg_top/shift.sdc $(HANDOFF_TOP)/
 	$(call handoff_run,env VIEWS_ODB=$(HANDOFF_TOP_ODB) \
 	  VIEWS_LEFS="$(HANDOFF_CELL_LEF) $(HANDOFF_FIFO_LEF) $(HANDOFF_PARTITION)/tpg_partition.lef" \
 	  VIEWS_NETLIST=$(HANDOFF_TOP)/tpg_top.v VIEWS_LEF=$(HANDOFF_TOP)/tpg_top.lef \
@@ -115,6 +149,15 @@ handoff-top-views: handoff-partition-views
 	  $(call handoff_run,env VIEWS_ODB=$(HANDOFF_TOP_ODB) VIEWS_SPEF=$(HANDOFF_TOP)/tpg_top_$$corner.spef \
 	    VIEWS_CORNER=$$corner VIEWS_PARTITION=$(HANDOFF_TOP_VIEWS) VIEWS_DIR=$(HANDOFF_TOP) \
 	    $(HANDOFF_OPENROAD) flow/tpg_top/views.tcl,$(HANDOFF_TOP_WORK)/$$corner.log); \
+	done
+
+# The top's SDCs are read back with the partition's hand-off Liberty.
+handoff-top-sdc: handoff-top-views
+	for mode in $(HANDOFF_MODES); do \
+	  for pair in $(HANDOFF_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    $(call handoff_sdc,tpg_top,$(HANDOFF_TOP_ODB),$(HANDOFF_TOP),$(HANDOFF_TOP_WORK),$(HANDOFF_PARTITION)/tpg_partition_$$corner.lib); \
+	  done; \
 	done
 
 handoff-top-latency: handoff-top-views

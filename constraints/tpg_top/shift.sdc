@@ -75,10 +75,11 @@ set_input_delay {*}$apb_side -max 10.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_side -min 0.0 -add_delay [get_ports scan_en]
 # The tester moves scan_en once a tester cycle, within the budget after the
 # edges of both clocks, and each clock's flops are timed above against their
-# own edge. scan_en seen against the other clock is that same change timed
-# across the crossing bound below, so neither path is checked.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# own edge. Seen against the other clock, scan_en crosses between the clocks,
+# and that crossing is bounded at one tester period rather than at the core
+# period of the functional crossings below. Hold is cut there as for them.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # APB crossing
 # No chain crosses between the clocks, but the functional crossings are still
