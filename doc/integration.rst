@@ -43,8 +43,9 @@ The partition's folder is there for a rebuild of the top.
      - the timing view of each corner, each written in a session of its own
    * - ``tpg_top_slow.latency``, ``_typ``, ``_fast``
      - the clock latency at the port registers, by port
-   * - ``func.sdc``, ``shift.sdc``
-     - the block's constraints of the two modes
+   * - ``tpg_top_func_slow.sdc``, ``_typ``, ``_fast``, and the same for
+       ``shift``
+     - each mode's constraints at each corner, with every value written out
    * - ``activity/virus.saif``
      - the power-virus activity at every cell pin and net of both levels,
        over the window that the sign-off's power analysis counts, with a
@@ -55,17 +56,23 @@ their port drivers, since ``write_timing_model`` would fold a driving cell
 into every arc and the chip adds its own. They keep the shift arcs as well as
 the functional ones, and they hold the block's own clock latency in their
 arcs, so chip timing with them needs no latency of its own for the block. The
-partitions enter them through the partition's own views, which come from the
-flow's extraction of the partition, so arcs that reach into a partition are
-estimates. Flat timing ``f8`` covers the paths inside the partitions.
+partitions enter them through the partition's own views, written from the
+sign-off's extraction of the partition at each corner, so the arcs that reach
+into a partition are timed on the same parasitics as the partition's
+sign-off. Flat timing ``f8`` covers the paths inside the partitions.
 
 OpenSTA reads the activity with ``read_saif -scope TOP/tpg_tb/dut``, and
 its README gives the window and how the run was made.
 
-Each SDC sources the sign-off's helper (``/opt/signoff/sdc.tcl``) for
-``at_mean_arrival``, which refers the port delays to the mean clock arrival
-below. Outside this environment the chip's own constraints replace the
-block's port delays.
+Each mode's SDC is handed off once for each corner, with every value and
+object written out and every exception keeping its reason. The port delays
+count from the clock arrival at one named register, the one nearest the mean
+arrival at that corner, as the sign-off counts the port budgets, and each
+file gives that register and its arrival in a comment. A timer without
+``-reference_pin`` can add that arrival to the budgets. ``make handoff``
+reads each file back in a plain OpenSTA session with the hand-off netlist,
+that corner's Liberty and SPEF, and fails on any warning or error, or when
+the file times the netlist differently from its source.
 
 The LEF blocks Metal1 to TopMetal2 over the whole outline, so no chip wiring
 may cross the block. Its supply pins are the TopMetal2 straps.

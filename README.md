@@ -182,7 +182,7 @@ its Python module, Python 3 and the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make ir-taps`, `make ir-taps-bad` | each supply tap's current in the flat analysis, checked to add up to each rail's current, and its damaged cases |
 | `make tm2-spacing`, `make tm2-bad` | the TopMetal2 spacing rule TM2.bR on the final GDS, and a generated breach |
 | `make fourstate`, `make floorplan-final` | the four-state reset check in Icarus, and the floorplan targets on the final partition |
-| `make handoff` | GDS, antenna-annotated LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and port latencies of both levels, and a SAIF of the virus run, in `build/handoff/` |
+| `make handoff` | GDS, antenna-annotated LEF, Liberty and SPEF for each corner, netlist, a self-contained SDC for each mode and corner (read back in plain `sta`) and port latencies of both levels, and a SAIF of the virus run, in `build/handoff/` |
 | `make bench-probe` | the bench built with its probes: primitive latency from the closing sample's decode, and the code limits' stability while a decoder is busy |
 | `make pictures` | the layout pictures and the congestion map in `doc/images/` |
 
