@@ -502,6 +502,12 @@ Requests that meet
    * - Partition merge
      - both lanes offer a primitive of the current window
      - Taken in alternating order; the order inside a window is free
+   * - Top merge after a rewind
+     - primitives of a partition that is out of step against the window
+       that is open
+     - They leave at once, in whatever window is open, and the window at
+       which C steps back depends on how far each partition got. The order
+       within each partition is kept
    * - Top merge
      - several partitions offer a primitive of the current window
      - Taken in rotating order; the order inside a window is free

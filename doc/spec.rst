@@ -269,6 +269,9 @@ every window.
 A restart mark with window W ends the lane's earlier windows. The lane sends
 an end-of-window marker for its current window, then a restart beat for W,
 and takes W as its current window, whatever the order of the two windows. A
+lane that has no current window yet sends only the restart beat. A plain
+window mark still waiting for the lane that owns the fourth packet is
+dropped, because the restart closes that lane's windows. A
 channel's first packet after a rewind is judged by the discontinuity rule as
 usual. After a rewind of 16 windows or more it never follows the channel's
 last window, so it counts ``DISCONT``, its filter history starts at zero and
@@ -336,7 +339,9 @@ to C+3. It then counts as having delivered a marker for the window before
 its next window, in place of every marker that it delivered before. A run
 restart (``run`` rising) also ends every input's out-of-step state.
 
-A partition whose ``PART_EN`` bit is set during a run is out of step until
+A restart beat from a partition whose ``PART_EN`` bit is 0 is dropped like
+its other beats and changes nothing. A partition whose ``PART_EN`` bit is set
+during a run is out of step until
 its first item, which gives its next window (the item's window for a
 primitive, one past it for a marker). By the rule above, a partition whose
 source kept counting is then back in step at once, as in release 1.0, while
