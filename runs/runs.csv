@@ -117,3 +117,5 @@ rt3,tpg_top,7d744bc,release,0.198,0.000,0.057,,0,,"signoff run --release on t12c
 av1,tpg_top,working copy after d887e5c (partition-abstract-signoff),sign-off timing,0.198,,0.057,,,,"st11 layout on partition views from each corner's sign-off SPEF; worst slacks unchanged, boundary setup +0.884 to +0.719 ns (rst_n into u_part3, slow), boundary hold +0.113 to +0.094 ns (cfg_rdata[8], fast)"
 ss1,tpg_partition,working copy after 932c827 (shift.sdc times scan_en),sign-off timing,0.006,0.000,0.052,,,,"e17 with scan_en timed in shift mode at its 3.0 ns budget: 8 of 8 timing checks pass; scan_en setup +29.864/+34.217 ns, hold +1.266/+0.425 ns (slow/fast)"
 ss2,tpg_top,working copy after 932c827 (shift.sdc times scan_en),sign-off timing,0.198,0.000,0.057,,,,"t12c with scan_en timed in shift mode at 10.0 ns after clk and pclk: 8 of 8 timing checks pass; scan_en setup +22.136/+26.789 ns, hold +0.303/+0.081 ns (slow/fast)"
+fd1,tpg_partition,c5e631d,full DRC deck,,,,,0,,"the kit's main and extra rules (862 KLayout rules) once on e17's GDS (release 1.0), patience 20: SIGNOFF PARTIAL with drc PASS, 0 markers, 4,322 s"
+fd2,tpg_top,c5e631d,full DRC deck,,,,,0,,"the kit's main and extra rules (862 KLayout rules) once on t12c's GDS (release 1.0), partition as a black box passed in its own run, patience 20: drc PASS, 0 markers, 3,130 s"

@@ -1,0 +1,36 @@
+The kit's whole DRC deck on the released GDS (runs fd1 and fd2)
+===============================================================
+
+The sign-off leaves the kit's extra DRC rules out of a release of over
+10,000 cells, and both levels' configurations did the same, because the
+extra rules alone had not ended after 45 minutes on the partition. A block
+handed to chip integration should have run its kit's whole deck once, so
+``signoff/tpg_partition_fulldeck.toml`` and ``signoff/tpg_top_fulldeck.toml``
+run it with ``decks.extra_rules`` set and twenty times the usual time-outs
+(``patience = 20``). Both ran in the background on release 1.0's GDS
+(``e17`` and ``t12c``), side by side, with ``--only drc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Rules
+     - Markers
+     - Time
+   * - ``fd1``
+     - partition
+     - 862 (main and extra)
+     - 0
+     - 4,322 s
+   * - ``fd2``
+     - top
+     - 862 (main and extra)
+     - 0
+     - 3,130 s
+
+The main rules alone are 590 and took 883 s on the partition and 781 s on the
+top in the sign-off runs ``sp13`` and ``st11``. The top's run takes the
+partition as a black box, as every top run does, since the partition's own
+run passed on the same GDS. Density was not checked, as in the sign-off runs,
+because the layouts have no fill of their own.
