@@ -42,6 +42,9 @@ include mk/ir.mk
 include mk/timing.mk
 include mk/bench_probe.mk
 include mk/handoff.mk
+include mk/eco_resync.mk
+include mk/eco_resync_flow.mk
+include mk/release.mk
 
 # Landing checks: the model, the four-state check, the bench's probe build
 # (primitive latency and the code limits' multicycle path), the sign-off's

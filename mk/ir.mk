@@ -1,6 +1,6 @@
 # IR drop across the hierarchy, IR maps and the TopMetal2 spacing check
 
-IR_BUILD := build/ir
+IR_BUILD ?= build/ir
 IR_PYTHON ?= python3
 IR_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 IR_OPENROAD := openroad -no_init -threads 2 -exit

@@ -1,6 +1,6 @@
 # Flat timing and clock tree figures across the hierarchy
 
-FLAT_BUILD := $(CURDIR)/build/flat
+FLAT_BUILD ?= $(CURDIR)/build/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_PARTITIONS := u_part0 u_part1 u_part2 u_part3

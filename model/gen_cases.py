@@ -979,6 +979,9 @@ def held_mark():
 REWIND_FIRST = 996
 REWIND_TARGET = 10
 
+# counter numbers of the plans, REWIND after the eight ERR counters
+LONG, SHORT, MARKER_ERROR, WINDOW, RESYNC, ABANDON, DECODE, DISCONT, REWINDS = range(9)
+
 
 class RewindCase(Case):
     """A case whose sources restart their window count. Besides the usual
@@ -988,25 +991,34 @@ class RewindCase(Case):
     because a partition that has rewound is out of step at the top merge,
     where its primitives may leave as late items in any later window."""
 
-    def __init__(self, name, config, seed, plan):
+    def __init__(self, name, config, seed, plan, counts):
         super().__init__(name, config, seed)
         self.plan = plan
+        self.counts = counts
 
     def write(self, root=CASES_DIR):
         text = super().write(root)
         beats, _ = self.expected()
+        # the partitions as the model's block runs them, with run falling
+        # after the longest input
         partitions = [Partition(self.config, p) for p in range(4)]
-        outputs = [part.run(self.streams[p].words) for p, part in enumerate(partitions)]
+        stop_time = max(len(stream.words) for stream in self.streams)
+        outputs = [part.run(self.streams[p].words, stop_time) for p, part in enumerate(partitions)]
         origins = beat_origins(beats, outputs)
         folder = os.path.join(root, self.name)
         write_hex(folder, "origin.hex", [f"{origin:02X}" for origin in origins])
         rewinds = [part.rewinds() for part in partitions]
         write_hex(folder, "rewinds.hex", [f"{min(count, 0xFFFF):04X}" for count in rewinds])
+        # The plan is our reading of the specification. A model that
+        # disagrees is reported, and the vectors stay the model's.
         ends = [(beat >> 36) & 0xFFFF for beat in beats if beat >> 62 == 2]
         if ends != self.plan:
-            # The plan is our reading of the specification. A model that
-            # disagrees is reported, and the vectors stay the model's.
             text += f"\n{'':10s} NOTE end-of-window beats {ends} differ from the plan {self.plan}"
+        for p, part in enumerate(partitions):
+            counts = part.errors()[:8] + [part.rewinds()]
+            planned = [self.counts.get((p, k), 0) for k in range(9)]
+            if counts != planned:
+                text += f"\n{'':10s} NOTE partition {p} counts {counts}, the plan gives {planned}"
         return text
 
 
@@ -1081,12 +1093,18 @@ class RewindStream:
         self.case.streams[self.p].add(words)
 
 
-def rewind_sequence(stream, target, channels, rest=range(6)):
+def rewind_sequence(stream, target, channels, rest=range(6), short=False):
     """Four headers of the target window. The first three are dropped and
     the fourth rewinds. The dropped channels then send the target window
-    again, and the other channels of rest follow."""
-    for channel in channels:
+    again, and the other channels of rest follow. With short, the fourth
+    packet has two words and is dropped as SHORT after its header has
+    rewound the partition."""
+    for channel in channels[:3]:
         stream.send(channel, target)
+    if short:
+        stream.case.streams[stream.p].add(packet.short_packet(channels[3], target, 2))
+    else:
+        stream.send(channels[3], target)
     for channel in rest:
         if channel != channels[-1]:
             stream.send(channel, target)
@@ -1099,7 +1117,8 @@ def rewind_one():
     rng = random.Random(14)
     config = rewind_config(rng)
     last = REWIND_FIRST + 12
-    case = RewindCase("rewind_one", config, 114, list(range(REWIND_FIRST, last + 1)))
+    counts = {(0, WINDOW): 3, (0, DISCONT): 6, (0, REWINDS): 1}
+    case = RewindCase("rewind_one", config, 114, list(range(REWIND_FIRST, last + 1)), counts)
     for p in range(4):
         waves = busy_waves(rng, p, 16)
         stream = RewindStream(case, p, waves)
@@ -1127,14 +1146,17 @@ def rewind_all():
     before: partition 0 after window 1000, partition 3 after 1003. The
     fourth header goes to lane 1 in partitions 0 and 2 and to lane 0 in 1
     and 3, and partition 2 has five packets queued in lane 0 when its
-    rewind comes."""
+    rewind comes. The fourth packet of partition 3 is dropped as SHORT,
+    which must not undo its rewind."""
     rng = random.Random(15)
     config = rewind_config(rng, 16)
     first = REWIND_FIRST + 2
     after = REWIND_TARGET + 4
     fourth = [(0, 1, 2, 3), (1, 3, 5, 2), (0, 2, 4, 5), (1, 3, 5, 0)]
     plan = list(range(first, 1004)) + list(range(REWIND_TARGET, after + 1))
-    case = RewindCase("rewind_all", config, 115, plan)
+    counts = {(p, k): v for p in range(4) for k, v in ((WINDOW, 3), (DISCONT, 6), (REWINDS, 1))}
+    counts[3, SHORT] = 1
+    case = RewindCase("rewind_all", config, 115, plan, counts)
     for p in range(4):
         waves = busy_waves(rng, p, 12)
         for channel in range(6, 16, 2):
@@ -1145,7 +1167,7 @@ def rewind_all():
             if p == 2 and window == 1002:
                 for channel in range(6, 16, 2):
                     stream.send(channel, window)
-        rewind_sequence(stream, REWIND_TARGET, fourth[p])
+        rewind_sequence(stream, REWIND_TARGET, fourth[p], short=p == 3)
         for window in range(REWIND_TARGET + 1, after + 1):
             stream.window(window)
     return case
@@ -1161,7 +1183,8 @@ def rewind_pending():
     first = REWIND_FIRST + 2
     after = REWIND_TARGET + 3
     plan = list(range(first, 1001)) + list(range(REWIND_TARGET, after + 1))
-    case = RewindCase("rewind_pending", config, 116, plan)
+    counts = {(p, k): v for p in range(4) for k, v in ((WINDOW, 3), (DISCONT, 6), (REWINDS, 1))}
+    case = RewindCase("rewind_pending", config, 116, plan, counts)
     case.params = [1000 - first, 3000, 1000]
     for p in range(4):
         waves = busy_waves(rng, p, 10, 0.03)
@@ -1174,18 +1197,56 @@ def rewind_pending():
     return case
 
 
+def rewind_ahead():
+    """Partition 1 holds window 1000 open with a pause inside one of its
+    packets. Meanwhile partition 0 runs on to window 1024 with one quiet
+    packet per lane and window, so it sends markers alone, and then rewinds
+    16 windows to 1008, which still lies ahead of the top's C. Its
+    primitives from there on must pass at once. The other partitions go on
+    with quiet packets to window 1026, so that they close every window that
+    partition 0 sent before its rewind."""
+    rng = random.Random(18)
+    config = rewind_config(rng)
+    first = REWIND_FIRST + 2
+    last = 1026
+    counts = {(0, WINDOW): 3, (0, DISCONT): 6, (0, REWINDS): 1}
+    case = RewindCase("rewind_ahead", config, 118, list(range(first, last + 1)), counts)
+    case.params = [1000 - first, 4000, 1000]
+    for p in range(4):
+        waves = busy_waves(rng, p, 10, 0.03)
+        waves[6] = windows_of(waveform(rng, 26, 1300 + 40 * p, 3.0))
+        waves[7] = windows_of(waveform(rng, 26, 1400 + 40 * p, 3.0))
+        stream = RewindStream(case, p, waves)
+        for window in range(first, 1001):
+            stream.window(window)
+        if p == 0:
+            for window in range(1001, 1025):
+                stream.window(window, (6, 7))
+            rewind_sequence(stream, 1008, (0, 1, 2, 3))
+            for window in (1009, 1010):
+                stream.window(window)
+            continue
+        for window in range(1001, last + 1):
+            stream.window(window, (6, 7))
+    return case
+
+
 def rewind_step():
-    """Backward steps of one window. Partition 2 sends four headers of
-    Wc - 1 and rewinds. Partition 3 does the same with a bad marker among
-    them, which leaves the count as it is. Partition 0 sends three headers
-    of Wc - 1 twice, restarted once by an accepted header and once by
-    another window behind, and partition 1 alternates headers behind and
-    ahead. Neither of these two may rewind."""
+    """Steps back at the edge of the rewind rule. Partition 3 sends four
+    headers 16 windows behind Wc, with a bad marker among them that leaves
+    the count as it is, and rewinds. None of the others may rewind.
+    Partition 2 sends six headers of Wc - 1 and then catches up with Wc,
+    partition 1 sends four headers 15 windows behind and then alternates
+    headers behind and ahead, and partition 0 sends three headers 20 windows
+    behind twice, restarted once by an accepted header and once by another
+    window behind."""
     rng = random.Random(17)
     config = rewind_config(rng)
     first = REWIND_FIRST + 1
-    last = 1003
-    case = RewindCase("rewind_step", config, 117, list(range(first, last + 1)))
+    last = 1006
+    counts = {(0, WINDOW): 8, (1, WINDOW): 12, (2, WINDOW): 6, (2, DISCONT): 6,
+              (3, WINDOW): 3, (3, MARKER_ERROR): 1, (3, DISCONT): 6, (3, REWINDS): 1}
+    case = RewindCase("rewind_step", config, 117, list(range(first, last + 1)), counts)
     for p in range(4):
         waves = busy_waves(rng, p, 14, 0.02)
         stream = RewindStream(case, p, waves)
@@ -1194,34 +1255,40 @@ def rewind_step():
         if p == 0:
             stream.window(1000, (0, 1, 2, 4, 5))
             for channel in (0, 1, 2):
-                stream.send(channel, 999)
+                stream.send(channel, 980)
             stream.send(3, 1000)
             for channel in (4, 5, 0):
-                stream.send(channel, 999)
-            stream.send(1, 997)
-            stream.send(2, 999)
+                stream.send(channel, 980)
+            stream.send(1, 979)
+            stream.send(2, 980)
         elif p == 1:
             stream.window(1000)
-            for channel in range(8):
-                stream.send(channel % 6, 999 if channel % 2 == 0 else 1010)
+            for channel in range(4):
+                stream.send(channel, 985)
+            for number in range(8):
+                stream.send((number + 4) % 6, 980 if number % 2 == 0 else 1010)
         elif p == 2:
             stream.window(1000)
-            rewind_sequence(stream, 999, (0, 1, 2, 3))
+            stream.window(999)
             stream.window(1000)
         else:
+            # The source restarts 16 windows back and stops after three
+            # windows, so its late items have left long before the others
+            # close their last window.
             stream.window(1000)
-            stream.send(0, 999)
-            stream.send(1, 999)
-            stream.bad_marker(2, 999)
-            stream.send(3, 999)
-            stream.send(4, 999)
+            stream.send(0, 984)
+            stream.send(1, 984)
+            stream.bad_marker(2, 984)
+            stream.send(3, 984)
+            stream.send(4, 984)
             for channel in (5, 0, 1, 2, 3):
-                stream.send(channel, 999)
-            stream.window(1000)
+                stream.send(channel, 984)
+            stream.window(985)
+            stream.window(986)
+            continue
         for window in range(1001, last + 1):
             stream.window(window)
     return case
-
 
 CASES = {
     "smoke": smoke,
@@ -1242,6 +1309,7 @@ CASES = {
     "rewind_all": rewind_all,
     "rewind_pending": rewind_pending,
     "rewind_step": rewind_step,
+    "rewind_ahead": rewind_ahead,
 }
 
 

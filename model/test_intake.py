@@ -103,31 +103,33 @@ class Resync(unittest.TestCase):
 
 class Rewind(unittest.TestCase):
     def test_fourth_header_behind_restarts_both_lanes(self):
-        intake, events = run(packet(0, 100), packet(1, 100), *[packet(2 * c, 90) for c in range(5)])
+        intake, events = run(packet(0, 100), packet(1, 100), *[packet(2 * c, 80) for c in range(5)])
         self.assertEqual((intake.errors[WINDOW], intake.errors[RESYNC], intake.rewinds), (3, 0, 1))
-        self.assertEqual(events[0], [Descriptor(0, 0, 0, 100, events[0][0].words), WindowMark(0, 90, True),
-                                     Descriptor(0, 3, 6, 90, events[0][2].words),
-                                     Descriptor(0, 4, 8, 90, events[0][3].words)])
-        self.assertEqual(events[1][1:], [WindowMark(1, 90, True)])
-        self.assertEqual(intake.current, 90)
+        self.assertEqual(events[0], [Descriptor(0, 0, 0, 100, events[0][0].words), WindowMark(0, 80, True),
+                                     Descriptor(0, 3, 6, 80, events[0][2].words),
+                                     Descriptor(0, 4, 8, 80, events[0][3].words)])
+        self.assertEqual(events[1][1:], [WindowMark(1, 80, True)])
+        self.assertEqual(intake.current, 80)
 
-    def test_one_window_back(self):
-        intake, events = run(packet(0, 100), *[packet(0, 99) for _ in range(4)], packet(1, 100))
+    def test_sixteen_windows_back_is_the_least(self):
+        intake, _ = run(packet(0, 100), *[packet(0, 85) for _ in range(8)])
+        self.assertEqual((intake.errors[WINDOW], intake.rewinds, intake.current), (8, 0, 100))
+        intake, events = run(packet(0, 100), *[packet(0, 84) for _ in range(4)], packet(1, 85))
         self.assertEqual((intake.errors[WINDOW], intake.rewinds), (3, 1))
-        self.assertEqual(windows(events[0]), [("Descriptor", 100), ("WindowMark", 99), ("Descriptor", 99),
-                                              ("WindowMark", 100)])
+        self.assertEqual(windows(events[0]), [("Descriptor", 100), ("WindowMark", 84), ("Descriptor", 84),
+                                              ("WindowMark", 85)])
         self.assertEqual([e.restart for e in events[0] if isinstance(e, WindowMark)], [True, False])
-        self.assertEqual(events[1], [WindowMark(1, 99, True), Descriptor(1, 0, 1, 100, events[1][1].words)])
+        self.assertEqual(events[1], [WindowMark(1, 84, True), Descriptor(1, 0, 1, 85, events[1][1].words)])
 
     def test_short_rewind_packet_still_restarts(self):
-        intake, events = run(packet(0, 100), *[packet(0, 90) for _ in range(3)], packet(0, 90, words=2))
+        intake, events = run(packet(0, 100), *[packet(0, 60) for _ in range(3)], packet(0, 60, words=2))
         self.assertEqual((intake.errors[SHORT], intake.rewinds), (1, 1))
-        self.assertEqual(windows(events[0]), [("Descriptor", 100), ("WindowMark", 90)])
-        self.assertEqual(windows(events[1]), [("WindowMark", 90)])
+        self.assertEqual(windows(events[0]), [("Descriptor", 100), ("WindowMark", 60)])
+        self.assertEqual(windows(events[1]), [("WindowMark", 60)])
 
     def test_marker_error_keeps_the_count(self):
-        intake, _ = run(packet(0, 100), packet(0, 90), packet(0, 90), packet(0, 50, marker=0x5A),
-                        packet(0, 90), packet(0, 90))
+        intake, _ = run(packet(0, 100), packet(0, 60), packet(0, 60), packet(0, 50, marker=0x5A),
+                        packet(0, 60), packet(0, 60))
         self.assertEqual((intake.errors[WINDOW], intake.errors[MARKER_ERROR], intake.rewinds), (3, 1, 1))
 
     def test_mixed_directions_restart_count(self):

@@ -104,6 +104,33 @@ class Merge(unittest.TestCase):
         groups, _ = grouped(merge([part0, part1], 5, times=times))
         self.assertEqual(groups, [(5, []), (6, ["a"]), (7, ["b"])])
 
+    def test_out_of_step_primitives_pass_whatever_their_window(self):
+        part0 = [marker(1000), restart(2000), hit(2000, "a"), marker(2000)]
+        part1 = [marker(1000), hit(1001, "b"), marker(1001), marker(1002)]
+        times = [[0, 1, 2, 3], [0, 10, 11, 12]]
+        late = []
+        items = merge([part0, part1], 1000, times=times, late=late)
+        self.assertEqual(items.index(hit(2000, "a")), 1)
+        self.assertEqual(late, [1])
+        self.assertEqual(windows_of(items), [("marker", 1000), ("marker", 1001), ("marker", 1002)])
+
+    def test_rejoin_within_three_windows_of_current(self):
+        # part0 steps back to 998 while C is 997, so its next window is in reach at once
+        part0 = [marker(1010), restart(998), hit(998, "a"), marker(998), marker(999)]
+        part1 = [marker(996), hit(997, "b"), marker(997), hit(998, "c"), marker(998), marker(999)]
+        times = [[0, 1, 2, 3, 4], [0, 10, 11, 12, 13, 14]]
+        groups, _ = grouped(merge([part0, part1], 996, times=times))
+        self.assertEqual(groups, [(996, []), (997, ["b"]), (998, ["a", "c"]), (999, [])])
+
+    def test_retake_counts_forward_from_current(self):
+        part0 = [marker(1000), restart(2000), hit(2000, "a"), marker(2000), marker(2001)]
+        part1 = [marker(1000), restart(10), hit(10, "b"), marker(10)]
+        times = [[0, 1, 20, 21, 22], [0, 2, 3, 4]]
+        late = []
+        items = merge([part0, part1], 1000, times=times, late=late)
+        self.assertEqual(windows_of(items), [("marker", 1000), ("marker", 2000), ("marker", 2001)])
+        self.assertEqual([items[i] for i in late], [hit(10, "b")])
+
     def test_earliest_in_serial_order(self):
         self.assertEqual(earliest([0x0002, 0xFFFE, None, 0x0000]), 0xFFFE)
 

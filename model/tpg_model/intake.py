@@ -9,6 +9,8 @@ LONG, SHORT, MARKER_ERROR, WINDOW, RESYNC, ABANDON, DECODE, DISCONT = range(8)
 
 MAX_WORDS = 65
 MIN_WORDS = 4
+# a step back of fewer windows recovers without a rewind
+REWIND_MIN = 16
 
 Descriptor = namedtuple("Descriptor", "lane slot detector window words")
 # a mark with restart set is the restart of a rewind
@@ -103,7 +105,7 @@ class Intake:
             self.errors[RESYNC] += 1
             self.accept(window, lane)
             return True
-        if self.resync_count == 4:
+        if self.resync_count == 4 and ahead <= -REWIND_MIN:
             self.rewinds += 1
             self.rewind(window)
             return True
