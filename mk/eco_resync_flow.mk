@@ -1,0 +1,168 @@
+# Functional ECO of release 1.1 (resync) on the released layouts
+
+ECO_RESYNC_BUILD := $(CURDIR)/build/eco/resync/flow
+ECO_RESYNC_RTL ?= $(CURDIR)/build/eco/resync/src/rtl
+ECO_RESYNC_CORES ?= 4
+
+# In the order of config.mk, so that Yosys numbers the cells alike. A recipe
+# expands this when it runs, after the patched copy has been made.
+eco_resync_sources = $(sort $(wildcard $(ECO_RESYNC_RTL)/*.sv))
+
+.PHONY: eco-resync-partition-synth
+eco-resync-partition-synth:
+	test -d $(ECO_RESYNC_RTL)
+	rm -rf $(ECO_RESYNC_BUILD)/partition_synth
+	$(call orfs,tpg_partition,$(ECO_RESYNC_BUILD)/partition_synth,synth) FLOW_CORES=$(ECO_RESYNC_CORES) \
+	  NUM_CORES=$(ECO_RESYNC_CORES) VERILOG_FILES="$(eco_resync_sources)" \
+	  > $(ECO_RESYNC_BUILD)/partition_synth.log 2>&1
+
+# Partition
+# The cones of the changed registers go into the released partition
+# (eco_functional.tcl), which is then routed, repaired on the sign-off's
+# extraction of the released layout, and written as 6_1_fill.odb of a work
+# folder of its own, where ORFS writes the final database and the GDS.
+ECO_RESYNC_PARTITION := $(ECO_RESYNC_BUILD)/partition
+# Registers whose next state changes, one a line, as the patch's README
+# lists them. Optional: cones are also copied where a sink reads a new
+# register or differs in simulation (eco_cones.py).
+ECO_RESYNC_REGISTERS ?= $(CURDIR)/eco/resync/registers.txt
+ECO_RESYNC_SPEF := $(CURDIR)/build/signoff/tpg_partition/parasitics
+ECO_RESYNC_CPUS ?= 0-3
+ECO_RESYNC_STALE ?= 1
+
+.PHONY: eco-resync-partition eco-resync-partition-layout
+eco-resync-partition: eco-resync-partition-synth
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-layout
+
+eco-resync-partition-layout:
+	test -f $(ECO_RESYNC_BUILD)/partition_synth/results/1_2_yosys.v
+	test -z "$(ECO_RESYNC_REGISTERS)" || test -f $(ECO_RESYNC_REGISTERS)
+	rm -rf $(ECO_RESYNC_PARTITION) && mkdir -p $(ECO_RESYNC_PARTITION)/results $(ECO_RESYNC_PARTITION)/spef \
+	  $(ECO_RESYNC_PARTITION)/logs $(ECO_RESYNC_PARTITION)/reports
+	cp -a $(PARTITION_FINAL)/../objects $(ECO_RESYNC_PARTITION)/
+	cp $(PARTITION_FINAL)/6_1_fill.sdc $(ECO_RESYNC_PARTITION)/results/
+	cp $(ECO_RESYNC_BUILD)/partition_synth/results/1_2_yosys.v $(ECO_RESYNC_PARTITION)/results/
+	cp $(ECO_RESYNC_SPEF)/slow_1p08V_125C.spef $(ECO_RESYNC_SPEF)/fast_1p32V_m40C.spef $(ECO_RESYNC_PARTITION)/spef/
+	cp flow/common/eco_functional.tcl $(ECO_RESYNC_PARTITION)/eco_functional.tcl
+	env ECO_ODB=$(PARTITION_FINAL)/6_final.odb ECO_SDC=$(CURDIR)/constraints/tpg_partition/flow.sdc \
+	  $(PARTITION_ROUTING) ECO_SPEF_SLOW=$(ECO_RESYNC_PARTITION)/spef/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(ECO_RESYNC_PARTITION)/spef/fast_1p32V_m40C.spef \
+	  ECO_LIBS_SLOW="$(ECO_SLOW_LIBS)" ECO_LIBS_FAST="$(ECO_FAST_LIBS)" ECO_THREADS=$(ECO_RESYNC_CORES) \
+	  ECO_OUT=$(ECO_RESYNC_PARTITION)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" CLOCK_LEAF_SIZE=$(PARTITION_LEAF_SIZE) \
+	  ECO_OLD_NETLIST=$(PARTITION_BUILD)/results/1_2_yosys.v \
+	  ECO_NEW_NETLIST=$(ECO_RESYNC_PARTITION)/results/1_2_yosys.v ECO_REGISTERS=$(ECO_RESYNC_REGISTERS) \
+	  ECO_WORK=$(ECO_RESYNC_PARTITION)/cones ECO_CONES=$(CURDIR)/scripts/eco_cones.py \
+	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_STALE_GUIDES=$(ECO_RESYNC_STALE) \
+	  taskset -c $(ECO_RESYNC_CPUS) openroad -no_init -exit $(ECO_RESYNC_PARTITION)/eco_functional.tcl \
+	  > $(ECO_RESYNC_PARTITION)/eco.log 2>&1 || { tail -5 $(ECO_RESYNC_PARTITION)/eco.log; exit 1; }
+	$(call orfs,tpg_partition,$(ECO_RESYNC_PARTITION),do-6_report do-gds) NUM_CORES=$(ECO_RESYNC_CORES) \
+	  > $(ECO_RESYNC_PARTITION)/finish.log 2>&1 || { tail -5 $(ECO_RESYNC_PARTITION)/finish.log; exit 1; }
+	test -f $(ECO_RESYNC_PARTITION)/results/6_final.odb && test -f $(ECO_RESYNC_PARTITION)/results/6_final.gds
+
+# Partition views
+# The top takes the ECO'd partition's timing views, each corner from the
+# sign-off's extraction of that corner, one corner a session as in
+# mk/abstract_signoff.mk, and its LEF.
+ECO_RESYNC_EXTRACTION := $(ECO_RESYNC_BUILD)/partition_parasitics
+ECO_RESYNC_VIEWS := $(ECO_RESYNC_BUILD)/abstract
+ECO_RESYNC_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
+
+.PHONY: eco-resync-partition-views
+eco-resync-partition-views:
+	test -f $(ECO_RESYNC_PARTITION)/results/6_final.odb
+	rm -rf $(ECO_RESYNC_EXTRACTION) $(ECO_RESYNC_VIEWS)
+	$(SIGNOFF) run signoff/tpg_partition.toml -j $(ECO_RESYNC_CORES) -D layout=$(ECO_RESYNC_PARTITION)/results \
+	  --only parasitics --out $(ECO_RESYNC_EXTRACTION)
+	mkdir -p $(ECO_RESYNC_VIEWS)
+	for pair in $(ECO_RESYNC_CORNERS); do \
+	  corner=$${pair%%:*}; \
+	  spef=$(ECO_RESYNC_EXTRACTION)/parasitics/$${pair#*:}.spef; \
+	  test -s $$spef || { echo "eco-resync-partition-views: $$spef is missing" >&2; exit 1; }; \
+	  log=$(ECO_RESYNC_VIEWS)/$$corner.log; \
+	  $(call openroad,flow/tpg_partition/abstract.tcl,ABSTRACT_ODB=$(ECO_RESYNC_PARTITION)/results/6_final.odb \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(ECO_RESYNC_VIEWS) ABSTRACT_TREE=1 ABSTRACT_SPEF=$$spef) \
+	    > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  test -s $(ECO_RESYNC_VIEWS)/tpg_partition_$$corner.lib || exit 1; \
+	  log=$(ECO_RESYNC_VIEWS)/$$corner.latency.log; \
+	  $(call openroad,flow/tpg_top/partition_latency.tcl,LATENCY_ODB=$(ECO_RESYNC_PARTITION)/results/6_final.odb \
+	    LATENCY_CORNER=$$corner LATENCY_FILE=$(ECO_RESYNC_VIEWS)/tpg_partition_$$corner.latency \
+	    LATENCY_SPEF=$$spef) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	done
+	test -s $(ECO_RESYNC_VIEWS)/tpg_partition.lef
+
+# Top
+# The top's new netlist is synthesized against the released partition
+# views, since the partition's ports do not change. The cones go into the
+# released top, which is repaired on the sign-off's extraction of the
+# released top with the ECO'd partition's views, then put on the ECO'd
+# partition's LEF (relink_partition.tcl, as top-relink does), and ORFS
+# writes the final database and the GDS with the ECO'd partition's GDS.
+ECO_RESYNC_TOP := $(ECO_RESYNC_BUILD)/top
+ECO_RESYNC_TOP_SPEF := $(CURDIR)/build/signoff/tpg_top/parasitics
+ECO_RESYNC_TOP_REGISTERS ?= $(CURDIR)/eco/resync/registers_top.txt
+ECO_RESYNC_TOP_CPUS ?= 4-7
+# The top is routed globally once the edits are done: the global router's
+# incremental mode crashed there on the first update after the transplant
+# (Signal 11 in grt::GlobalRouter::updateDirtyRoutes), as it had not ended in
+# the release's top rounds.
+ECO_RESYNC_TOP_REROUTE ?= global
+
+# The repair may read the released partition views, so that the top's ECO
+# can start before the partition's views exist: the partition's ports and
+# their registers do not change.
+ECO_RESYNC_TOP_REPAIR_VIEWS ?= $(ECO_RESYNC_VIEWS)
+
+.PHONY: eco-resync-top-synth eco-resync-top eco-resync-top-layout eco-resync-top-eco eco-resync-top-finish
+eco-resync-top-synth:
+	test -d $(ECO_RESYNC_RTL)
+	rm -rf $(ECO_RESYNC_BUILD)/top_synth
+	$(call orfs,tpg_top,$(ECO_RESYNC_BUILD)/top_synth,synth) ABSTRACT_DIR=$(ABSTRACT_BUILD) \
+	  NUM_CORES=$(ECO_RESYNC_CORES) \
+	  VERILOG_FILES="$(filter-out %/tpg_partition.sv,$(eco_resync_sources))" \
+	  > $(ECO_RESYNC_BUILD)/top_synth.log 2>&1
+
+eco-resync-top: eco-resync-top-synth eco-resync-partition-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-top-layout
+
+eco-resync-top-layout: eco-resync-top-eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-top-finish
+
+eco-resync-top-eco:
+	test -f $(ECO_RESYNC_BUILD)/top_synth/results/1_2_yosys.v
+	test -s $(ECO_RESYNC_TOP_REPAIR_VIEWS)/tpg_partition_slow.lib
+	test -z "$(ECO_RESYNC_TOP_REGISTERS)" || test -f $(ECO_RESYNC_TOP_REGISTERS)
+	rm -rf $(ECO_RESYNC_TOP) && mkdir -p $(ECO_RESYNC_TOP)/results $(ECO_RESYNC_TOP)/spef \
+	  $(ECO_RESYNC_TOP)/logs $(ECO_RESYNC_TOP)/reports $(ECO_RESYNC_TOP)/relink
+	cp -a $(TOP_FINAL)/../objects $(ECO_RESYNC_TOP)/
+	cp $(TOP_FINAL)/6_1_fill.sdc $(ECO_RESYNC_TOP)/results/
+	cp $(ECO_RESYNC_BUILD)/top_synth/results/1_2_yosys.v $(ECO_RESYNC_TOP)/results/
+	cp $(ECO_RESYNC_TOP_SPEF)/slow_1p08V_125C.spef $(ECO_RESYNC_TOP_SPEF)/fast_1p32V_m40C.spef $(ECO_RESYNC_TOP)/spef/
+	cp flow/common/eco_functional.tcl $(ECO_RESYNC_TOP)/eco_functional.tcl
+	env ECO_ODB=$(TOP_FINAL)/6_final.odb ECO_SDC=$(CURDIR)/constraints/tpg_top/flow.sdc $(TOP_ROUTING) \
+	  ECO_SPEF_SLOW=$(ECO_RESYNC_TOP)/spef/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_RESYNC_TOP)/spef/fast_1p32V_m40C.spef \
+	  ECO_LIBS_SLOW="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_slow_1p08V_125C.lib $(ECO_RESYNC_TOP_REPAIR_VIEWS)/tpg_partition_slow.lib" \
+	  ECO_LIBS_FAST="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_fast_1p32V_m55C.lib $(ECO_RESYNC_TOP_REPAIR_VIEWS)/tpg_partition_fast.lib" \
+	  ECO_THREADS=$(ECO_RESYNC_CORES) ECO_OUT=$(ECO_RESYNC_TOP)/results/6_1_fill.eco.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" CLOCK_LEAF_SIZE=8 \
+	  ECO_OLD_NETLIST=$(TOP_BUILD)/results/1_2_yosys.v \
+	  ECO_NEW_NETLIST=$(ECO_RESYNC_TOP)/results/1_2_yosys.v ECO_REGISTERS=$(ECO_RESYNC_TOP_REGISTERS) \
+	  ECO_WORK=$(ECO_RESYNC_TOP)/cones ECO_CONES=$(CURDIR)/scripts/eco_cones.py \
+	  ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.05 ECO_STALE_GUIDES=$(ECO_RESYNC_STALE) \
+	  ECO_REROUTE=$(ECO_RESYNC_TOP_REROUTE) \
+	  taskset -c $(ECO_RESYNC_TOP_CPUS) openroad -no_init -exit $(ECO_RESYNC_TOP)/eco_functional.tcl \
+	  > $(ECO_RESYNC_TOP)/eco.log 2>&1 || { tail -5 $(ECO_RESYNC_TOP)/eco.log; exit 1; }
+
+eco-resync-top-finish:
+	test -f $(ECO_RESYNC_TOP)/results/6_1_fill.eco.odb
+	test -s $(ECO_RESYNC_VIEWS)/tpg_partition.lef
+	test -f $(ECO_RESYNC_PARTITION)/results/6_final.gds
+	cp $(ECO_RESYNC_VIEWS)/tpg_partition.lef $(ECO_RESYNC_TOP)/relink/partition_views.lef
+	env RELINK_ODB=$(ECO_RESYNC_TOP)/results/6_1_fill.eco.odb RELINK_LEF=$(ECO_RESYNC_TOP)/relink/partition_views.lef \
+	  RELINK_OUT=$(ECO_RESYNC_TOP)/results/6_1_fill.odb \
+	  openroad -no_init -exit $(CURDIR)/flow/tpg_top/relink_partition.tcl \
+	  > $(ECO_RESYNC_TOP)/relink/relink.log 2>&1 || { tail -5 $(ECO_RESYNC_TOP)/relink/relink.log; exit 1; }
+	$(call orfs,tpg_top,$(ECO_RESYNC_TOP),do-6_report do-gds) ABSTRACT_DIR=$(ECO_RESYNC_VIEWS) \
+	  PARTITION_GDS=$(ECO_RESYNC_PARTITION)/results/6_final.gds NUM_CORES=$(ECO_RESYNC_CORES) \
+	  > $(ECO_RESYNC_TOP)/finish.log 2>&1 || { tail -5 $(ECO_RESYNC_TOP)/finish.log; exit 1; }
+	test -f $(ECO_RESYNC_TOP)/results/6_final.odb && test -f $(ECO_RESYNC_TOP)/results/6_final.gds
