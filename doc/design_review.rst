@@ -9,7 +9,9 @@ plans, and the design's own hazards), recomputed its budgets, and reported
 only faults that they could show with a failing case. The plan was then
 fixed. Findings DR-1 to DR-14 come from that review. A second review, made
 the same way, gave cases SR-1 to SR-6, whose fixes are now in the
-specification.
+specification. The rewind of release 1.1 changed the architecture of the
+intake and both merges, so its specification was reviewed the same way
+before the RTL was changed, which gave cases RW-1 to RW-10.
 
 Bench runs are named by their ``+test`` value.
 
@@ -202,10 +204,15 @@ Bench runs are named by their ``+test`` value.
        3 windows accepted and is dropped, for good.
      - high
      - Four rejected headers in a row that give the same window, 4 to 32,767
-       ahead, resynchronize the partition to it (``RESYNC``). A jump
-       backwards is still recovered only by clearing and setting ``run``,
-       and this stays open.
-     - ``resync``
+       ahead, resynchronize the partition to it (``RESYNC``). Release 1.1
+       adds the rewind. Four such headers 16 to 32,768 windows behind Wc
+       restart the partition there (``REWIND``), and the lanes and merges
+       take the restart as the specification's Restarts section gives it.
+       A step back of 1 to 15 windows recovers by itself once the source
+       reaches Wc again.
+     - ``resync`` (release 1.0, and in release 1.1 with the rewind cases
+       ``rewind_one``, ``rewind_all``, ``rewind_pending``, ``rewind_ahead``
+       and ``rewind_step``)
    * - SR-4
      - Channel state carried across missing windows. A hit left open in
        window 100 could continue in window 140 and join unrelated samples.
@@ -257,3 +264,89 @@ Bench runs are named by their ``+test`` value.
        eastern pair's pins.
      - the top's floorplan check and its placed run (``t1``); routing of
        those channels is still to be shown
+   * - RW-1
+     - The restart rode on the fourth packet's descriptor. A runt fourth
+       packet, dropped as ``SHORT``, left its own lane without a
+       restart. The partition merge then held the other lane's restart
+       beat for good, the partition stopped taking input and the top
+       merge stopped behind it.
+     - high
+     - The intake sends a restart mark to both lanes when the header is
+       accepted, and the packet follows as an ordinary descriptor. A
+       restart mark is never dropped or merged with another mark.
+     - ``resync``, case ``rewind_all`` (partition 3's fourth packet is a
+       runt)
+   * - RW-2
+     - After all four partitions restarted, the retake of C did not end their
+       out-of- step state, so an end-of-window beat could go out ahead
+       of primitives of its own window.
+     - high
+     - An input out of step is back in step as soon as its next window lies
+       from C to C+3, and then counts as having delivered a marker for
+       the window before it.
+     - ``resync``, case ``rewind_all``
+   * - RW-3
+     - A partition one window behind rejoined only if its marker for C beat
+       the last in-step partition's, so a source that is always late
+       never rejoined.
+     - medium
+     - Covered by the RW-2 rule. Steps back of 1 to 15 windows also no longer
+       rewind.
+     - ``resync``, case ``rewind_step``
+   * - RW-4
+     - Nothing said that markers delivered before a restart stop counting, so
+       a lane's marker for 1003 could close windows 10 to 1003 after
+       the restart.
+     - medium
+     - Taking the restart beats clears what each lane has delivered, as a run
+       start does. At the top, rejoining replaces every earlier marker.
+     - ``resync``, cases ``rewind_one`` and ``rewind_all``
+   * - RW-5
+     - A partition masked by ``PART_EN`` dropped its restart beat. Enabled
+       again far behind C, it held the top for up to 1.07 s with every
+       input stalled.
+     - medium
+     - A partition enabled during a run is out of step until its first item,
+       which gives its next window.
+     - ``mask`` (release 1.0 behaviour kept). A partition enabled during a
+       run after a rewind is in no case and not in the model
+   * - RW-6
+     - A front end that restarts its count lands ahead of Wc about half the
+       time, which is a forward resynchronization. The merges then send
+       up to 32,767 end-of-window beats and the top holds that
+       partition until the others reach its window.
+     - medium
+     - None in this release. A restart for every resynchronization would
+       change the forward behaviour that the ``resync`` run fixes, so
+       forward resynchronization stays as in release 1.0, and the
+       specification now says what it does.
+     - ``resync``
+   * - RW-7
+     - A rewind of exactly 32,768 windows with C one ahead made the new window
+       later than C, and the partition waited 1.07 s.
+     - low
+     - An input out of step passes every primitive at once, whatever its
+       window.
+     - ``resync``, case ``rewind_ahead`` (the rule; a rewind of exactly
+       32,768 windows is in no case)
+   * - RW-8
+     - The earliest next window was undefined when the next windows span half
+       the window space or more.
+     - low
+     - The retake takes the first next window met counting forward from C.
+     - ``resync``, case ``rewind_all``
+   * - RW-9
+     - The sentence that each channel's first packet after a rewind is a
+       discontinuity contradicted the discontinuity rule for a rewind
+       of one window.
+     - low
+     - The packet is judged by the discontinuity rule as usual. Rewinds start
+       at 16 windows back, where it always counts ``DISCONT``.
+     - ``resync``, case ``rewind_one`` (``DISCONT`` counts)
+   * - RW-10
+     - The outcome of a ``REWIND`` clear in the same cycle as a rewind was not
+       given, and ``RESYNC`` read as counting every resynchronization.
+     - low
+     - The clear wins, as for the ``ERR`` counters, and ``RESYNC`` counts
+       forward resynchronizations only.
+     - register-file unit bench

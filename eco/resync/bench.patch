@@ -1,92 +1,64 @@
-diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-26 21:02:38.555175309 +0000
-+++ b/design.json	2026-12-26 21:47:51.948515204 +0000
-@@ -83,7 +83,12 @@
-       "+test=bist",
-       "+test=wrap",
-       "+test=resync",
--      "+test=mask"
-+      "+test=mask",
-+      "+test=rewind",
-+      "+test=rewind_all",
-+      "+test=rewind_pending",
-+      "+test=rewind_step",
-+      "+test=rewind_ahead"
-     ],
-     "timescale": "1ns/1ps"
-   },
-diff -ruN a/designs/tpg_partition.json b/designs/tpg_partition.json
---- a/designs/tpg_partition.json	2026-12-26 21:02:38.563127059 +0000
-+++ b/designs/tpg_partition.json	2026-12-26 21:47:51.949183808 +0000
-@@ -72,7 +72,12 @@
-       "+test=bist",
-       "+test=wrap",
-       "+test=resync",
--      "+test=mask"
-+      "+test=mask",
-+      "+test=rewind",
-+      "+test=rewind_all",
-+      "+test=rewind_pending",
-+      "+test=rewind_step",
-+      "+test=rewind_ahead"
-     ],
-     "timescale": "1ns/1ps",
-     "instance": "dut.u_part0"
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-26 21:02:38.543173173 +0000
-+++ b/tb/README.rst	2026-12-26 22:00:38.704935410 +0000
-@@ -15,7 +15,7 @@
- ``m_axis`` until ``CTRL.run`` is written with 1 again.
- 
- A run is chosen with ``+test=NAME``, and ``+cases=DIR`` reads the cases from
--another folder. ``make bench-top`` builds the bench and plays all twelve runs
-+another folder. ``make bench-top`` builds the bench and plays all seventeen runs
- through the sign-off command, and ``make bench-probe`` plays them in the probe
- build described below.
- 
-@@ -114,6 +114,36 @@
+--- a/tb/README.rst	2026-12-26 22:15:04.640010088 +0000
++++ b/tb/README.rst	2026-12-26 22:17:36.086293926 +0000
+@@ -103,13 +103,16 @@
+        their first item by then, and the output must still carry one end
+        beat for each window.
+    * - ``resync``
+-     - resync, held_mark
++     - resync, held_mark, then rewind_one, rewind_all, rewind_pending,
++       rewind_ahead and rewind_step
+      - Resynchronization, including a count restarted when the far window
+        changes. Then seven packets queue up in lane 1 of every partition, a
+        lane 0 packet of the next window follows, and a lane 1 header with a
+        bad marker ends the input. The window mark for lane 1 waits for the
+        lane's descriptor register with the intake idle, and every window but
+        the last must close within 3,000 cycles while ``run`` is still set.
++       The five rewind cases follow, each from both resets, with the checks
++       given under Rewind cases below.
+    * - ``mask``
       - mask, pedestal
       - ``PART_EN`` masking, a dead partition masked during a run, and
-        ``PED_LIMIT`` lowered while channels keep their state.
-+   * - ``rewind``
-+     - rewind_one
+@@ -127,6 +130,86 @@
+ values with ``>=`` and ``<=``, and the case passes. ``+test=pedestal`` runs
+ the case alone.
+ 
++Rewind cases
++------------
++
++The ``resync`` run plays the rewind cases in this order after the resync and
++held_mark cases.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Case
++     - Checks
++   * - rewind_one
 +     - Partition 0 jumps from window 1000 back to 10 while the others carry
 +       on to 1008. Its primitives after the jump leave as late items, an
 +       open hit is dropped and the kept pedestal shows in a hit. ``WINDOW``,
 +       ``DISCONT`` and ``REWIND[p]`` are read, then ``REWIND[p]`` is cleared.
-+   * - ``rewind_all``
-+     - rewind_all
++   * - rewind_all
 +     - Every partition jumps back to window 10, one window after the
 +       partition before it, and the output steps back once. Partition 2 has
 +       five packets queued in lane 0 when its rewind comes.
-+   * - ``rewind_pending``
-+     - rewind_pending
++   * - rewind_pending
 +     - Input 1 pauses for 3,000 cycles inside window 1000 while the other
 +       partitions rewind. Some of their late primitives must leave before
 +       the end beat of 1000, and that beat must come before the step back.
-+   * - ``rewind_ahead``
-+     - rewind_ahead
++   * - rewind_ahead
 +     - Input 1 pauses inside window 1000 while partition 0 runs on to 1024
 +       with markers alone and rewinds to 1008, still ahead of C. Some of its
 +       primitives must leave before the end beat of 1000, since an input out
 +       of step passes them at once whatever their window.
-+   * - ``rewind_step``
-+     - rewind_step
++   * - rewind_step
 +     - Headers at the edge of the rule. Partition 3 rewinds on four headers
 +       16 windows behind Wc with a bad marker among them, which leaves the
 +       count as it is. Partition 2 sends six headers of Wc - 1, partition 1
 +       four 15 windows behind and then headers behind and ahead in turn, and
 +       partition 0 three behind twice, restarted by an accepted header and by
 +       another window. None of these three may rewind.
- 
- The ``mask`` run ends with the ``pedestal`` case. It leaves channels 0 and 1
- of every partition with their pedestal accumulators at -100 and +100, and
-@@ -127,6 +157,51 @@
- values with ``>=`` and ``<=``, and the case passes. ``+test=pedestal`` runs
- the case alone.
- 
-+Rewind runs
-+-----------
 +
 +A partition that has rewound is out of step at the top merge, which passes
 +its primitives at once whatever their window. Their place in ``expect.hex``
@@ -120,31 +92,38 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +case that leaves late items must therefore let them drain before the other
 +partitions close their last window, and the rewind cases are built that way.
 +
-+The ``rewind``, ``rewind_all`` and ``rewind_step`` runs play their case
-+twice, the second time after both resets with random input gaps and output
-+stalls, because these rules must hold at any timing. The runs with a pause
-+play their case once, since the pause sets the timing that they check.
++The rewind_one, rewind_all and rewind_step cases are played twice, the
++second time with random input gaps and output stalls, because these rules
++must hold at any timing. The cases with a pause are played once, since the
++pause sets the timing that they check.
 +
-+``rewinds.hex`` holds ``REWIND[0]`` to ``REWIND[3]``. Each rewind run reads
-+the counters before the case, where they must be 0, and after the drain,
-+and then clears them with a write. On release 1.0 these addresses are not
-+mapped, so every rewind run fails there at its first access.
++``rewinds.hex`` holds ``REWIND[0]`` to ``REWIND[3]``. The bench reads the
++counters before every rewind case, where they must be 0, and after the
++drain, and then clears them with a write. On release 1.0 these addresses
++are not mapped, so the ``resync`` run fails there at the first access of
++its first rewind case.
 +
  Probe build
  -----------
  
 diff -ruN a/tb/tpg_tb.sv b/tb/tpg_tb.sv
---- a/tb/tpg_tb.sv	2026-12-26 21:02:38.543441275 +0000
-+++ b/tb/tpg_tb.sv	2026-12-26 21:59:06.530684511 +0000
-@@ -2027,6 +2027,157 @@
-         finish_run($sformatf("%0d beats, %0d windows", u_checker.beats, u_checker.windows));
-     endtask
- 
+--- a/tb/tpg_tb.sv	2026-12-26 22:15:04.640329106 +0000
++++ b/tb/tpg_tb.sv	2026-12-26 22:17:14.964135206 +0000
+@@ -2024,7 +2024,156 @@
+             @(posedge clk);
+         end
+         case_end(30000);
+-        finish_run($sformatf("%0d beats, %0d windows", u_checker.beats, u_checker.windows));
++        rewind_cases();
++        finish_run($sformatf("resync, held_mark and five rewind cases, %0d late primitives", rewind_late));
++    endtask
++
 +    // rewind
 +    // A rewind case carries origin.hex for the checker and rewinds.hex with
-+    // the REWIND counters. The counters must read 0 before the case, since
-+    // every run starts from both resets.
++    // the REWIND counters. Every rewind case starts from both resets, so the
++    // counters must read 0 before it.
 +    logic [16:0] rewind_lines [5];
++    int unsigned rewind_late;
 +
 +    task automatic case_load_rewind(string name);
 +        string path;
@@ -180,15 +159,14 @@ diff -ruN a/tb/tpg_tb.sv b/tb/tpg_tb.sv
 +            reg_write(rewind_addr(p), 32'h0);
 +            reg_expect(rewind_addr(p), 32'h0, $sformatf("REWIND[%0d] after its clear", p));
 +        end
++        rewind_late += u_checker.late;
 +    endtask
 +
-+    // The case once as it comes, then again after both resets with random
-+    // input gaps and output stalls, since the rules must hold at any timing
++    // The case once as it comes, then again with random input gaps and
++    // output stalls, since the rules must hold at any timing
 +    task automatic run_rewind_case(string name, int unsigned epochs, longint unsigned limit);
 +        for (int pass = 0; pass < 2; pass++) begin
-+            if (pass == 1) begin
-+                reset_both();
-+            end
++            reset_both();
 +            case_load_rewind(name);
 +            ready_mode = pass == 0 ? READY_HIGH : READY_RANDOM;
 +            case_start(0, pass == 0 ? 0 : 10);
@@ -204,28 +182,20 @@ diff -ruN a/tb/tpg_tb.sv b/tb/tpg_tb.sv
 +    endtask
 +
 +    // Partition 0 alone jumps back, and only its primitives may be late
-+    task automatic test_rewind();
++    task automatic rewind_one_case();
 +        run_rewind_case("rewind_one", 1, 30000);
 +        if (u_checker.late == 0) begin
 +            fail("no primitive of partition 0 left after its rewind");
 +        end
-+        finish_run($sformatf("%0d beats, %0d windows, %0d late primitives", u_checker.beats, u_checker.windows,
-+                             u_checker.late));
-+    endtask
-+
-+    // Every partition jumps back, and the output steps back once
-+    task automatic test_rewind_all();
-+        run_rewind_case("rewind_all", 2, 30000);
-+        finish_run($sformatf("%0d beats, %0d windows, %0d late primitives", u_checker.beats, u_checker.windows,
-+                             u_checker.late));
 +    endtask
 +
 +    // Partition 1 holds a window open with a pause while the others rewind.
 +    // Their primitives must pass at once, so some leave before that
 +    // window's end beat.
-+    task automatic test_rewind_pending();
++    task automatic rewind_pending_case();
 +        int pause_window;
 +        int late_items;
++        reset_both();
 +        case_load_rewind("rewind_pending");
 +        load_params(3);
 +        pause_window = u_source1.pause_inside(u_source1.middle_packet(int'(params[0])), int'(params[1]));
@@ -244,17 +214,16 @@ diff -ruN a/tb/tpg_tb.sv b/tb/tpg_tb.sv
 +        if (late_items <= 0) begin
 +            fail($sformatf("no late primitive left while window %04h was held open by input 1", params[2]));
 +        end
-+        finish_run($sformatf("%0d beats, %0d windows, %0d late primitives, %0d of them while window %04h was open",
-+                             u_checker.beats, u_checker.windows, u_checker.late, late_items, params[2]));
 +    endtask
 +
 +    // Partition 0 runs ahead with markers alone while input 1 holds window
 +    // 1000, then rewinds to a window that is still ahead of C. An input out of
 +    // step passes its primitives at once whatever their window, so some of
 +    // them leave before the end beat of 1000.
-+    task automatic test_rewind_ahead();
++    task automatic rewind_ahead_case();
 +        int pause_window;
 +        int ahead_items;
++        reset_both();
 +        case_load_rewind("rewind_ahead");
 +        load_params(3);
 +        pause_window = u_source1.pause_inside(u_source1.middle_packet(int'(params[0])), int'(params[1]));
@@ -274,71 +243,42 @@ diff -ruN a/tb/tpg_tb.sv b/tb/tpg_tb.sv
 +            fail($sformatf("no primitive of a later window left while window %04h was held open by input 1",
 +                           params[2]));
 +        end
-+        finish_run($sformatf("%0d beats, %0d windows, %0d late primitives, %0d of later windows while window %04h was open",
-+                             u_checker.beats, u_checker.windows, u_checker.late, ahead_items, params[2]));
 +    endtask
 +
 +    // Headers at the edge of the rewind rule. Only partition 3, 16 windows
 +    // behind, may rewind.
-+    task automatic test_rewind_step();
++    task automatic rewind_step_case();
 +        run_rewind_case("rewind_step", 1, 30000);
 +        for (int p = 0; p < 3; p++) begin
 +            if (rewind_lines[p][15:0] != 0) begin
 +                fail($sformatf("case %s: partition %0d must not rewind", case_name, p));
 +            end
 +        end
-+        finish_run($sformatf("%0d beats, %0d windows, %0d late primitives", u_checker.beats, u_checker.windows,
-+                             u_checker.late));
 +    endtask
 +
++    // Every rewind case in turn, each from both resets
++    task automatic rewind_cases();
++        rewind_late = 0;
++        rewind_one_case();
++        run_rewind_case("rewind_all", 2, 30000);
++        rewind_pending_case();
++        rewind_ahead_case();
++        rewind_step_case();
+     endtask
+ 
      // mask
-     task automatic test_mask();
-         logic [31:0] enables;
-@@ -2230,6 +2381,11 @@
-             "resync": cycle_limit = 40000;
+@@ -2227,7 +2376,7 @@
+             "stop": cycle_limit = 100000;
+             "bist": cycle_limit = 100000;
+             "wrap": cycle_limit = 40000;
+-            "resync": cycle_limit = 40000;
++            "resync": cycle_limit = 160000;
              "mask": cycle_limit = 80000;
              "pedestal": cycle_limit = 20000;
-+            "rewind": cycle_limit = 40000;
-+            "rewind_all": cycle_limit = 40000;
-+            "rewind_pending": cycle_limit = 40000;
-+            "rewind_step": cycle_limit = 40000;
-+            "rewind_ahead": cycle_limit = 40000;
              default: cycle_limit = 0;
-         endcase
- 
-@@ -2313,4 +2469,29 @@
-         if (test_name == "pedestal") test_pedestal();
-     end
- 
-+    initial begin
-+        wait (started);
-+        if (test_name == "rewind") test_rewind();
-+    end
-+
-+    initial begin
-+        wait (started);
-+        if (test_name == "rewind_all") test_rewind_all();
-+    end
-+
-+    initial begin
-+        wait (started);
-+        if (test_name == "rewind_pending") test_rewind_pending();
-+    end
-+
-+    initial begin
-+        wait (started);
-+        if (test_name == "rewind_step") test_rewind_step();
-+    end
-+
-+    initial begin
-+        wait (started);
-+        if (test_name == "rewind_ahead") test_rewind_ahead();
-+    end
-+
- endmodule
 diff -ruN a/tb/tpg_tb_checker.sv b/tb/tpg_tb_checker.sv
---- a/tb/tpg_tb_checker.sv	2026-12-26 21:02:38.543671818 +0000
-+++ b/tb/tpg_tb_checker.sv	2026-12-26 21:47:11.700217804 +0000
+--- a/tb/tpg_tb_checker.sv	2026-12-26 22:15:04.640423002 +0000
++++ b/tb/tpg_tb_checker.sv	2026-12-26 22:15:04.654349336 +0000
 @@ -45,6 +45,27 @@
      logic [9:0] partial_last_detector;
      logic [15:0] partial_window;
@@ -651,8 +591,8 @@ diff -ruN a/tb/tpg_tb_checker.sv b/tb/tpg_tb_checker.sv
  
      always @(posedge clk) begin
 diff -ruN a/tb/tpg_tb_pkg.sv b/tb/tpg_tb_pkg.sv
---- a/tb/tpg_tb_pkg.sv	2026-12-26 21:02:38.543789088 +0000
-+++ b/tb/tpg_tb_pkg.sv	2026-12-26 21:03:33.859181483 +0000
+--- a/tb/tpg_tb_pkg.sv	2026-12-26 22:15:04.640576229 +0000
++++ b/tb/tpg_tb_pkg.sv	2026-12-26 22:15:04.654623099 +0000
 @@ -20,6 +20,7 @@
      localparam logic [11:0] ADDR_REMAP      = 12'h400;
      localparam logic [11:0] ADDR_ERR        = 12'hC00;
@@ -681,8 +621,8 @@ diff -ruN a/tb/tpg_tb_pkg.sv b/tb/tpg_tb_pkg.sv
      endfunction
  
 diff -ruN a/tests/unit/partition/partition_cases.py b/tests/unit/partition/partition_cases.py
---- a/tests/unit/partition/partition_cases.py	2026-12-26 21:02:38.551379912 +0000
-+++ b/tests/unit/partition/partition_cases.py	2026-12-26 21:24:38.068981064 +0000
+--- a/tests/unit/partition/partition_cases.py	2026-12-26 22:15:04.643902727 +0000
++++ b/tests/unit/partition/partition_cases.py	2026-12-26 22:15:04.654841198 +0000
 @@ -11,7 +11,7 @@
  
  import gen_cases  # noqa: E402
@@ -710,8 +650,8 @@ diff -ruN a/tests/unit/partition/partition_cases.py b/tests/unit/partition/parti
  
  if __name__ == "__main__":
 diff -ruN a/tests/unit/partition/run.sh b/tests/unit/partition/run.sh
---- a/tests/unit/partition/run.sh	2026-12-26 21:02:38.551414376 +0000
-+++ b/tests/unit/partition/run.sh	2026-12-26 21:47:51.949676722 +0000
+--- a/tests/unit/partition/run.sh	2026-12-26 22:15:04.643946479 +0000
++++ b/tests/unit/partition/run.sh	2026-12-26 22:15:04.655018390 +0000
 @@ -67,7 +67,7 @@
  partition_rtl="$rtl/tpg_partition.sv $rtl/part_config.sv $rtl/part_intake.sv $rtl/part_remap.sv $rtl/window_merge.sv $rtl/tpg_lane.sv
      $rtl/lane_*.sv $rtl/reset_sync.sv $rtl/clock_gate.sv $rtl/sram_2p_256x32.sv $rtl/sram_1p_256x64.sv
@@ -722,8 +662,8 @@ diff -ruN a/tests/unit/partition/run.sh b/tests/unit/partition/run.sh
      echo "FAIL partition cases (see $work/cases.log)"
      failed=1
 diff -ruN a/tests/unit/partition/tpg_partition_tb.sv b/tests/unit/partition/tpg_partition_tb.sv
---- a/tests/unit/partition/tpg_partition_tb.sv	2026-12-26 21:02:38.551453750 +0000
-+++ b/tests/unit/partition/tpg_partition_tb.sv	2026-12-26 21:24:38.068381299 +0000
+--- a/tests/unit/partition/tpg_partition_tb.sv	2026-12-26 22:15:04.643990682 +0000
++++ b/tests/unit/partition/tpg_partition_tb.sv	2026-12-26 22:15:04.655253692 +0000
 @@ -86,7 +86,7 @@
      logic [43:0] config_lines [4096];
      logic [34:0] input_lines [65536];
@@ -765,8 +705,8 @@ diff -ruN a/tests/unit/partition/tpg_partition_tb.sv b/tests/unit/partition/tpg_
                      fail($sformatf("error %0d counted %0d times, expected %0d", k, counts[k], counter_lines[k]));
                  end
 diff -ruN a/tests/unit/top/regfile_tb.sv b/tests/unit/top/regfile_tb.sv
---- a/tests/unit/top/regfile_tb.sv	2026-12-26 21:02:38.551875290 +0000
-+++ b/tests/unit/top/regfile_tb.sv	2026-12-26 21:24:38.069965019 +0000
+--- a/tests/unit/top/regfile_tb.sv	2026-12-26 22:15:04.644535193 +0000
++++ b/tests/unit/top/regfile_tb.sv	2026-12-26 22:15:04.655513469 +0000
 @@ -357,12 +357,14 @@
      endtask
  
