@@ -46,7 +46,8 @@ include mk/eco_resync.mk
 include mk/eco_resync_flow.mk
 include mk/release.mk
 
-# Landing checks: the model, the four-state check, the bench's probe build
+# Landing checks: the model, the four-state check, the release 1.1 patches
+# applied to a copy and linted, the bench's probe build
 # (primitive latency and the code limits' multicycle path), the sign-off's
 # function group with coverage at both levels, the partition through placement, and
 # the early constraint checks.
@@ -74,7 +75,7 @@ ci-early-checks:
 # levels' function groups) beside the layout branch (the partition through
 # placement and its checks, then the top's synthesis), and the early
 # constraint checks once both have ended.
-ci: model fourstate fourstate-bad
+ci: model fourstate fourstate-bad eco-resync-lint
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 ci-function ci-layout
 	$(MAKE) ci-early-checks
 
