@@ -171,7 +171,7 @@ set number 0
 while {[gets $file text] >= 0} {
     incr number
     if {[regexp {^\s*((set|create|unset|remove|group)_\w+)} $text -> command] && $command ni $constraint_commands} {
-        utl::error FLW 952 "handoff_sdc.tcl: [file tail $source_sdc] line $number runs $command, which is not written out"
+        utl::error FLW 948 "handoff_sdc.tcl: [file tail $source_sdc] line $number runs $command, which is not written out"
     }
 }
 close $file
@@ -285,5 +285,5 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     puts $figures [join $words " "]
 }
 close $figures
-utl::info FLW 951 "handoff_sdc.tcl: [llength $recorded] constraints of [file tail $source_sdc] at $corner\
+utl::info FLW 949 "handoff_sdc.tcl: [llength $recorded] constraints of [file tail $source_sdc] at $corner\
     in [file tail $::env(HANDOFF_SDC_OUT)]"
