@@ -119,3 +119,5 @@ ss1,tpg_partition,working copy after 932c827 (shift.sdc times scan_en),sign-off 
 ss2,tpg_top,working copy after 932c827 (shift.sdc times scan_en),sign-off timing,0.198,0.000,0.057,,,,"t12c with scan_en timed in shift mode at 10.0 ns after clk and pclk: 8 of 8 timing checks pass; scan_en setup +22.136/+26.789 ns, hold +0.303/+0.081 ns (slow/fast)"
 fd1,tpg_partition,c5e631d,full DRC deck,,,,,0,,"the kit's main and extra rules (862 KLayout rules) once on e17's GDS (release 1.0), patience 20: SIGNOFF PARTIAL with drc PASS, 0 markers, 4,322 s"
 fd2,tpg_top,c5e631d,full DRC deck,,,,,0,,"the kit's main and extra rules (862 KLayout rules) once on t12c's GDS (release 1.0), partition as a black box passed in its own run, patience 20: drc PASS, 0 markers, 3,130 s"
+rf1,tpg_partition,90c6afe,function (release 1.1 sources),,,,,,,"signoff/tpg_partition_resync.toml --only lock,design,bench,coverage,mutants on the patched copy: PASS; 12 runs in 42 s (over the 40 s asked), lines 99.8%, branches 99.4%, mutants 90% and 85% (control), the same six survivors as release 1.0"
+rf2,tpg_top,90c6afe,function (release 1.1 sources),,,,,,,"signoff/tpg_top_resync.toml --only lock,design,bench,coverage,mutants on the patched copy: PASS; 12 runs in 41 s, lines 99.7%, branches 99.4%, mutants 96.7% and 90% (control); one new survivor in window_merge (u_part0.u_merge start_pick, equivalent: both lanes restart to one window)"
