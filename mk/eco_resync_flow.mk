@@ -2,14 +2,14 @@
 
 ECO_RESYNC_BUILD := $(CURDIR)/build/eco/resync/flow
 ECO_RESYNC_RTL ?= $(CURDIR)/build/eco/resync/src/rtl
-ECO_RESYNC_CORES ?= 4
+ECO_RESYNC_CORES ?= 12
 
 # In the order of config.mk, so that Yosys numbers the cells alike. A recipe
 # expands this when it runs, after the patched copy has been made.
 eco_resync_sources = $(sort $(wildcard $(ECO_RESYNC_RTL)/*.sv))
 
 .PHONY: eco-resync-partition-synth
-eco-resync-partition-synth:
+eco-resync-partition-synth: eco-resync-src
 	test -d $(ECO_RESYNC_RTL)
 	rm -rf $(ECO_RESYNC_BUILD)/partition_synth
 	$(call orfs,tpg_partition,$(ECO_RESYNC_BUILD)/partition_synth,synth) FLOW_CORES=$(ECO_RESYNC_CORES) \
@@ -26,8 +26,8 @@ ECO_RESYNC_PARTITION := $(ECO_RESYNC_BUILD)/partition
 # lists them. Optional: cones are also copied where a sink reads a new
 # register or differs in simulation (eco_cones.py).
 ECO_RESYNC_REGISTERS ?= $(CURDIR)/eco/resync/registers.txt
-ECO_RESYNC_SPEF := $(CURDIR)/build/signoff/tpg_partition/parasitics
-ECO_RESYNC_CPUS ?= 0-3
+ECO_RESYNC_SPEF ?= $(CURDIR)/build/signoff/tpg_partition/parasitics
+ECO_RESYNC_CPUS ?= 0-11
 ECO_RESYNC_STALE ?= 1
 
 .PHONY: eco-resync-partition eco-resync-partition-layout
@@ -99,9 +99,9 @@ eco-resync-partition-views:
 # partition's LEF (relink_partition.tcl, as top-relink does), and ORFS
 # writes the final database and the GDS with the ECO'd partition's GDS.
 ECO_RESYNC_TOP := $(ECO_RESYNC_BUILD)/top
-ECO_RESYNC_TOP_SPEF := $(CURDIR)/build/signoff/tpg_top/parasitics
+ECO_RESYNC_TOP_SPEF ?= $(CURDIR)/build/signoff/tpg_top/parasitics
 ECO_RESYNC_TOP_REGISTERS ?= $(CURDIR)/eco/resync/registers_top.txt
-ECO_RESYNC_TOP_CPUS ?= 4-7
+ECO_RESYNC_TOP_CPUS ?= 0-11
 # The top is routed globally once the edits are done: the global router's
 # incremental mode crashed there on the first update after the transplant
 # (Signal 11 in grt::GlobalRouter::updateDirtyRoutes), as it had not ended in
@@ -114,7 +114,7 @@ ECO_RESYNC_TOP_REROUTE ?= global
 ECO_RESYNC_TOP_REPAIR_VIEWS ?= $(ECO_RESYNC_VIEWS)
 
 .PHONY: eco-resync-top-synth eco-resync-top eco-resync-top-layout eco-resync-top-eco eco-resync-top-finish
-eco-resync-top-synth:
+eco-resync-top-synth: eco-resync-src
 	test -d $(ECO_RESYNC_RTL)
 	rm -rf $(ECO_RESYNC_BUILD)/top_synth
 	$(call orfs,tpg_top,$(ECO_RESYNC_BUILD)/top_synth,synth) ABSTRACT_DIR=$(ABSTRACT_BUILD) \

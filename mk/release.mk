@@ -71,3 +71,43 @@ fulldeck-resync:
 	  --out build/signoff/fulldeck_partition_resync
 	$(SIGNOFF) run signoff/tpg_top_fulldeck.toml -D layout=$(RESYNC_TOP_LAYOUT) -D partition=$(RESYNC_PARTITION_LAYOUT) \
 	  -D abstract=$(ECO_RESYNC_VIEWS) --only drc --out build/signoff/fulldeck_top_resync
+
+# Release 1.1 from a clean checkout: release 1.0's layouts, their extraction
+# by the sign-off, the ECO at both levels, the sign-off of both ECO'd levels,
+# the hand-off views and the own checks on them, and the kit's whole deck on
+# both GDS. Release 1.0's own sign-offs and checks are make signoff's; here
+# the ECO repairs on a parasitics-only extraction of the released layouts,
+# which is the same extraction as the sign-off's.
+RELEASE_TOP_EXTRACTION := build/signoff/top_final
+
+.PHONY: release-1.1 release-1.1-layouts release-1.1-eco top-final-parasitics
+release-1.1:
+	$(MAKE) release-1.1-layouts
+	$(MAKE) release-1.1-eco
+
+release-1.1-layouts:
+	$(MAKE) partition-final
+	$(MAKE) partition-routed-parasitics
+	$(MAKE) partition-eco
+	$(MAKE) partition-abstract
+	$(MAKE) partition-abstract-signoff
+	$(MAKE) top-floorplan
+	$(MAKE) power-sources
+	$(MAKE) top-layout
+	$(MAKE) top-final-parasitics
+
+top-final-parasitics:
+	rm -rf $(RELEASE_TOP_EXTRACTION)
+	$(SIGNOFF) run signoff/tpg_top.toml -j 4 --only parasitics --out $(RELEASE_TOP_EXTRACTION)
+
+RELEASE_ECO_SETTINGS = ECO_RESYNC_SPEF=$(ABSTRACT_SIGNOFF_EXTRACTION)/parasitics \
+	ECO_RESYNC_TOP_SPEF=$(CURDIR)/$(RELEASE_TOP_EXTRACTION)/parasitics
+
+release-1.1-eco:
+	$(MAKE) eco-resync-designs
+	$(MAKE) eco-resync-partition $(RELEASE_ECO_SETTINGS)
+	$(MAKE) eco-resync-partition-views $(RELEASE_ECO_SETTINGS)
+	$(MAKE) -j 2 signoff-partition-resync eco-resync-top $(RELEASE_ECO_SETTINGS)
+	$(MAKE) signoff-top-resync
+	$(MAKE) handoff-resync
+	status=0; $(MAKE) own-checks-resync || status=$$?; $(MAKE) fulldeck-resync || status=1; exit $$status

@@ -8,7 +8,9 @@ u_intake.words
 u_intake.packet_start
 u_intake.start_valid
 u_intake.start_window
-u_intake.err
+u_intake.err[1]
+u_intake.err[3]
+u_intake.err[4]
 u_intake.mark_pending
 u_intake.mark_window
 u_intake.desc_valid
@@ -25,7 +27,7 @@ g_lane[0].u_lane.u_decoder.window_set
 g_lane[0].u_lane.u_decoder.item_marker
 g_lane[0].u_lane.u_hit_finder.marker_count
 g_lane[0].u_lane.u_hit_finder.marker_entry
-g_lane[0].u_lane.u_out_fifo.entry
+g_lane[0].u_lane.u_out_fifo.entry[*][62]
 g_lane[1].u_lane.u_desc_fifo.read_ptr
 g_lane[1].u_lane.u_desc_fifo.count
 g_lane[1].u_lane.u_decoder.lane_window
@@ -33,7 +35,7 @@ g_lane[1].u_lane.u_decoder.window_set
 g_lane[1].u_lane.u_decoder.item_marker
 g_lane[1].u_lane.u_hit_finder.marker_count
 g_lane[1].u_lane.u_hit_finder.marker_entry
-g_lane[1].u_lane.u_out_fifo.entry
+g_lane[1].u_lane.u_out_fifo.entry[*][62]
 u_merge.g_buffer[0].count
 u_merge.g_buffer[0].read_ptr
 u_merge.g_buffer[1].count

@@ -8,8 +8,9 @@
 # registers whose next state changes, one a line), ECO_WORK (a folder for the
 # cone patch), ECO_CONES (scripts/eco_cones.py), ECO_SETUP_MARGIN and
 # ECO_HOLD_MARGIN. ECO_REROUTE is incremental (default) or global, as in
-# eco.tcl. ECO_STALE_GUIDES = 0 leaves out the stale-guide check, for trials
-# only.
+# eco.tcl, and ECO_PADDING the free sites kept on either side of a new cell
+# (default 2). ECO_STALE_GUIDES = 0 leaves out the stale-guide check, for
+# trials only.
 
 set_thread_count $::env(ECO_THREADS)
 define_corners slow fast
@@ -728,9 +729,21 @@ proc hold_cells {block is_new status} {
     }
     return $held
 }
+# Each new cell keeps ECO_PADDING sites free on either side. Without it the
+# legalizer packed the partition merge's cones into the nearest free sites,
+# up to 95% of a 40 um square beside the pins, and the detailed router spent
+# 15 minutes an iteration there.
 set held [hold_cells $block $is_new PLACED]
 foreach inst $held {
     $inst setPlacementStatus LOCKED
+}
+set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 2}]
+set padded [lmap inst $new_cells {
+    if {[$block findInst [$inst getName]] eq "NULL"} continue
+    $inst getName
+}]
+if {$padding > 0 && [llength $padded]} {
+    set_placement_padding -instances [get_cells $padded] -left $padding -right $padding
 }
 detailed_placement
 foreach inst $held {
