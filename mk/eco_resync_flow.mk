@@ -139,7 +139,7 @@ eco-resync-top-eco:
 	cp $(ECO_RESYNC_BUILD)/top_synth/results/1_2_yosys.v $(ECO_RESYNC_TOP)/results/
 	cp $(ECO_RESYNC_TOP_SPEF)/slow_1p08V_125C.spef $(ECO_RESYNC_TOP_SPEF)/fast_1p32V_m40C.spef $(ECO_RESYNC_TOP)/spef/
 	cp flow/common/eco_functional.tcl $(ECO_RESYNC_TOP)/eco_functional.tcl
-	env ECO_ODB=$(TOP_FINAL)/6_final.odb ECO_SDC=$(CURDIR)/constraints/tpg_top/flow.sdc $(TOP_ROUTING) \
+	env ECO_ODB=$(TOP_FINAL)/6_final.odb ECO_SDC=$(CURDIR)/constraints/tpg_top/eco_flow.sdc $(TOP_ROUTING) \
 	  ECO_SPEF_SLOW=$(ECO_RESYNC_TOP)/spef/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_RESYNC_TOP)/spef/fast_1p32V_m40C.spef \
 	  ECO_LIBS_SLOW="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_slow_1p08V_125C.lib $(ECO_RESYNC_TOP_REPAIR_VIEWS)/tpg_partition_slow.lib" \
 	  ECO_LIBS_FAST="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_fast_1p32V_m55C.lib $(ECO_RESYNC_TOP_REPAIR_VIEWS)/tpg_partition_fast.lib" \

@@ -1,0 +1,150 @@
+Release 1.1 rewind ECO (runs ep1 to ep3, et1)
+=============================================
+
+The rewind is added to the released layouts as a functional ECO. The RTL
+and bench changes are the patches in ``eco/resync/``, and the ECO is
+``flow/common/eco_functional.tcl`` with ``scripts/eco_cones.py``, run by
+``make eco-resync-partition`` and ``make eco-resync-top``
+(``mk/eco_resync_flow.mk``).
+
+How the cones are found
+-----------------------
+
+The patched RTL is synthesized with the flow's own settings, only the
+source files replaced. On the unchanged RTL this gives a netlist identical
+to the released one, and the script finds nothing to change. ABC maps the
+whole partition at once, so even a small change alters the structure of
+2,400 to 3,200 sinks far from it, none of which differs in a 4,096-vector
+random simulation. Copying them all would mean about 22,000 cells. The
+script therefore copies only the fan-in cones of the new registers, of the
+registers that ``eco/resync/registers.txt`` lists (those whose next state
+the patch changes, narrowed to the bits that change), of sinks that read a
+new register, and of sinks that differ in simulation. The sign-off's
+``equiv`` check proves the rest. A cone stops where the new netlist's logic
+matches a gate that still exists in the released database. Yosys keeps a
+different survivor of equal registers when the netlist changes (lane 1's
+BIST flags in the release, lane 0's in the new netlist), so such pairs are
+matched by clock, reset and simulated next state and are neither copied nor
+removed. Without that, 887 cells had landed in the lane 1 decoder's
+one-cycle loop.
+
+Gates left without a load are swept. New registers become scan flops, join
+a leaf clock gate of their own clock gate that has fewer than four
+registers within 60 um (or a clone of the nearest one), and go onto the
+chain of their nearest released register, breaking one link for each group
+within 30 um. New cells start at the mean of their neighbours and are
+legalized with every released cell locked, with two free sites kept on
+either side of each. Repair runs on the sign-off's extraction of the
+released layout, with every cell and net outside the cones and their
+neighbours held (``set_dont_touch``), and setup repair keeps to sizing and
+buffering.
+
+Stale guides
+------------
+
+Every timing-ECO round of release 1.0 routed again about 7,000 nets whose
+guides seemed to miss a pin (FLW-0946 in ``eco.tcl``). That test compared
+each pin's averaged location (``getAvgXY``) with the net's guides. The point
+is the mean of the pin's rectangle centres, which can lie outside the pin
+and often falls in the next 7.2 um GCell where the pin crosses a GCell line,
+while the global router places a pin at its access point's GCell. Of round
+1's 7,060 nets, 7,056 were routed correctly. ``flow/common/stale_guides.tcl``
+counts a pin as reached when a guide on the pin's own layer covers a GCell
+under its shapes. On the same databases it flags 10 nets in round 1, all of
+them antenna diodes added after the guide file was written, and none on the
+released partition, while a net with its guides removed, a load 1,100 um
+away or a moved cell is flagged. The ECO uses it, and it found no stale net
+on ``e17``.
+
+.. list-table:: Stale-guide counts per round of the clean build ``cb3``
+   :header-rows: 1
+
+   * - Round
+     - ``eco.tcl`` (FLW-0946)
+     - ``stale_guides.tcl``
+   * - ``e14`` (flow guide file)
+     - 7,060
+     - 10
+   * - ``e15`` (flow guide file again)
+     - 7,353 + 484 without guides
+     - 962 (484 without guides)
+   * - ``e16`` (database guides)
+     - 7,221
+     - 441
+   * - ``e17`` (database guides)
+     - 9,061
+     - 0
+
+Runs
+----
+
+``ep1`` was a trial with a small patch of its own (a new 16-bit counter in
+the intake, and one changed error bit). It went end to end to a routed
+partition with its GDS: 72 cells from the cones (16 of them scan flops), 4
+new leaf clock gates, 13 repair buffers and 1 dead gate removed, 0
+detailed-route violations after 13 iterations and no antenna violation. A
+sign-off run of ``equiv``, ``structure`` and ``frozen`` on it passed, with
+cells added 89 and removed 1, as the script counted, and the new flops
+passed the scan shift simulation on chain 2. It also showed the stale-guide
+fault above: marking all 4,984 nets that the first version of the check
+flagged made the router rip up about half of them (2,335 nets rerouted),
+and the check now marks only stale nets inside the repair's region.
+
+The real patch on the partition gives these figures before routing (the
+same in ``ep2`` and ``ep3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+   * - changed sinks
+     - 525
+   * - new registers
+     - 25
+   * - cells copied from the cones
+     - 2,321 (2,296 gates and ties, 25 flops)
+   * - new leaf clock gates
+     - 9
+   * - dead cells removed
+     - 1,772, none a register
+   * - scan links broken
+     - 7 in ``ep2``, 8 in ``ep3``
+   * - nets that the cones touch
+     - 3,557 in ``ep2``, 3,559 in ``ep3``
+   * - repair buffers (125 nets over the fanout limit of 8)
+     - 282
+   * - setup and hold in the repair session
+     - +0.01 ns and +0.05 ns (the sign-off's extraction on released nets,
+       no wire on new ones)
+   * - nets routed again
+     - 4,021
+
+``ep2`` routed slowly. Its detailed route stood at 12,852, 8,275, 7,812,
+3,628, 2,905 and 2,362 violations after its first six iterations, against
+11,221, 1,768, 1,408 and 64 in the released round ``e17``, and one tenth of
+an iteration took 8 minutes. A copy stopped before routing showed why: the
+intake's and the partition merge's cones sit where their registers are,
+beside the south pins (x 1,160 to 1,300 um, y 40 to 160 um), and the
+legalizer had packed them into the nearest free sites, 78 to 106% cell use
+in 40 um squares. ``ep3`` keeps two free sites on either side of each new
+cell, which brings those squares to 54 to 74%. ``ep2`` was lost before it
+ended, and ``ep3`` was started again at 12 threads.
+
+``ep3``'s detailed route converges, but slowly: 11,988, 6,139, 5,872,
+1,443, 1,007, 837 and 742 violations after its first seven iterations, at
+about 7 minutes an iteration.
+
+``et1`` was a rehearsal of the top on an earlier state of the patch, with
+the released partition's views: 140 new flops, 4,990 new cells, 3,370 dead
+cells removed, 11 scan links broken and 379 repair buffers. Two faults
+stopped it. The first ``global_route -end_incremental`` after the edits
+crashed (Signal 11 in ``grt::GlobalRouter::updateDirtyRoutes``), so the top
+now routes globally once after the edits, as release 1.0's top rounds did.
+Setup then read -3.79 ns at the slow corner after the restricted repair,
+857 endpoints under the margin, on ``u_merge.g_buffer[1].read_ptr`` to
+``u_merge.out_data[43]`` through 21 new gates of the top merge's cone,
+whose last gates drive 0.12 pF at 2.4 ns of slew: the top merge's inputs
+come from four partitions across the die, and the new cells stand at the
+mean of pins that lie far apart. Its detailed route had 55,051 violations
+at 30% of its first iteration when it was stopped.

@@ -123,21 +123,22 @@ Open:
 * Partition setup passes at sign-off by only +0.006 ns in `sp13` (+0.016 ns
   in `cb1`'s `sp12`), on the decoder loop, and flat timing reads the same.
   Any change to the partition's flow can move it either way.
-* Every ECO round now routes again the nets whose guides miss a pin before
-  repair (FLW-0946, `runs/clean_build2.rst`). The test flags about 7,000
-  nets in every round, fresh guides too, so it is coarser than the fault it
-  guards against, and what makes most of those pins fall outside their
-  guides was not traced.
-* The top's flow constraints time `scan_en` at the core clock, and the
-  top's ECO rounds leave -0.330 ns there on the partitions' scan enable
-  pins (`t12b`). The sign-off holds `scan_en` by case analysis in both modes, so
-  the paths are never timed there; the ECO's effort on them is wasted.
+* Release 1.0's ECO rounds route again every net whose guides seem to miss
+  a pin (FLW-0946), about 7,000 a round. The cause is now known: the test
+  used each pin's averaged location, which lies outside the pin or in the
+  next GCell for about one pin in seven. `eco.tcl` stays as release 1.0
+  built with it, and release 1.1 uses the corrected check
+  (`flow/common/stale_guides.tcl`, `runs/eco_resync.rst`).
+* The top's flow constraints of release 1.0 time `scan_en` at the core
+  clock, which leaves -0.330 ns in the top's ECO (`t12b`). The sign-off now
+  times `scan_en` in shift mode at its tester budget, where both levels
+  pass (`runs/scan_enable_timing.rst`), and the ECO of release 1.1 uses
+  constraints with the same budget.
 * CI takes about 23 minutes (`ci5`, 1,359 s), over the aim of 20. The
   top's mutants alone take 10 minutes at 8 jobs.
-* The kit's extra DRC rules were left out at both levels, as a release of
-  over 10,000 cells leaves them out.
 * A backwards jump of a partition's window numbers is recovered only by
-  clearing and setting `run` (design review SR-3).
+  clearing and setting `run` (design review SR-3). Release 1.1 adds the
+  rewind, below, and is not yet signed off.
 * Mutant survivors that no input can show are listed with their reasons in
   `tb/README.rst`.
 * The block is about twice the size that the requirements estimate (about
@@ -160,6 +161,43 @@ from the same commit too: the partition's run `rp3` with 29 checks and the
 top's run `rt3` with 30, each against the record that `sp13` and `st11`
 wrote, the kit's extra DRC rules again left out. Release 1.0 now rests on
 `cb3` and on these runs.
+
+## Release 1.1
+
+Release 1.1 adds the rewind: a partition whose source restarts its window
+count 16 or more windows behind the partition's current window restarts
+there, and the merges take the restart without stalling (design review
+SR-3, RW-1 to RW-10; the specification's Intake, End-of-window markers and
+Restarts sections). It is made as a functional ECO on release 1.0's
+layouts, so `make signoff` still rebuilds release 1.0 from the unchanged
+RTL and scripts. The RTL and bench changes are the patches in
+`eco/resync/`, which `make eco-resync-src` applies to a copy under
+`build/eco/resync/`, and `signoff/tpg_partition_resync.toml` and
+`signoff/tpg_top_resync.toml` sign it off with the same locked limits.
+`make release-1.1` builds release 1.0's layouts and then the ECO, its
+sign-offs, hand-off views and own checks from a clean checkout.
+
+**Release 1.1 is not signed off.** What stands at this commit:
+
+| Item | State | Run |
+|---|---|---|
+| Specification, interface and review of the rewind | done; the review's ten cases are fixed or, for RW-6, answered in the specification | `doc/design_review.rst` |
+| Model | the rewind modelled; every release 1.0 case regenerates byte-identical; 87 tests pass. A partition enabled during a run is not modelled | `make model` |
+| RTL and bench patches | no port and no register name changes; the five rewind cases play in the `resync` run; every run passes on the patched copy and the rewind cases fail on release 1.0 | `eco/resync/` |
+| Function checks on the patched copy | SIGNOFF lock, design, bench, coverage and mutants pass at both levels: partition 99.8% lines, 99.4% branches, mutants 27 of 30 and 17 of 20; top 99.7%, 99.4%, 29 of 30 and 18 of 20. The twelve runs take 41 to 42 s, over the 40 s asked | `rf1`, `rf2` |
+| Partition ECO | the flow runs end to end (trial `ep1`: routed, GDS written, `equiv`, `structure` and `frozen` pass). On the real patch 2,321 cells go in and 1,772 come out; the detailed route converges slowly (742 violations after seven iterations in `ep3`), so no ECO'd partition is routed yet | `ep1` to `ep3`, `runs/eco_resync.rst` |
+| Top ECO | open: the incremental global route crashes after the edits, and the top merge's new cone missed setup by 3.79 ns in the rehearsal `et1` because its cells stand far from their loads | `et1` |
+| Sign-off of both ECO'd levels, their own checks and hand-off views | not run | |
+| Clean run of `make release-1.1` | not run | |
+
+The release review's other findings are settled on release 1.0's layouts:
+
+| Finding | Result | Run |
+|---|---|---|
+| `scan_en` was never timed | timed in shift mode at both levels (3.0 ns budget in the partition, 10.0 ns at the top): setup +29.864 and +22.136 ns, hold +0.425 and +0.081 ns at the worst corner; every timing check passes, nothing reopened | `ss1`, `ss2`, `runs/scan_enable_timing.rst` |
+| The kit's extra DRC rules had never run | the whole deck (862 rules) on both released GDS: 0 markers, 72 minutes on the partition and 52 on the top | `fd1`, `fd2`, `runs/full_drc_deck.rst` |
+| The partition's views read one extraction at every corner | the top's sign-off now reads views written from each corner's sign-off extraction (`make partition-abstract-signoff`); the top's worst slacks are unchanged, its boundary paths move by up to 165 ps (setup into the partitions +0.884 to +0.719 ns at slow, hold +0.113 to +0.094 ns at fast) | `av1`, `runs/partition_views_signoff.rst` |
+| The hand-off SDCs read only in this environment | `make handoff` writes each mode's SDC once for each corner with every value written out, and reads each back in a plain `sta` session, failing on any warning, error or changed slack | `make handoff` |
 
 ## Using the repository
 
@@ -185,6 +223,11 @@ its Python module, Python 3 and the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make handoff` | GDS, antenna-annotated LEF, Liberty and SPEF for each corner, netlist, a self-contained SDC for each mode and corner (read back in plain `sta`) and port latencies of both levels, and a SAIF of the virus run, in `build/handoff/` |
 | `make bench-probe` | the bench built with its probes: primitive latency from the closing sample's decode, and the code limits' stability while a decoder is busy |
 | `make pictures` | the layout pictures and the congestion map in `doc/images/` |
+| `make partition-abstract-signoff` | the partition's timing views for the top's sign-off, each corner from the sign-off's extraction of that corner, in `build/flow/abstract_signoff/` |
+| `make eco-resync-src`, `make eco-resync-lint` | release 1.1: the patches of `eco/resync/` applied to a copy in `build/eco/resync/src`, and both levels of it linted (in CI too) |
+| `make eco-resync-partition`, `make eco-resync-top` | release 1.1: the patched RTL synthesized and its changed cones put into the released layouts (`flow/common/eco_functional.tcl`) |
+| `make signoff-partition-resync`, `make signoff-top-resync`, `make own-checks-resync`, `make handoff-resync`, `make fulldeck-resync` | release 1.1: the sign-off, the own checks, the hand-off views and the kit's whole DRC deck on the ECO'd layouts |
+| `make release-1.1` | release 1.0's layouts and then all of release 1.1 above, from a clean checkout |
 
 `build/` holds every generated result and is never committed.
 
