@@ -471,6 +471,43 @@ Setup passes at every corner at both levels (+0.006 ns at slow in
 hold, by +0.052 ns in ``sp13``, +0.057 ns in ``st11`` and +0.052 ns flat at
 the fast corner in ``f8``. The clean build went through in one piece,
 without a stop and with nothing done by hand (``runs/clean_build2.rst``).
-The kit's extra DRC rules were not run at either level. The activity SAIF
+The kit's whole DRC deck, its extra rules included, found nothing on the
+released GDS of either level (runs ``fd1`` and ``fd2``). The activity SAIF
 comes from a simulation without cell delays, so it leaves glitches out, as
 the sign-off's power does.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the rewind of the specification's Intake and Restarts
+sections as a functional ECO on these layouts. Its ports, pins and outline
+are those of release 1.0, so the chip's wiring and floorplan do not change.
+What a neighbour sees changes in three places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Release 1.0
+     - Release 1.1
+   * - A source that restarts its window count 16 or more windows behind
+     - its headers are dropped as ``WINDOW`` until software clears and sets
+       ``CTRL.run``
+     - the partition restarts at the new window after four headers of it,
+       and the output's window numbers step back after the end-of-window
+       beat of the last window before the jump
+   * - ``ERR[p][3]`` and ``ERR[p][4]``
+     - count every window-refused header and every resynchronization
+     - a rewind counts in neither, but in the new ``REWIND[p]`` at
+       0xC90 + 4p
+   * - Primitives of a partition that has rewound alone
+     - (no rewind)
+     - leave at once, in whatever window is open at the output, until that
+       partition is back within three windows of the others or every
+       partition has rewound
+
+The restart beat (type ``2'b11``) travels only from a partition to the top
+merge and never reaches ``m_axis``. Release 1.1's layouts are not signed off
+yet, so no hand-off view of release 1.1 exists. Its views will be written by
+``make handoff-resync`` into ``build/eco/resync/handoff`` beside release
+1.0's.
