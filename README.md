@@ -42,7 +42,8 @@ same layouts: the floorplan targets (utilization 55.1%), flat timing in
 every mode at both corners, the flat IR analysis at the virus power and at
 1.25 times it, the supply tap currents, scan shift, memory BIST on the
 final netlists, the four-state check and the TopMetal2 spacing rule.
-`signoff/pending` is empty.
+`signoff/pending` has no row of release 1.0's configurations; its two rows
+are release 1.1's, below.
 
 The partition is run `p14` with four ECO rounds, `e14` to `e17`
 (build/flow/tpg_partition_eco), and the top is run `t12` with two ECO
