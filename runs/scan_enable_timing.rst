@@ -62,3 +62,11 @@ tied high, so their test enable changes nothing. Flat timing in shift mode
 ``scan_en`` at +22.153 ns of setup and +0.833 ns of hold at the fast corner
 through the partitions. The top's fast hold of +0.081 ns is the thinnest
 figure. The typical corner was not judged on its own.
+
+The CI's early check on the top's synthesized netlist (``ci6``) then failed:
+the bound from ``clk`` through ``scan_en`` to ``pclk`` matched no path,
+because the ``pclk`` chain only comes with scan insertion, and before it no
+``pclk`` flop reads ``scan_en``. The shift constraints now set that bound
+only where a ``pclk`` flop is a scan flop. The early check passes on the
+synthesized netlist with it, and the sign-off timing of the released top
+was run again with it (``ss3``).

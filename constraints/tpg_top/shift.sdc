@@ -78,7 +78,18 @@ set_input_delay {*}$apb_side -min 0.0 -add_delay [get_ports scan_en]
 # own edge. Seen against the other clock, scan_en crosses between the clocks,
 # and that crossing is bounded at one tester period rather than at the core
 # period of the functional crossings below. Hold is cut there as for them.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+# The pclk chain comes with scan insertion. Before it no pclk flop reads
+# scan_en, so the bound towards pclk is set only where a pclk flop is a scan
+# flop, and would otherwise match no path.
+set pclk_scan_flops 0
+foreach cell [all_registers -clock pclk -cells] {
+    if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
+        incr pclk_scan_flops
+    }
+}
+if {$pclk_scan_flops} {
+    set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+}
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # APB crossing
