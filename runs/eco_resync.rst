@@ -132,8 +132,14 @@ cell, which brings those squares to 54 to 74%. ``ep2`` was lost before it
 ended, and ``ep3`` was started again at 12 threads.
 
 ``ep3``'s detailed route converges, but slowly: 11,988, 6,139, 5,872,
-1,443, 1,007, 837 and 742 violations after its first seven iterations, at
-about 7 minutes an iteration.
+1,443, 1,007, 837, 742, 596, 507, 503, 426, 362, 311, 311, 295, 236, 217,
+217, 166, 153, 142 and 138 violations after its first 22 iterations, at 4
+to 7 minutes an iteration. It was still running when this record was
+written, so no ECO'd partition was routed, and neither its sign-off nor the
+goals and ``[frozen]`` list of the ECO's configuration could be set. The
+next attempt spreads the new cells further before routing: global
+placement of the new cells alone with the released ones held, or the old
+cones' positions as their start.
 
 ``et1`` was a rehearsal of the top on an earlier state of the patch, with
 the released partition's views: 140 new flops, 4,990 new cells, 3,370 dead

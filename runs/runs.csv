@@ -123,7 +123,7 @@ rf1,tpg_partition,90c6afe,function (release 1.1 sources),,,,,,,"signoff/tpg_part
 rf2,tpg_top,90c6afe,function (release 1.1 sources),,,,,,,"signoff/tpg_top_resync.toml --only lock,design,bench,coverage,mutants on the patched copy: PASS; 12 runs in 41 s, lines 99.7%, branches 99.4%, mutants 96.7% and 90% (control); one new survivor in window_merge (u_part0.u_merge start_pick, equivalent: both lanes restart to one window)"
 ep1,tpg_partition,2989b8f,functional ECO (trial patch),0.01,,0.05,,0,,"trial patch (16-bit counter, one error bit): 72 cone cells, 4 leaf gates, 13 repair buffers, 1 dead gate; routed clean in 13 iterations, GDS written; signoff equiv, structure and frozen pass (cells added 89, removed 1); slacks in the repair session"
 ep2,tpg_partition,2989b8f,functional ECO (rewind),0.01,,0.05,,2362,,"2,321 cells in, 1,772 out, 4,021 nets routed again; detailed route 12,852 to 2,362 violations in six iterations, new cones packed beside the south pins (up to 106% in 40 um squares); lost before it ended"
-ep3,tpg_partition,working copy after 90c6afe (two sites of padding),functional ECO (rewind),0.01,,0.05,,742,,"as ep2 with two free sites beside each new cell (54 to 74% in the same squares): detailed route 11,988, 6,139, 5,872, 1,443, 1,007, 837, 742 violations after seven iterations at 12 threads, still running at the landing"
+ep3,tpg_partition,working copy after 90c6afe (two sites of padding),functional ECO (rewind),0.01,,0.05,,138,,"as ep2 with two free sites beside each new cell (54 to 74% in the same squares): detailed route 11,988 to 742 violations in seven iterations and 138 after 22 at 12 threads, still running at the landing"
 et1,tpg_top,2989b8f,functional ECO (rewind rehearsal),-3.79,,,,,,"earlier patch state, released partition views: 4,990 cells in, 3,370 out; incremental global route crashed after the edits (Signal 11, updateDirtyRoutes), global reroute instead; setup -3.79 ns on the top merge's new cone; stopped in its first detailed-route iteration (55,051 violations at 30%)"
 ss3,tpg_top,working copy after 3cc422c (pclk bound guarded),sign-off timing,0.198,0.000,0.057,,,,"t12c with the shift bound towards pclk set only where a pclk flop is a scan flop: 8 of 8 timing checks pass; the early check on the synthesized top (ci6) passes with it, where the unguarded bound matched no path"
 ci6,both,3cc422c,CI,,,,,,,"local CI on a clean clone with an empty HOME, the ECO detailed route beside it: every step passed in 24.6 minutes but the last, the early check on the top's synthesized netlist (a shift bound towards pclk matched no path before scan insertion); fixed in ss3"

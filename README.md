@@ -186,7 +186,7 @@ sign-offs, hand-off views and own checks from a clean checkout.
 | Model | the rewind modelled; every release 1.0 case regenerates byte-identical; 87 tests pass. A partition enabled during a run is not modelled | `make model` |
 | RTL and bench patches | no port and no register name changes; the five rewind cases play in the `resync` run; every run passes on the patched copy and the rewind cases fail on release 1.0 | `eco/resync/` |
 | Function checks on the patched copy | SIGNOFF lock, design, bench, coverage and mutants pass at both levels: partition 99.8% lines, 99.4% branches, mutants 27 of 30 and 17 of 20; top 99.7%, 99.4%, 29 of 30 and 18 of 20. The twelve runs take 41 to 42 s, over the 40 s asked | `rf1`, `rf2` |
-| Partition ECO | the flow runs end to end (trial `ep1`: routed, GDS written, `equiv`, `structure` and `frozen` pass). On the real patch 2,321 cells go in and 1,772 come out; the detailed route converges slowly (742 violations after seven iterations in `ep3`), so no ECO'd partition is routed yet | `ep1` to `ep3`, `runs/eco_resync.rst` |
+| Partition ECO | the flow runs end to end (trial `ep1`: routed, GDS written, `equiv`, `structure` and `frozen` pass). On the real patch 2,321 cells go in and 1,772 come out; the detailed route converges slowly (138 violations after 22 iterations in `ep3`, at the landing), so no ECO'd partition is routed yet | `ep1` to `ep3`, `runs/eco_resync.rst` |
 | Top ECO | open: the incremental global route crashes after the edits, and the top merge's new cone missed setup by 3.79 ns in the rehearsal `et1` because its cells stand far from their loads | `et1` |
 | Sign-off of both ECO'd levels, their own checks and hand-off views | not run | |
 | Clean run of `make release-1.1` | not run | |
@@ -209,7 +209,7 @@ its Python module, Python 3 and the IHP SG13G2 kit (`$PDK_ROOT`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's tests, the four-state check and its negative case, the bench's probe build (`make bench-probe`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement with its floorplan and placed-database checks (each also seen to fail on a damaged copy), and `signoff run --early` on the placed partition and on the top's synthesized netlist. The function group runs beside the CI's layout, and the whole took 22.7 minutes in `ci5` with the clean build's last steps running beside it |
+| `make ci` | the test command: the model's tests, the four-state check and its negative case, the bench's probe build (`make bench-probe`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement with its floorplan and placed-database checks (each also seen to fail on a damaged copy), and `signoff run --early` on the placed partition and on the top's synthesized netlist. The function group runs beside the CI's layout, and the whole took 22.7 minutes in `ci5` with the clean build's last steps running beside it, and 24.6 minutes in `ci6` beside an ECO's detailed route. It also applies and lints the release 1.1 patches |
 | `make signoff` | both levels from a clean checkout to GDS, with the timing ECO of each level, the full sign-off of each level with `--record`, the hand-off views and the project's own checks below. It took 4 hours 11 minutes (11:45 to 15:56 UTC) in `cb3` at 12 flow threads and 8 sign-off jobs, and runs outside CI |
 | `make model`, `make cases` | the reference model's tests, and the cases in `tests/cases/` from the model |
 | `make lint` | Verilator lint of the RTL |
