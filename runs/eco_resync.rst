@@ -1,5 +1,5 @@
-Release 1.1 rewind ECO (runs ep1 to ep3, et1)
-=============================================
+Release 1.1 rewind ECO (runs ep1 to ep7, et1, x1 to x18)
+=========================================================
 
 The rewind is added to the released layouts as a functional ECO. The RTL
 and bench changes are the patches in ``eco/resync/``, and the ECO is
@@ -154,3 +154,165 @@ whose last gates drive 0.12 pF at 2.4 ns of slew: the top merge's inputs
 come from four partitions across the die, and the new cells stand at the
 mean of pins that lie far apart. Its detailed route had 55,051 violations
 at 30% of its first iteration when it was stopped.
+
+Spreading the new cells (``ep4``)
+---------------------------------
+
+Padding alone left the crowded squares of ``ep3`` in place, since the
+legalizer still packs a cone into the free sites next to its registers.
+``flow/common/eco_spread.tcl`` now moves each new cell, before
+legalization, to the nearest 10 um square whose cells (the new one and two
+free sites on either side of it included) stay within 0.7 of the square's
+row area, at most 60 um from where the averaging put it, and otherwise to
+the least filled square within that radius. On ``ep3``'s placement, as a
+trial, this took the new cells that sit in 40 um squares above 0.8 from 404
+to 5, for moves of at most 84 um.
+
+``ep4`` ran the same patch with it. 2,024 of the 2,350 new cells moved, 513
+of them found no square under 0.7, and the detailed route went from 11,486
+violations to 0 in 35 iterations (82 minutes at 10 threads), against 138
+after 22 in ``ep3``:
+
+.. list-table:: Detailed-route violations after each iteration
+   :header-rows: 1
+
+   * - Run
+     - 0
+     - 1
+     - 3
+     - 5
+     - 10
+     - 20
+     - last
+   * - ``ep3`` (padding)
+     - 11,988
+     - 6,139
+     - 1,443
+     - 837
+     - 426
+     - 142
+     - 138 at 22, stopped
+   * - ``ep4`` (spread and padding)
+     - 11,486
+     - 5,281
+     - 1,236
+     - 485
+     - 98
+     - 13
+     - 0 at 35
+
+The antenna repair after it then crashed with 16 nets over the ratio
+(Signal 11 in ``grt::RepairAntennas::setDiodeLoc``), and since the script
+wrote its database only at the end, the routed partition was lost. The
+same crash stopped the top's routed trials, and it repeats in a fresh
+session on the routed database and with the diode named, so it follows the
+data, not the session. ``eco_functional.tcl`` now writes the routed database
+before any antenna work, and ``flow/common/eco_antenna.tcl`` repairs
+antennas in a session of its own by placing an ``sg13g2_antennanp`` beside
+each gate pin that the checker's report marks, routing those nets again,
+and adding the fill. On the top's routed trial ``x15`` it put 10 diodes on
+the 9 nets over the ratio.
+
+Repair that saw no new wire (``ep5``, ``ep6``, trials ``pre6`` to ``pre8``)
+--------------------------------------------------------------------------
+
+In the incremental mode the script never estimated parasitics, so every
+new net and every released net with a new load was timed on no wire or on
+its released extraction. Repair therefore reported +0.006 ns setup (the
+released partition's own worst path) while the cones were far from it. A
+fresh session on the database stopped before routing shows the difference:
+it reads the sign-off's extraction for untouched nets and a placement
+estimate for the 3,839 nets of new, moved or resized cells, and gives
++0.006 and +0.052 ns on the released ``e17``, exactly the sign-off's
+figures.
+
+.. list-table:: Setup at the slow corner before routing
+   :header-rows: 1
+
+   * - Trial
+     - Repair
+     - Repair's view
+     - Fresh session
+     - TNS (fresh)
+   * - ``pre6`` (as ``ep4``, repair cells not spread)
+     - sizing and buffering, no estimate
+     - +0.006 ns
+     - -6.528 ns
+     - -1,700 ns
+   * - ``pre7``
+     - as ``pre6``, every new and changed net estimated
+     - -0.601 ns
+     - -0.940 ns
+     - -86.8 ns
+   * - ``pre8``
+     - as ``pre7``, then a second setup repair of the new cells with every move but cloning
+     - -0.583 ns
+     - -0.929 ns
+     - -78.5 ns
+
+``pre6``'s worst path ended in a ``sg13g2_nor2_1`` of the intake's cone
+driving 0.23 pF at 2.9 ns of slew, which repair had never seen. ``ep5``
+crashed when it estimated single nets in a session that had no placement
+estimate yet (``est::EstimateParasitics::computeAverageCutResistance``), and
+``ep6`` was stopped once ``pre6`` showed its timing. The script now
+estimates every net from placement in both reroute modes before it reads the
+extraction. In ``pre8`` the worst paths are the partition merge's new
+restart pick: ``u_merge.g_buffer[1].read_ptr`` to ``u_merge.start_pick[8]``
+runs through 30 cells, none driving more than 0.08 pF, and the new register
+is clocked 0.21 ns earlier than the FIFO pointer that launches it. The
+remaining -0.93 ns is the depth of that logic, not the placement, so
+sizing and buffering cannot close it. ``ep7`` routes the ``pre8`` settings
+so that the rest of the sign-off can be judged on a real layout.
+
+The top's trials (``x1`` to ``x18``)
+------------------------------------
+
+The top holds its cells only in the band between the partitions (y 1,591
+to 1,928 um) and two thin strips, so averaging put cones over the
+partitions and the spreading then had no rows to use (``FLW-0920``).
+``flow/common/eco_place.tcl`` seeds each new cell from the centroid of the
+dead cells that fed the same changed registers, and global placement of the
+new cells alone, with every released cell locked, then spreads them within
+the rows (``ECO_PLACE=seeded``, ``ECO_PLACE_GLOBAL=1``). That made the top
+routable: ``x15`` routed globally in 56 s with no overflow (``et1``: 34
+minutes and 52,506 overflow) and in detail to 0 violations in 19
+iterations. Its timing is far from closed.
+
+.. list-table:: The top's trials, setup at the slow corner
+   :header-rows: 1
+
+   * - Trial
+     - Settings
+     - Repair's view
+     - Check
+   * - ``et1``
+     - averaging, before spreading
+     - -3.79 ns
+     -
+   * - ``x5``
+     - seeded, global placement of the new cells
+     - -2.50 ns
+     - -5.82 ns (fresh session)
+   * - ``x13``
+     - as ``x5``, repair cells only legalized, changed nets estimated
+     - -2.09 ns
+     -
+   * - ``x15``
+     - as ``x13``, second setup repair of the new cells, routed
+     - -2.05 ns
+     - -6.70 ns (own extraction of the routed layout)
+   * - ``x18``
+     - as ``x15``, repeaters on wires over 400 um
+     - -2.02 ns
+     - -5.55 ns (fresh session)
+
+``x15`` adds 4,990 cells (140 registers) and 1,020 repair cells, removes
+3,366 dead cells, breaks 43 scan links and routes 7,884 nets again. Its
+worst endpoints are the top merge's ``window``, ``out_data`` and
+``next_offset`` registers and ``u_regs.rewind_count``. Timed at zero wire
+load with ideal clocks, the synthesized top's worst path into ``u_merge``
+(37 cells to ``next_offset[0][8]``, arriving at 4.26 ns) leaves 3.02 ns of
+the 7.5 ns period, against 4.02 ns in the released netlist, and synthesis
+with ABC's delay script left less, 2.67 ns. As in the partition, the new
+merge logic is about one nanosecond deeper than the released logic, which
+the layout cannot give back.

@@ -9,8 +9,12 @@
 # cone patch), ECO_CONES (scripts/eco_cones.py), ECO_SETUP_MARGIN and
 # ECO_HOLD_MARGIN. ECO_REROUTE is incremental (default) or global, as in
 # eco.tcl, and ECO_PADDING the free sites kept on either side of a new cell
-# (default 2). ECO_STALE_GUIDES = 0 leaves out the stale-guide check, for
-# trials only.
+# (default 2). ECO_OUT is the routed database before antenna repair and
+# fill, which flow/common/eco_antenna.tcl adds. ECO_STALE_GUIDES = 0 leaves
+# out the stale-guide check, for trials only, and ECO_STOP = preroute ends
+# the script before routing. ECO_PLACE, ECO_PLACE_GLOBAL,
+# ECO_ESTIMATE_CHANGED, ECO_REPAIR_SPREAD and ECO_REPAIR_NEW, described
+# where they act, are off unless set.
 
 set_thread_count $::env(ECO_THREADS)
 define_corners slow fast
@@ -388,6 +392,19 @@ for {set round 0} {$round < 30} {incr round} {
         }
     }
 }
+# At the top the mean of pins across the die often falls on a partition,
+# far from any row, and deep cones hardly leave the middle of the die in 30
+# rounds. ECO_PLACE = seeded starts them from the released logic that they
+# replace instead (eco_place.tcl), with ECO_PLACE_ROUNDS rounds (default
+# 60), the seed pulling with ECO_PLACE_SEED_WEIGHT (default 0.5) and a
+# released register's input with ECO_PLACE_REGISTER_WEIGHT (default 4).
+if {[info exists ::env(ECO_PLACE)] && $::env(ECO_PLACE) eq "seeded"} {
+    source $::env(COMMON_FLOW)/eco_place.tcl
+    set position [eco_place_seeded $block $new_cells $is_new $later $rewired $pins_before $lost_loads \
+        [expr {[info exists ::env(ECO_PLACE_ROUNDS)] ? $::env(ECO_PLACE_ROUNDS) : 60}] \
+        [expr {[info exists ::env(ECO_PLACE_SEED_WEIGHT)] ? $::env(ECO_PLACE_SEED_WEIGHT) : 0.5}] \
+        [expr {[info exists ::env(ECO_PLACE_REGISTER_WEIGHT)] ? $::env(ECO_PLACE_REGISTER_WEIGHT) : 4.0}]]
+}
 foreach inst $new_cells {
     lassign [dict get $position [$inst getName]] x y
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
@@ -745,6 +762,39 @@ set padded [lmap inst $new_cells {
 if {$padding > 0 && [llength $padded]} {
     set_placement_padding -instances [get_cells $padded] -left $padding -right $padding
 }
+# ECO_PLACE_GLOBAL = 1 places the new cells once more by global placement,
+# from where they stand, with every released cell held and ECO_PLACE_DENSITY
+# (default 0.7) as the target density. At the top it cut the worst setup
+# slack after repair from -5.2 to -2.5 ns.
+if {[info exists ::env(ECO_PLACE_GLOBAL)] && $::env(ECO_PLACE_GLOBAL) ne "0"} {
+    set place_density [expr {[info exists ::env(ECO_PLACE_DENSITY)] ? $::env(ECO_PLACE_DENSITY) : 0.7}]
+    global_placement -skip_io -density $place_density -pad_left $padding -pad_right $padding
+    # With this much held the placer diverges before it has spread the cells
+    # (reverted at an overflow of 0.24 at the top) and leaves some over a
+    # partition, so they are brought back to the rows.
+    source $::env(COMMON_FLOW)/eco_place.tcl
+    set areas [eco_row_areas $block]
+    foreach name $padded {
+        set inst [$block findInst $name]
+        lassign [inst_centre $inst] x y
+        lassign [eco_project $areas $x $y] x y
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    }
+}
+# Padding alone still left squares of 40 um beside the south pins at 0.8 to
+# 0.87 of their rows with 25 to 30 new cells each, and the detailed router
+# stood at 138 violations after 22 iterations (ep3). The new cells are first
+# spread over squares of 10 um that stay within ECO_SPREAD_CAP of their rows
+# (default 0.7), at most ECO_SPREAD_RADIUS um (default 60) from the mean
+# of their pins (eco_spread.tcl).
+source $::env(COMMON_FLOW)/eco_spread.tcl
+set spread_cap [expr {[info exists ::env(ECO_SPREAD_CAP)] ? $::env(ECO_SPREAD_CAP) : 0.7}]
+set spread_radius [expr {[info exists ::env(ECO_SPREAD_RADIUS)] ? $::env(ECO_SPREAD_RADIUS) : 60}]
+set spread_cells [lmap name $padded {$block findInst $name}]
+lassign [eco_spread_cells $block $spread_cells $spread_cap 10.0 $spread_radius $padding] spread_moved spread_over spread_far
+utl::info FLW 928 [format "eco_functional.tcl: spreading moved %d of %d new cells, at most %.1f um; %d found no square under %.2f within %s um" \
+    $spread_moved [llength $spread_cells] $spread_far $spread_over $spread_cap $spread_radius]
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -919,13 +969,48 @@ route_changed
 
 # Parasitics
 # The sign-off's extraction stands for every net as released. New and
-# changed nets are timed on estimates until they are extracted again.
-if {!$incremental} {
-    estimate_parasitics -placement
-}
+# changed nets are timed on estimates until they are extracted again. The
+# estimate is made in both reroute modes: without it the partition's new
+# nets had no parasitics at all, and repair left the ECO at +0.006 ns where
+# the placed cones read -6.5 ns (run ep6).
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The extraction holds a changed net's released wire, so a released net
+# that took a load far away reads as short. ECO_ESTIMATE_CHANGED = 1
+# estimates every net of the cones and every net whose pins changed from
+# placement instead, so that repair sees them as placed.
+proc estimate_nets {names} {
+    set missed 0
+    foreach name $names {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} {
+            set net [get_nets -quiet [string map {\\ {}} $name]]
+        }
+        if {$net eq "" || [catch {est::estimate_parasitic_net $net}]} {
+            incr missed
+        }
+    }
+    return $missed
+}
+set estimate_changed [expr {[info exists ::env(ECO_ESTIMATE_CHANGED)] && $::env(ECO_ESTIMATE_CHANGED) ne "0"}]
+if {$estimate_changed} {
+    set changed_nets [dict keys $cone_nets]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || [dict exists $cone_nets $name]} continue
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+            lappend changed_nets $name
+        }
+    }
+    set missed [estimate_nets $changed_nets]
+    utl::info FLW 893 "eco_functional.tcl: [llength $changed_nets] changed nets estimated from placement, $missed not found"
+    if {$missed} {
+        utl::error FLW 894 "eco_functional.tcl: $missed changed nets could not be estimated"
+    }
+}
 
 # Repair in and next to the cones
 # Every cell and net outside them is dont_touch, so that the repair sizes and
@@ -949,6 +1034,26 @@ route_changed
 if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
         -sequence sizeup,buffer -verbose} message]} {
     utl::warn FLW 882 "eco_functional.tcl: setup repair stopped: $message"
+}
+# ECO_REPAIR_NEW = 1 repairs setup once more with every move but clones, on
+# the new cells and what repair added only, so that pin swaps stay on nets
+# of the cones.
+if {[info exists ::env(ECO_REPAIR_NEW)] && $::env(ECO_REPAIR_NEW) ne "0"} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+            -skip_gate_cloning -verbose} message]} {
+        utl::warn FLW 892 "eco_functional.tcl: setup repair of the new cells stopped: $message"
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $touch_flags inst $name]} {
+            $inst setDoNotTouch [expr {[dict get $touch_flags inst $name] || ![dict exists $region_cells $name]}]
+        }
+    }
 }
 route_changed
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose} message]} {
@@ -978,6 +1083,38 @@ foreach inst [$block getInsts] {
 }
 foreach inst $held {
     $inst setPlacementStatus LOCKED
+}
+# What repair added is spread and padded as the cones were.
+set repair_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] || [dict exists $is_new $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lappend repair_cells $inst
+}
+if {[llength $repair_cells]} {
+    # Repair puts buffers along the estimated wires, at the top often over a
+    # partition. Seeded placement brings them back to the row area first.
+    # ECO_REPAIR_SPREAD = 0 then leaves them to the legalizer.
+    set repair_spread [expr {![info exists ::env(ECO_REPAIR_SPREAD)] || $::env(ECO_REPAIR_SPREAD) ne "0"}]
+    if {[info exists ::env(ECO_PLACE)] && $::env(ECO_PLACE) eq "seeded"} {
+        set areas [eco_row_areas $block]
+        foreach inst $repair_cells {
+            lassign [inst_centre $inst] x y
+            lassign [eco_project $areas $x $y] x y
+            set master [$inst getMaster]
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        }
+    }
+    if {$padding > 0} {
+        set_placement_padding -instances [get_cells [lmap inst $repair_cells {$inst getName}]] -left $padding -right $padding
+    }
+    if {$repair_spread} {
+        lassign [eco_spread_cells $block $repair_cells $spread_cap 10.0 $spread_radius $padding] spread_moved spread_over spread_far
+    } else {
+        lassign {0 0 0.0} spread_moved spread_over spread_far
+    }
+    utl::info FLW 929 [format "eco_functional.tcl: spreading moved %d of %d repair cells, at most %.1f um; %d found no square under %.2f" \
+        $spread_moved [llength $repair_cells] $spread_far $spread_over $spread_cap]
 }
 detailed_placement
 foreach inst $held {
@@ -1015,6 +1152,22 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 884 "eco_functional.tcl: [dict size $touched] nets to route again"
 
+# Trials of the placement stop here (ECO_STOP = preroute), with the legal
+# placement written beside ECO_OUT. The nets that legalization moved are
+# estimated again first, since the repair's own figures predate it.
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "preroute"} {
+    if {$estimate_changed} {
+        estimate_nets [dict keys $touched]
+    }
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_checks -path_delay max -group_path_count 20 -format end
+    write_db $::env(ECO_OUT).preroute.odb
+    utl::info FLW 890 "eco_functional.tcl: stopped before routing (ECO_STOP = preroute), $::env(ECO_OUT).preroute.odb written"
+    exit
+}
+
 # Routing
 if {$incremental} {
     global_route -end_incremental
@@ -1024,27 +1177,6 @@ if {$incremental} {
     global_route -allow_congestion -verbose
 }
 detailed_route -save_guide_updates -verbose 1
-
-# Antennas, as ORFS's detailed-route step runs them
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas
-    detailed_route -verbose 1
-    incr antenna_rounds
-}
-
-# Nets left without wires
-set open_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    lappend open_nets [$net getName]
-}
-if {[llength $open_nets]} {
-    write_db $::env(ECO_OUT).open.odb
-    utl::error FLW 885 "eco_functional.tcl: [llength $open_nets] nets without wires: [lrange $open_nets 0 19]"
-}
-check_antennas
 
 # ECO figures
 set added 0
@@ -1091,7 +1223,7 @@ dict for {name signature} $wires_before {
 utl::info FLW 886 "eco_functional.tcl: cells added $added, removed $removed, resized $resized, moved $moved"
 utl::info FLW 887 "eco_functional.tcl: nets rerouted $rerouted (wires changed or new), $gone routed nets removed, for example $rerouted_names"
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# The antenna repair runs in a session of its own (eco_antenna.tcl). In this
+# one it crashed at both levels (Signal 11 in
+# grt::RepairAntennas::setDiodeLoc) and took the routed database with it.
 write_db $::env(ECO_OUT)
