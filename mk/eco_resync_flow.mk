@@ -48,17 +48,17 @@ eco-resync-partition-layout:
 	  $(PARTITION_ROUTING) ECO_SPEF_SLOW=$(ECO_RESYNC_PARTITION)/spef/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(ECO_RESYNC_PARTITION)/spef/fast_1p32V_m40C.spef \
 	  ECO_LIBS_SLOW="$(ECO_SLOW_LIBS)" ECO_LIBS_FAST="$(ECO_FAST_LIBS)" ECO_THREADS=$(ECO_RESYNC_CORES) \
-	  ECO_OUT=$(ECO_RESYNC_PARTITION)/results/6_1_fill.routed.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
+	  ECO_OUT=$(ECO_RESYNC_PARTITION)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" CLOCK_LEAF_SIZE=$(PARTITION_LEAF_SIZE) \
 	  ECO_OLD_NETLIST=$(PARTITION_BUILD)/results/1_2_yosys.v \
 	  ECO_NEW_NETLIST=$(ECO_RESYNC_PARTITION)/results/1_2_yosys.v ECO_REGISTERS=$(ECO_RESYNC_REGISTERS) \
 	  ECO_WORK=$(ECO_RESYNC_PARTITION)/cones ECO_CONES=$(CURDIR)/scripts/eco_cones.py \
 	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_STALE_GUIDES=$(ECO_RESYNC_STALE) \
-	  ECO_REPAIR_SPREAD=0 ECO_ESTIMATE_CHANGED=1 ECO_REPAIR_NEW=1 \
+	  ECO_REPAIR_SPREAD=0 ECO_ESTIMATE_CHANGED=1 ECO_REPAIR_NEW=1 ECO_ANTENNA=fresh \
 	  taskset -c $(ECO_RESYNC_CPUS) openroad -no_init -exit $(ECO_RESYNC_PARTITION)/eco_functional.tcl \
 	  > $(ECO_RESYNC_PARTITION)/eco.log 2>&1 || { tail -5 $(ECO_RESYNC_PARTITION)/eco.log; exit 1; }
 	cp flow/common/eco_antenna.tcl $(ECO_RESYNC_PARTITION)/eco_antenna.tcl
-	env ECO_ODB=$(ECO_RESYNC_PARTITION)/results/6_1_fill.routed.odb ECO_OUT=$(ECO_RESYNC_PARTITION)/results/6_1_fill.odb \
+	env ECO_ROUTED_ODB=$(ECO_RESYNC_PARTITION)/results/6_1_fill.routed.odb ECO_OUT=$(ECO_RESYNC_PARTITION)/results/6_1_fill.odb \
 	  ECO_THREADS=$(ECO_RESYNC_CORES) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(PARTITION_ROUTING) \
 	  taskset -c $(ECO_RESYNC_CPUS) openroad -no_init -exit $(ECO_RESYNC_PARTITION)/eco_antenna.tcl \
 	  > $(ECO_RESYNC_PARTITION)/antenna.log 2>&1 || { tail -5 $(ECO_RESYNC_PARTITION)/antenna.log; exit 1; }
@@ -149,7 +149,7 @@ eco-resync-top-eco:
 	  ECO_SPEF_SLOW=$(ECO_RESYNC_TOP)/spef/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_RESYNC_TOP)/spef/fast_1p32V_m40C.spef \
 	  ECO_LIBS_SLOW="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_slow_1p08V_125C.lib $(ECO_RESYNC_TOP_REPAIR_VIEWS)/tpg_partition_slow.lib" \
 	  ECO_LIBS_FAST="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_fast_1p32V_m55C.lib $(ECO_RESYNC_TOP_REPAIR_VIEWS)/tpg_partition_fast.lib" \
-	  ECO_THREADS=$(ECO_RESYNC_CORES) ECO_OUT=$(ECO_RESYNC_TOP)/results/6_1_fill.eco.routed.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
+	  ECO_THREADS=$(ECO_RESYNC_CORES) ECO_OUT=$(ECO_RESYNC_TOP)/results/6_1_fill.eco.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" CLOCK_LEAF_SIZE=8 \
 	  ECO_OLD_NETLIST=$(TOP_BUILD)/results/1_2_yosys.v \
 	  ECO_NEW_NETLIST=$(ECO_RESYNC_TOP)/results/1_2_yosys.v ECO_REGISTERS=$(ECO_RESYNC_TOP_REGISTERS) \
@@ -159,12 +159,6 @@ eco-resync-top-eco:
 	  ECO_REPAIR_SPREAD=0 ECO_REPAIR_NEW=1 \
 	  taskset -c $(ECO_RESYNC_TOP_CPUS) openroad -no_init -exit $(ECO_RESYNC_TOP)/eco_functional.tcl \
 	  > $(ECO_RESYNC_TOP)/eco.log 2>&1 || { tail -5 $(ECO_RESYNC_TOP)/eco.log; exit 1; }
-	cp flow/common/eco_antenna.tcl $(ECO_RESYNC_TOP)/eco_antenna.tcl
-	env ECO_ODB=$(ECO_RESYNC_TOP)/results/6_1_fill.eco.routed.odb ECO_OUT=$(ECO_RESYNC_TOP)/results/6_1_fill.eco.odb \
-	  ECO_THREADS=$(ECO_RESYNC_CORES) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(TOP_ROUTING) \
-	  ECO_REROUTE=$(ECO_RESYNC_TOP_REROUTE) \
-	  taskset -c $(ECO_RESYNC_TOP_CPUS) openroad -no_init -exit $(ECO_RESYNC_TOP)/eco_antenna.tcl \
-	  > $(ECO_RESYNC_TOP)/antenna.log 2>&1 || { tail -5 $(ECO_RESYNC_TOP)/antenna.log; exit 1; }
 
 eco-resync-top-finish:
 	test -f $(ECO_RESYNC_TOP)/results/6_1_fill.eco.odb

@@ -170,7 +170,7 @@ to 5, for moves of at most 84 um.
 
 ``ep4`` ran the same patch with it. 2,024 of the 2,350 new cells moved, 513
 of them found no square under 0.7, and the detailed route went from 11,486
-violations to 0 in 35 iterations (82 minutes at 10 threads), against 138
+violations to 0 in 36 iterations (82 minutes at 10 threads), against 138
 after 22 in ``ep3``:
 
 .. list-table:: Detailed-route violations after each iteration
@@ -263,6 +263,90 @@ is clocked 0.21 ns earlier than the FIFO pointer that launches it. The
 remaining -0.93 ns is the depth of that logic, not the placement, so
 sizing and buffering cannot close it. ``ep7`` routes the ``pre8`` settings
 so that the rest of the sign-off can be judged on a real layout.
+
+The routed partition and its sign-off (``ep7``, ``sr1``)
+--------------------------------------------------------
+
+``ep7`` routed the 4,392 changed nets from 10,486 violations to 0 in 22
+iterations (21 minutes at 12 threads). The antenna step in its own session
+found 23 nets over the ratio, placed 23 diodes and routed them to 0
+violations, and ORFS wrote the final database and the GDS. The sign-off
+``sr1`` (``make signoff-partition-resync``) ends SIGNOFF FAIL with 27
+checks passing and three failing.
+
+.. list-table:: ``sr1`` against release 1.0's ``sp13``
+   :header-rows: 1
+
+   * - Figure
+     - ``sp13`` (``e17``)
+     - ``sr1`` (``ep7``)
+   * - setup, slow / typical / fast corner
+     - +0.006 / +2.863 / +3.631 ns
+     - -2.172 / +1.773 / +3.636 ns (355 of 16,948 endpoints miss at slow)
+   * - hold, fast corner
+     - +0.052 ns
+     - +0.053 ns
+   * - cells added / removed / resized / moved
+     -
+     - 2,880 / 1,771 / 79 / 33
+   * - nets with new or changed wires
+     -
+     - 7,142
+   * - power on the virus workload
+     - 69.9 mW
+     - 70.7 mW
+   * - static drop
+     - 0.74 mV (0.06%)
+     - 0.71 mV (0.06%)
+   * - equiv, routing, antenna, drc, lvs, gatesim, rtl, mutants, goals
+     - pass
+     - pass
+
+The failures:
+
+- ``slack``: the partition merge's new logic, ``u_merge.g_buffer[1].read_ptr``
+  to ``u_merge.window[9]``, misses by 2.172 ns on the sign-off's
+  extraction, against -0.93 ns on placement estimates before routing. The
+  restart pick of ``window_merge`` runs from the FIFO head's read mux
+  through the joint-restart qualification (``rewind_now``, ``start_now``)
+  and a 16-bit window comparison into ``start_pick`` and ``window`` in one
+  cycle.
+- ``clocks``: 14 new registers (``u_merge.start_pick``) hang on one new
+  leaf clock driver whose net reaches 237 ps of slew at the typical corner,
+  over the 150 ps limit, because the spreading placed them up to 60 um from
+  their cone.
+- ``frozen``: 33 released cells next to the cones that repair upsized were
+  moved by one to three sites when the legalizer placed them (``placement``),
+  and the except list named a released antenna diode (``ANTENNA_21``) that
+  the check does not count as a cell. ``scripts/eco_frozen.py`` now leaves
+  antenna diodes out as it leaves fill. Putting the 33 cells back at their
+  released size and place after repair (trial ``pre9``) keeps them in place
+  but takes the repair's own figure from -0.583 to -1.366 ns and hold to
+  -0.086 ns, so it was not kept. Repair must instead size a released cell
+  only where the larger cell fits at the same origin.
+
+The goals hold: cells added 2,880 against at most 3,308, cells removed
+1,771 against 1,772 and nets rerouted 7,142 against 9,086 (next section).
+
+Goals and the frozen list
+-------------------------
+
+``scripts/eco_goals.py`` derives the goals from the patch and the sweep,
+before any placement. The cones bring 2,321 cells (25 of them registers)
+and put 6,556 loads on 3,383 nets. A fanout of 8 needs at most one buffer
+for every 7 loads that a cone adds, whether on a new net or on a released
+driver that may already be full, which gives 937 repair cells, antenna
+diodes included. Each new register may need a leaf clock driver and a hold
+cell of its own (50). So cells_added is at most 2,321 + 937 + 50 = 3,308.
+cells_removed is at most the 1,772 dead cells of the sweep. nets_rerouted
+is at most twice the nets that the cones touch (3,556) and the nets that
+the repair cells and new leaves add (987), since the detailed router also
+moves the wires of neighbouring nets in the same GCells: 9,086. The
+``[frozen]`` except list (``signoff/tpg_partition_resync.frozen.toml``) is
+made by ``make eco-resync-partition-limits`` from the sign-off's own dumps
+of the start and final layouts and the patch: the 1,771 dead cells that
+the patch removes, its 25 registers and the new leaf clock drivers
+(``*_leaf*_eco*``).
 
 The top's trials (``x1`` to ``x18``)
 ------------------------------------

@@ -127,3 +127,13 @@ ep3,tpg_partition,working copy after 90c6afe (two sites of padding),functional E
 et1,tpg_top,2989b8f,functional ECO (rewind rehearsal),-3.79,,,,,,"earlier patch state, released partition views: 4,990 cells in, 3,370 out; incremental global route crashed after the edits (Signal 11, updateDirtyRoutes), global reroute instead; setup -3.79 ns on the top merge's new cone; stopped in its first detailed-route iteration (55,051 violations at 30%)"
 ss3,tpg_top,working copy after 3cc422c (pclk bound guarded),sign-off timing,0.198,0.000,0.057,,,,"t12c with the shift bound towards pclk set only where a pclk flop is a scan flop: 8 of 8 timing checks pass; the early check on the synthesized top (ci6) passes with it, where the unguarded bound matched no path"
 ci6,both,3cc422c,CI,,,,,,,"local CI on a clean clone with an empty HOME, the ECO detailed route beside it: every step passed in 24.6 minutes but the last, the early check on the top's synthesized netlist (a shift bound towards pclk matched no path before scan insertion); fixed in ss3"
+ep4,tpg_partition,working copy after 3b6a7fc (spreading),functional ECO (rewind),0.01,,0.05,,0,,"new cells spread over 10 um squares within 0.7 of their rows (2,024 of 2,350 moved, at most 84 um): detailed route 11,486 to 0 violations in 36 iterations (82 min, 10 threads); repair_antennas then crashed (Signal 11 in setDiodeLoc, 16 nets over the ratio) and the routed database was lost; the in-session timing was blind to new wires (see pre6)"
+ep5,tpg_partition,working copy after 3b6a7fc,functional ECO (rewind),,,,,,,"as ep4 with changed nets estimated: crashed in est::estimate_parasitic_net before repair (no placement estimate in the session yet)"
+ep6,tpg_partition,working copy after 3b6a7fc,functional ECO (rewind),0.006,,0.052,,18,,"as ep4, repair cells legalized without spreading; stopped at 18 detailed-route violations once pre6 showed that its repair had timed the new nets on no wire"
+pre6,tpg_partition,working copy after 3b6a7fc,ECO placement trial,-6.528,-1700.292,0.052,,,,"ep6 settings stopped before routing, timed in a fresh session (sign-off extraction on untouched nets, placement estimate on 3,839 changed nets; +0.006/+0.052 on e17): worst u_intake.desc_detector, a nor2_1 driving 0.23 pF at 2.9 ns slew"
+pre7,tpg_partition,working copy after 3b6a7fc,ECO placement trial,-0.940,-86.808,0.052,,,,"every net estimated from placement before repair, changed nets again (repair view -0.601 ns); worst u_merge restart pick"
+pre8,tpg_partition,working copy after 3b6a7fc,ECO placement trial,-0.929,-78.520,0.052,,,,"pre7 and a second setup repair of the new cells with every move but cloning (repair view -0.583 ns); worst u_merge.g_buffer[1].read_ptr to start_pick[8], 30 cells, none over 0.08 pF"
+ep7,tpg_partition,a8d52a7,functional ECO (rewind),,,,,0,,"pre8 settings routed: 4,392 nets to route, detailed route 10,486 to 0 violations in 22 iterations (21 min, 12 threads); eco_antenna.tcl in its own session placed 23 diodes on 23 nets and routed them to 0 violations; GDS written. Cells added 2,880, removed 1,772, resized 79"
+sr1,tpg_partition,working copy after a8d52a7,signoff,-2.172,,0.053,,0,,"signoff/tpg_partition_resync.toml on ep7: SIGNOFF FAIL, 27 passed (equiv, routing, drc, lvs, ir, gatesim, goals among them); failed slack (setup -2.172 ns slow, 355 endpoints, u_merge read_ptr to window[9]; typ +1.773, fast +3.636), clocks (slew 237 ps at typ on 14 pins of one new leaf) and frozen (33 resized released cells moved, one except name no change); cells_added 2,880, cells_removed 1,771, nets_rerouted 7,142"
+pre9,tpg_partition,working copy after a8d52a7,ECO placement trial,-1.366,,-0.086,,,,"pre8 with the 33 moved upsized released cells put back at their released size and place after repair: frozen placement would hold, but the repair view falls to -1.366 ns and hold to -0.086 ns, so the step was not kept"
+x15,tpg_top,working copy after 3b6a7fc,functional ECO (rewind trial),-6.70,-939,-0.04,0,0,,"top seeded from the dead cones and placed globally within its rows, two setup repairs, released partition views: 4,990 cells in, 3,366 out, 1,020 repair cells, 7,884 nets; global route 56 s without overflow, detailed route 0 violations after 19 iterations; setup from its own extraction -6.70 ns on the top merge; repair_antennas crashed (9 nets)"

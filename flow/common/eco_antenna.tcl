@@ -1,11 +1,17 @@
 # Antenna repair, open-net check and fill of an ECO's routed database
 #
-# openroad -exit eco_antenna.tcl, with ECO_ODB (eco_functional.tcl's routed
-# database), ECO_OUT, ECO_THREADS, FILL_CELLS, ECO_REROUTE (incremental or
-# global, as in eco_functional.tcl) and the level's global-route settings.
+# eco_functional.tcl sources this once it has routed, with ECO_OUT,
+# FILL_CELLS, ECO_REROUTE and the level's global-route settings. Run on its
+# own (openroad -exit eco_antenna.tcl), it reads ECO_ROUTED_ODB first, with
+# ECO_THREADS. The top's clock branches cannot be routed again in a fresh
+# session (DRT-0206 in checkConnectivity, as in release 1.0's top rounds),
+# so there it runs inside the ECO's session.
 
-set_thread_count $::env(ECO_THREADS)
-read_db $::env(ECO_ODB)
+set fresh [info exists ::env(ECO_ROUTED_ODB)]
+if {$fresh} {
+    set_thread_count $::env(ECO_THREADS)
+    read_db $::env(ECO_ROUTED_ODB)
+}
 set block [ord::get_db_block]
 set incremental [expr {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) ne "global"}]
 set report [file rootname $::env(ECO_OUT)].antenna.rpt
@@ -47,7 +53,7 @@ while {[check_antennas -report_file $report -verbose] && $antenna_rounds < 3} {
     }
 
     # Guides of the nets as routed, for the incremental global route
-    if {$incremental} {
+    if {$incremental && $fresh && $antenna_rounds == 1} {
         set guide_file [file rootname $::env(ECO_OUT)].guide
         set stream [open $guide_file w]
         foreach net [$block getNets] {
@@ -65,6 +71,8 @@ while {[check_antennas -report_file $report -verbose] && $antenna_rounds < 3} {
         read_guides $guide_file
         source $::env(FASTROUTE_TCL)
         source $::env(COMMON_FLOW)/layer_adjustments.tcl
+    }
+    if {$incremental} {
         global_route -start_incremental
     }
 
@@ -109,8 +117,10 @@ while {[check_antennas -report_file $report -verbose] && $antenna_rounds < 3} {
     if {$incremental} {
         global_route -end_incremental
     } else {
-        source $::env(FASTROUTE_TCL)
-        source $::env(COMMON_FLOW)/layer_adjustments.tcl
+        if {$fresh} {
+            source $::env(FASTROUTE_TCL)
+            source $::env(COMMON_FLOW)/layer_adjustments.tcl
+        }
         global_route -allow_congestion -verbose
     }
     detailed_route -save_guide_updates -verbose 1

@@ -9,11 +9,12 @@
 # cone patch), ECO_CONES (scripts/eco_cones.py), ECO_SETUP_MARGIN and
 # ECO_HOLD_MARGIN. ECO_REROUTE is incremental (default) or global, as in
 # eco.tcl, and ECO_PADDING the free sites kept on either side of a new cell
-# (default 2). ECO_OUT is the routed database before antenna repair and
-# fill, which flow/common/eco_antenna.tcl adds. ECO_STALE_GUIDES = 0 leaves
-# out the stale-guide check, for trials only, and ECO_STOP = preroute ends
-# the script before routing. ECO_PLACE, ECO_PLACE_GLOBAL,
-# ECO_ESTIMATE_CHANGED, ECO_REPAIR_SPREAD and ECO_REPAIR_NEW, described
+# (default 2). ECO_OUT is the final database, after eco_antenna.tcl's
+# antenna repair and fill, and the routed one before them is written beside
+# it; with ECO_ANTENNA = fresh the script ends there, and eco_antenna.tcl
+# runs in a session of its own. ECO_STALE_GUIDES = 0 leaves out the
+# stale-guide check, for trials only, and ECO_STOP = preroute ends the
+# script before routing. ECO_PLACE, ECO_PLACE_GLOBAL, ECO_ESTIMATE_CHANGED, ECO_REPAIR_SPREAD and ECO_REPAIR_NEW, described
 # where they act, are off unless set.
 
 set_thread_count $::env(ECO_THREADS)
@@ -1223,7 +1224,11 @@ dict for {name signature} $wires_before {
 utl::info FLW 886 "eco_functional.tcl: cells added $added, removed $removed, resized $resized, moved $moved"
 utl::info FLW 887 "eco_functional.tcl: nets rerouted $rerouted (wires changed or new), $gone routed nets removed, for example $rerouted_names"
 
-# The antenna repair runs in a session of its own (eco_antenna.tcl). In this
-# one it crashed at both levels (Signal 11 in
-# grt::RepairAntennas::setDiodeLoc) and took the routed database with it.
-write_db $::env(ECO_OUT)
+# The routed database is written before any antenna work, since
+# repair_antennas crashed here at both levels (Signal 11 in
+# grt::RepairAntennas::setDiodeLoc) and took the routed layout with it.
+write_db [file rootname $::env(ECO_OUT)].routed.odb
+if {[info exists ::env(ECO_ANTENNA)] && $::env(ECO_ANTENNA) eq "fresh"} {
+    exit
+}
+source $::env(COMMON_FLOW)/eco_antenna.tcl

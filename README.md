@@ -49,10 +49,13 @@ The partition is run `p14` with four ECO rounds, `e14` to `e17`
 (build/flow/tpg_partition_eco), and the top is run `t12` with two ECO
 rounds, `t12a` and `t12b`, and the relink onto the partition's final LEF
 and GDS, `t12c` (build/flow/tpg_top_eco2). Both sign-offs ran with
-`--record`, and `runs/signoff.csv` is the one they wrote. An earlier
+`--record`, and `runs/signoff.csv` is the one they wrote, with release
+1.1's partition run `sr1` added after them. An earlier
 attempt, `cb2` at 5f7fe64, stopped in the second partition round on a stale
 global route (RSZ-0074), and c3c4641 fixed it. The commits after 7d744bc
-change records and documents only.
+leave release 1.0's RTL and flow as they were. They add release 1.1's
+patches and ECO scripts, the records, and the shift-mode timing of
+`scan_en`, which passes on the released layouts (`ss1` to `ss3`).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -186,10 +189,26 @@ sign-offs, hand-off views and own checks from a clean checkout.
 | Model | the rewind modelled; every release 1.0 case regenerates byte-identical; 87 tests pass. A partition enabled during a run is not modelled | `make model` |
 | RTL and bench patches | no port and no register name changes; the five rewind cases play in the `resync` run; every run passes on the patched copy and the rewind cases fail on release 1.0 | `eco/resync/` |
 | Function checks on the patched copy | SIGNOFF lock, design, bench, coverage and mutants pass at both levels: partition 99.8% lines, 99.4% branches, mutants 27 of 30 and 17 of 20; top 99.7%, 99.4%, 29 of 30 and 18 of 20. The twelve runs take 41 to 42 s, over the 40 s asked | `rf1`, `rf2` |
-| Partition ECO | the flow runs end to end (trial `ep1`: routed, GDS written, `equiv`, `structure` and `frozen` pass). On the real patch 2,321 cells go in and 1,772 come out; the detailed route converges slowly (138 violations after 22 iterations in `ep3`, at the landing), so no ECO'd partition is routed yet | `ep1` to `ep3`, `runs/eco_resync.rst` |
-| Top ECO | open: the incremental global route crashes after the edits, and the top merge's new cone missed setup by 3.79 ns in the rehearsal `et1` because its cells stand far from their loads | `et1` |
-| Sign-off of both ECO'd levels, their own checks and hand-off views | not run | |
+| Partition ECO | routed and written to GDS (`ep7`): 2,880 cells added, 1,772 removed, 79 resized, 5,371 nets with new or changed wires, 0 detailed-route violations after 35 iterations, 23 antenna diodes placed by the project's own step. Its sign-off `sr1` fails on setup (-2.172 ns at the slow corner, 355 endpoints, the partition merge's new restart pick), clock slew (237 ps at the typical corner on 14 new registers of one new leaf) and the frozen placement (33 released cells that repair upsized moved by one to three sites) | `ep4` to `ep7`, `sr1`, `runs/eco_resync.rst` |
+| Top ECO | open: routable once its new cells are seeded from the dead cones and placed within the rows (`x15`: 0 overflow, 0 detailed-route violations), but setup is -6.70 ns on the top merge's new logic | `x1` to `x19` |
+| Own checks and hand-off views of the ECO'd levels | not run, since neither level passes its sign-off | |
 | Clean run of `make release-1.1` | not run | |
+
+The ECO'd partition against release 1.0, from the sign-offs `sp13` and
+`sr1` (`runs/eco_resync.rst`):
+
+| Figure | Release 1.0 (`e17`, `sp13`) | Release 1.1 partition (`ep7`, `sr1`) | Goal |
+|---|---|---|---|
+| Cells added / removed | | 2,880 / 1,771 (79 resized) | at most 3,308 / 1,772: pass |
+| Nets with new or changed wires | | 7,142 | at most 9,086: pass |
+| Setup, slow / typical / fast corner | +0.006 / +2.863 / +3.631 ns | -2.172 / +1.773 / +3.636 ns | at least 0: fails at slow |
+| Hold, fast corner | +0.052 ns | +0.053 ns | at least 0: pass |
+| Clock slew, worst pin | within 150 ps | 237 ps at typical (14 new registers) | at most 150 ps: fails |
+| Power, virus workload / static drop | 69.9 mW / 0.06% | 70.7 mW / 0.06% | |
+| Equivalence, routing, DRC, LVS, gate-level simulation | pass | pass | |
+
+The top's ECO has no routed final layout, so no flat figure of release 1.1
+exists yet.
 
 The release review's other findings are settled on release 1.0's layouts:
 
