@@ -286,6 +286,9 @@ checks passing and three failing.
    * - hold, fast corner
      - +0.052 ns
      - +0.053 ns
+   * - shift mode with ``scan_en`` timed: worst setup at slow / fast, worst hold at fast
+     - +29.864 / +34.217 / +0.052 ns (``ss1``)
+     - +29.760 / +34.184 / +0.053 ns
    * - cells added / removed / resized / moved
      -
      - 2,880 / 1,771 / 79 / 33
@@ -324,6 +327,16 @@ The failures:
   but takes the repair's own figure from -0.583 to -1.366 ns and hold to
   -0.086 ns, so it was not kept. Repair must instead size a released cell
   only where the larger cell fits at the same origin.
+
+``ep8`` tried two of the fixes at once: the new registers were left out
+of the spreading, so that they stay beside the leaf driver chosen for
+them, and every resized released cell went back to its released origin,
+at its new size where that fitted among the held cells and at its released
+size where it did not (40 and 29 cells). The first setup repair then
+stopped on ODB-0373 (-1.15 ns in its own view, against -0.58 ns in ``ep7``),
+and the last legalization left one overlap (DPL-0033), so the run ended
+before routing. Both changes were taken out of the script again, which is
+``ep7``'s.
 
 The goals hold: cells added 2,880 against at most 3,308, cells removed
 1,771 against 1,772 and nets rerouted 7,142 against 9,086 (next section).

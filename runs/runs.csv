@@ -137,3 +137,6 @@ ep7,tpg_partition,a8d52a7,functional ECO (rewind),,,,,0,,"pre8 settings routed: 
 sr1,tpg_partition,working copy after a8d52a7,signoff,-2.172,,0.053,,0,,"signoff/tpg_partition_resync.toml on ep7: SIGNOFF FAIL, 27 passed (equiv, routing, drc, lvs, ir, gatesim, goals among them); failed slack (setup -2.172 ns slow, 355 endpoints, u_merge read_ptr to window[9]; typ +1.773, fast +3.636), clocks (slew 237 ps at typ on 14 pins of one new leaf) and frozen (33 resized released cells moved, one except name no change); cells_added 2,880, cells_removed 1,771, nets_rerouted 7,142"
 pre9,tpg_partition,working copy after a8d52a7,ECO placement trial,-1.366,,-0.086,,,,"pre8 with the 33 moved upsized released cells put back at their released size and place after repair: frozen placement would hold, but the repair view falls to -1.366 ns and hold to -0.086 ns, so the step was not kept"
 x15,tpg_top,working copy after 3b6a7fc,functional ECO (rewind trial),-6.70,-939,-0.04,0,0,,"top seeded from the dead cones and placed globally within its rows, two setup repairs, released partition views: 4,990 cells in, 3,366 out, 1,020 repair cells, 7,884 nets; global route 56 s without overflow, detailed route 0 violations after 19 iterations; setup from its own extraction -6.70 ns on the top merge; repair_antennas crashed (9 nets)"
+ep8,tpg_partition,working copy after 580eaee,functional ECO (rewind),-1.15,,0.05,,,,"ep7 with the new registers left out of the spreading (for the clock slew) and resized released cells held at their origin, at the released size where the new one overlapped (40 kept, 29 restored; for the frozen placement): the first setup repair stopped on ODB-0373 (repair view -1.15 ns) and the last legalization left one overlap (DPL-0033), so the run stopped before routing and both changes were taken out again"
+x19,tpg_top,580eaee,functional ECO (rewind trial),-2.05,,0.02,0,0,,"the committed top recipe on the released partition views (3 threads): 4,990 cells in (140 registers, 20 new leaf drivers), 3,366 out, cells added 6,094, 77 resized, 7,884 nets; detailed route 0 violations; eco_antenna.tcl in the ECO session put 10 diodes on 9 nets and routed them clean, and 6_1_fill.eco.odb was written; setup is the repair view only (x15, the same placement, read -6.70 ns on its own extraction); not relinked and not signed off"
+ci7,both,580eaee,CI,,,,,,,"local CI on a clean clone with an empty HOME, beside the ECO runs ep8 and x19: every step passed in 31.0 minutes (1,862 s)"

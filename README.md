@@ -189,8 +189,8 @@ sign-offs, hand-off views and own checks from a clean checkout.
 | Model | the rewind modelled; every release 1.0 case regenerates byte-identical; 87 tests pass. A partition enabled during a run is not modelled | `make model` |
 | RTL and bench patches | no port and no register name changes; the five rewind cases play in the `resync` run; every run passes on the patched copy and the rewind cases fail on release 1.0 | `eco/resync/` |
 | Function checks on the patched copy | SIGNOFF lock, design, bench, coverage and mutants pass at both levels: partition 99.8% lines, 99.4% branches, mutants 27 of 30 and 17 of 20; top 99.7%, 99.4%, 29 of 30 and 18 of 20. The twelve runs take 41 to 42 s, over the 40 s asked | `rf1`, `rf2` |
-| Partition ECO | routed and written to GDS (`ep7`): 2,880 cells added, 1,772 removed, 79 resized, 5,371 nets with new or changed wires, 0 detailed-route violations after 35 iterations, 23 antenna diodes placed by the project's own step. Its sign-off `sr1` fails on setup (-2.172 ns at the slow corner, 355 endpoints, the partition merge's new restart pick), clock slew (237 ps at the typical corner on 14 new registers of one new leaf) and the frozen placement (33 released cells that repair upsized moved by one to three sites) | `ep4` to `ep7`, `sr1`, `runs/eco_resync.rst` |
-| Top ECO | open: routable once its new cells are seeded from the dead cones and placed within the rows (`x15`: 0 overflow, 0 detailed-route violations), but setup is -6.70 ns on the top merge's new logic | `x1` to `x19` |
+| Partition ECO | routed and written to GDS (`ep7`): 2,880 cells added, 1,772 removed, 79 resized, 5,371 nets with new or changed wires, 0 detailed-route violations after 35 iterations, 23 antenna diodes placed by the project's own step. Its sign-off `sr1` fails on setup (-2.172 ns at the slow corner, 355 endpoints, the partition merge's new restart pick), clock slew (237 ps at the typical corner on 14 new registers of one new leaf) and the frozen placement (33 released cells that repair upsized moved by one to three sites). A run with fixes for the last two (`ep8`) stopped before routing and is not part of the script | `ep4` to `ep8`, `sr1`, `runs/eco_resync.rst` |
+| Top ECO | open: routable once its new cells are seeded from the dead cones and placed within the rows (`x15`: 0 overflow, 0 detailed-route violations; `x19`: the ECO's final database with its antenna diodes), but setup is about -6.7 ns on the top merge's new logic, so it is not put onto the ECO'd partition or signed off | `x1` to `x19` |
 | Own checks and hand-off views of the ECO'd levels | not run, since neither level passes its sign-off | |
 | Clean run of `make release-1.1` | not run | |
 
