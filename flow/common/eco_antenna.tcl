@@ -54,20 +54,9 @@ while {[check_antennas -report_file $report -verbose] && $antenna_rounds < 3} {
 
     # Guides of the nets as routed, for the incremental global route
     if {$incremental && $fresh && $antenna_rounds == 1} {
+        source $::env(COMMON_FLOW)/eco_guides.tcl
         set guide_file [file rootname $::env(ECO_OUT)].guide
-        set stream [open $guide_file w]
-        foreach net [$block getNets] {
-            set guides [$net getGuides]
-            if {![llength $guides]} continue
-            puts $stream [$net getName]
-            puts $stream "("
-            foreach guide $guides {
-                set box [$guide getBox]
-                puts $stream "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
-            }
-            puts $stream ")"
-        }
-        close $stream
+        eco_write_guides $block $guide_file
         read_guides $guide_file
         source $::env(FASTROUTE_TCL)
         source $::env(COMMON_FLOW)/layer_adjustments.tcl

@@ -47,22 +47,9 @@ proc route_changed {} {
 # The incremental router starts from the database's own guides, which the
 # timing rounds kept up to date.
 if {$incremental} {
+    source $::env(COMMON_FLOW)/eco_guides.tcl
     set guide_file [file rootname $::env(ECO_OUT)].guide
-    set stream [open $guide_file w]
-    set guided 0
-    foreach net [$block getNets] {
-        set guides [$net getGuides]
-        if {![llength $guides]} continue
-        puts $stream [$net getName]
-        puts $stream "("
-        foreach guide $guides {
-            set box [$guide getBox]
-            puts $stream "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
-        }
-        puts $stream ")"
-        incr guided
-    }
-    close $stream
+    set guided [eco_write_guides $block $guide_file]
     if {!$guided} {
         utl::error FLW 860 "eco_functional.tcl: the database holds no guides"
     }

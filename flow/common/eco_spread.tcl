@@ -13,6 +13,23 @@
 # next to its registers as it did without this step (ECO rounds ep2 and ep3
 # of the partition). Returns the number of cells moved, the number that
 # found no square under CAP, and the largest move in um.
+# Adds the area of BOX to each square of BIN that it covers, in the dict
+# named DNAME, keyed "x,y"
+proc eco_square_area {dname box bin} {
+    upvar $dname area
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx * $bin < [$box xMax]} {incr bx} {
+        set x0 [expr {max([$box xMin], $bx * $bin)}]
+        set x1 [expr {min([$box xMax], ($bx + 1) * $bin)}]
+        for {set by [expr {[$box yMin] / $bin}]} {$by * $bin < [$box yMax]} {incr by} {
+            set y0 [expr {max([$box yMin], $by * $bin)}]
+            set y1 [expr {min([$box yMax], ($by + 1) * $bin)}]
+            if {$x1 > $x0 && $y1 > $y0} {
+                dict incr area "$bx,$by" [expr {($x1 - $x0) * ($y1 - $y0)}]
+            }
+        }
+    }
+}
+
 proc eco_spread_cells {block cells cap bin_um radius_um pad} {
     set bin [ord::microns_to_dbu $bin_um]
     set core [$block getCoreArea]
@@ -25,36 +42,14 @@ proc eco_spread_cells {block cells cap bin_um radius_um pad} {
     # Row area (capacity) and cell area of each square
     set capacity {}
     foreach row [$block getRows] {
-        set box [$row getBBox]
-        for {set bx [expr {[$box xMin] / $bin}]} {$bx * $bin < [$box xMax]} {incr bx} {
-            set x0 [expr {max([$box xMin], $bx * $bin)}]
-            set x1 [expr {min([$box xMax], ($bx + 1) * $bin)}]
-            for {set by [expr {[$box yMin] / $bin}]} {$by * $bin < [$box yMax]} {incr by} {
-                set y0 [expr {max([$box yMin], $by * $bin)}]
-                set y1 [expr {min([$box yMax], ($by + 1) * $bin)}]
-                if {$x1 > $x0 && $y1 > $y0} {
-                    dict incr capacity "$bx,$by" [expr {($x1 - $x0) * ($y1 - $y0)}]
-                }
-            }
-        }
+        eco_square_area capacity [$row getBBox] $bin
     }
     set used {}
     foreach inst [$block getInsts] {
         if {[dict exists $moving [$inst getName]]} continue
         if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
         if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
-        for {set bx [expr {[$box xMin] / $bin}]} {$bx * $bin < [$box xMax]} {incr bx} {
-            set x0 [expr {max([$box xMin], $bx * $bin)}]
-            set x1 [expr {min([$box xMax], ($bx + 1) * $bin)}]
-            for {set by [expr {[$box yMin] / $bin}]} {$by * $bin < [$box yMax]} {incr by} {
-                set y0 [expr {max([$box yMin], $by * $bin)}]
-                set y1 [expr {min([$box yMax], ($by + 1) * $bin)}]
-                if {$x1 > $x0 && $y1 > $y0} {
-                    dict incr used "$bx,$by" [expr {($x1 - $x0) * ($y1 - $y0)}]
-                }
-            }
-        }
+        eco_square_area used [$inst getBBox] $bin
     }
     set full [expr {$bin * $bin}]
     set moved 0
