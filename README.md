@@ -189,7 +189,7 @@ sign-offs, hand-off views and own checks from a clean checkout.
 | Model | the rewind modelled; every release 1.0 case regenerates byte-identical; 87 tests pass. A partition enabled during a run is not modelled | `make model` |
 | RTL and bench patches | no port and no register name changes; the five rewind cases play in the `resync` run; every run passes on the patched copy and the rewind cases fail on release 1.0 | `eco/resync/` |
 | Function checks on the patched copy | SIGNOFF lock, design, bench, coverage and mutants pass at both levels: partition 99.8% lines, 99.4% branches, mutants 27 of 30 and 17 of 20; top 99.7%, 99.4%, 29 of 30 and 18 of 20. The twelve runs take 41 to 42 s, over the 40 s asked | `rf1`, `rf2` |
-| Partition ECO | routed and written to GDS (`ep7`): 2,880 cells added, 1,772 removed, 79 resized, 5,371 nets with new or changed wires, 0 detailed-route violations after 35 iterations, 23 antenna diodes placed by the project's own step. Its sign-off `sr1` fails on setup (-2.172 ns at the slow corner, 355 endpoints, the partition merge's new restart pick), clock slew (237 ps at the typical corner on 14 new registers of one new leaf) and the frozen placement (33 released cells that repair upsized moved by one to three sites). A run with fixes for the last two (`ep8`) stopped before routing and is not part of the script | `ep4` to `ep8`, `sr1`, `runs/eco_resync.rst` |
+| Partition ECO | routed and written to GDS (`ep7`): 2,880 cells added, 1,771 removed, 79 resized and 7,142 nets with new or changed wires as the sign-off counts them, 0 detailed-route violations after 22 iterations, 23 antenna diodes placed by the project's own step. Its sign-off `sr1` fails on setup (-2.172 ns at the slow corner, 355 endpoints, the partition merge's new restart pick), clock slew (237 ps at the typical corner on 14 new registers of one new leaf) and the frozen placement (33 released cells that repair upsized moved by one to three sites). A run with fixes for the last two (`ep8`) stopped before routing and is not part of the script | `ep4` to `ep8`, `sr1`, `runs/eco_resync.rst` |
 | Top ECO | open: routable once its new cells are seeded from the dead cones and placed within the rows (`x15`: 0 overflow, 0 detailed-route violations; `x19`: the ECO's final database with its antenna diodes), but setup is about -6.7 ns on the top merge's new logic, so it is not put onto the ECO'd partition or signed off | `x1` to `x19` |
 | Own checks and hand-off views of the ECO'd levels | not run, since neither level passes its sign-off | |
 | Clean run of `make release-1.1` | not run | |
@@ -207,14 +207,14 @@ The ECO'd partition against release 1.0, from the sign-offs `sp13` and
 | Power, virus workload / static drop | 69.9 mW / 0.06% | 70.7 mW / 0.06% | |
 | Equivalence, routing, DRC, LVS, gate-level simulation | pass | pass | |
 
-The top's ECO has no routed final layout, so no flat figure of release 1.1
-exists yet.
+The top's ECO is not signed off, so no flat figure of release 1.1 exists
+yet.
 
 The release review's other findings are settled on release 1.0's layouts:
 
 | Finding | Result | Run |
 |---|---|---|
-| `scan_en` was never timed | timed in shift mode at both levels (3.0 ns budget in the partition, 10.0 ns at the top): setup +29.864 and +22.136 ns, hold +0.425 and +0.081 ns at the worst corner; every timing check passes, nothing reopened | `ss1`, `ss2`, `runs/scan_enable_timing.rst` |
+| `scan_en` was never timed | timed in shift mode at both levels (3.0 ns budget in the partition, 10.0 ns at the top): setup +29.864 and +22.136 ns, hold +0.425 and +0.081 ns at the worst corner; every timing check passes, nothing reopened. On the ECO'd partition the shift mode's worst setup is +29.760 ns at slow and +34.184 ns at fast, and its hold +0.053 ns | `ss1`, `ss2`, `sr1`, `runs/scan_enable_timing.rst` |
 | The kit's extra DRC rules had never run | the whole deck (862 rules) on both released GDS: 0 markers, 72 minutes on the partition and 52 on the top | `fd1`, `fd2`, `runs/full_drc_deck.rst` |
 | The partition's views read one extraction at every corner | the top's sign-off now reads views written from each corner's sign-off extraction (`make partition-abstract-signoff`); the top's worst slacks are unchanged, its boundary paths move by up to 165 ps (setup into the partitions +0.884 to +0.719 ns at slow, hold +0.113 to +0.094 ns at fast) | `av1`, `runs/partition_views_signoff.rst` |
 | The hand-off SDCs read only in this environment | `make handoff` writes each mode's SDC once for each corner with every value written out, and reads each back in a plain `sta` session, failing on any warning, error or changed slack | `make handoff` |
