@@ -20,7 +20,12 @@ eco-resync-partition-synth: eco-resync-src
 # The cones of the changed registers go into the released partition
 # (eco_functional.tcl), which is then routed, repaired on the sign-off's
 # extraction of the released layout, and written as 6_1_fill.odb of a work
-# folder of its own, where ORFS writes the final database and the GDS.
+# folder of its own (ECO_RESYNC_FUNCTIONAL), where ORFS writes the final
+# database and the GDS. A timing round (eco_round.tcl) then repairs the new
+# cells on the sign-off's extraction of that layout, with every released
+# cell held, and its result in ECO_RESYNC_PARTITION is the ECO'd partition.
+ECO_RESYNC_FUNCTIONAL := $(ECO_RESYNC_BUILD)/partition_functional
+ECO_RESYNC_FUNCTIONAL_EXTRACTION := $(ECO_RESYNC_BUILD)/partition_functional_parasitics
 ECO_RESYNC_PARTITION := $(ECO_RESYNC_BUILD)/partition
 # Registers whose next state changes, one a line, as the patch's README
 # lists them. Optional: cones are also copied where a sink reads a new
@@ -30,33 +35,77 @@ ECO_RESYNC_SPEF ?= $(CURDIR)/build/signoff/tpg_partition/parasitics
 ECO_RESYNC_CPUS ?= 0-11
 ECO_RESYNC_STALE ?= 1
 
-.PHONY: eco-resync-partition eco-resync-partition-layout
+.PHONY: eco-resync-partition eco-resync-partition-layout eco-resync-partition-functional eco-resync-partition-round
 eco-resync-partition: eco-resync-partition-synth
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-layout
 
-eco-resync-partition-layout:
+eco-resync-partition-layout: eco-resync-partition-functional
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-round
+
+eco-resync-partition-functional:
 	test -f $(ECO_RESYNC_BUILD)/partition_synth/results/1_2_yosys.v
 	test -z "$(ECO_RESYNC_REGISTERS)" || test -f $(ECO_RESYNC_REGISTERS)
-	rm -rf $(ECO_RESYNC_PARTITION) && mkdir -p $(ECO_RESYNC_PARTITION)/results $(ECO_RESYNC_PARTITION)/spef \
-	  $(ECO_RESYNC_PARTITION)/logs $(ECO_RESYNC_PARTITION)/reports
-	cp -a $(PARTITION_FINAL)/../objects $(ECO_RESYNC_PARTITION)/
-	cp $(PARTITION_FINAL)/6_1_fill.sdc $(ECO_RESYNC_PARTITION)/results/
-	cp $(ECO_RESYNC_BUILD)/partition_synth/results/1_2_yosys.v $(ECO_RESYNC_PARTITION)/results/
-	cp $(ECO_RESYNC_SPEF)/slow_1p08V_125C.spef $(ECO_RESYNC_SPEF)/fast_1p32V_m40C.spef $(ECO_RESYNC_PARTITION)/spef/
-	cp flow/common/eco_functional.tcl $(ECO_RESYNC_PARTITION)/eco_functional.tcl
+	rm -rf $(ECO_RESYNC_FUNCTIONAL) && mkdir -p $(ECO_RESYNC_FUNCTIONAL)/results $(ECO_RESYNC_FUNCTIONAL)/spef \
+	  $(ECO_RESYNC_FUNCTIONAL)/logs $(ECO_RESYNC_FUNCTIONAL)/reports
+	cp -a $(PARTITION_FINAL)/../objects $(ECO_RESYNC_FUNCTIONAL)/
+	cp $(PARTITION_FINAL)/6_1_fill.sdc $(ECO_RESYNC_FUNCTIONAL)/results/
+	cp $(ECO_RESYNC_BUILD)/partition_synth/results/1_2_yosys.v $(ECO_RESYNC_FUNCTIONAL)/results/
+	cp $(ECO_RESYNC_SPEF)/slow_1p08V_125C.spef $(ECO_RESYNC_SPEF)/fast_1p32V_m40C.spef $(ECO_RESYNC_FUNCTIONAL)/spef/
+	cp flow/common/eco_functional.tcl $(ECO_RESYNC_FUNCTIONAL)/eco_functional.tcl
 	env ECO_ODB=$(PARTITION_FINAL)/6_final.odb ECO_SDC=$(CURDIR)/constraints/tpg_partition/flow.sdc \
-	  $(PARTITION_ROUTING) ECO_SPEF_SLOW=$(ECO_RESYNC_PARTITION)/spef/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(ECO_RESYNC_PARTITION)/spef/fast_1p32V_m40C.spef \
+	  $(PARTITION_ROUTING) ECO_SPEF_SLOW=$(ECO_RESYNC_FUNCTIONAL)/spef/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(ECO_RESYNC_FUNCTIONAL)/spef/fast_1p32V_m40C.spef \
 	  ECO_LIBS_SLOW="$(ECO_SLOW_LIBS)" ECO_LIBS_FAST="$(ECO_FAST_LIBS)" ECO_THREADS=$(ECO_RESYNC_CORES) \
-	  ECO_OUT=$(ECO_RESYNC_PARTITION)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
+	  ECO_OUT=$(ECO_RESYNC_FUNCTIONAL)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" CLOCK_LEAF_SIZE=$(PARTITION_LEAF_SIZE) \
 	  ECO_OLD_NETLIST=$(PARTITION_BUILD)/results/1_2_yosys.v \
-	  ECO_NEW_NETLIST=$(ECO_RESYNC_PARTITION)/results/1_2_yosys.v ECO_REGISTERS=$(ECO_RESYNC_REGISTERS) \
-	  ECO_WORK=$(ECO_RESYNC_PARTITION)/cones ECO_CONES=$(CURDIR)/scripts/eco_cones.py \
+	  ECO_NEW_NETLIST=$(ECO_RESYNC_FUNCTIONAL)/results/1_2_yosys.v ECO_REGISTERS=$(ECO_RESYNC_REGISTERS) \
+	  ECO_WORK=$(ECO_RESYNC_FUNCTIONAL)/cones ECO_CONES=$(CURDIR)/scripts/eco_cones.py \
 	  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_STALE_GUIDES=$(ECO_RESYNC_STALE) \
 	  ECO_REPAIR_SPREAD=0 ECO_ESTIMATE_CHANGED=1 ECO_REPAIR_NEW=1 ECO_ANTENNA=fresh \
-	  taskset -c $(ECO_RESYNC_CPUS) openroad -no_init -exit $(ECO_RESYNC_PARTITION)/eco_functional.tcl \
+	  taskset -c $(ECO_RESYNC_CPUS) openroad -no_init -exit $(ECO_RESYNC_FUNCTIONAL)/eco_functional.tcl \
+	  > $(ECO_RESYNC_FUNCTIONAL)/eco.log 2>&1 || { tail -5 $(ECO_RESYNC_FUNCTIONAL)/eco.log; exit 1; }
+	cp flow/common/eco_antenna.tcl $(ECO_RESYNC_FUNCTIONAL)/eco_antenna.tcl
+	env ECO_ROUTED_ODB=$(ECO_RESYNC_FUNCTIONAL)/results/6_1_fill.routed.odb ECO_OUT=$(ECO_RESYNC_FUNCTIONAL)/results/6_1_fill.odb \
+	  ECO_THREADS=$(ECO_RESYNC_CORES) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(PARTITION_ROUTING) \
+	  taskset -c $(ECO_RESYNC_CPUS) openroad -no_init -exit $(ECO_RESYNC_FUNCTIONAL)/eco_antenna.tcl \
+	  > $(ECO_RESYNC_FUNCTIONAL)/antenna.log 2>&1 || { tail -5 $(ECO_RESYNC_FUNCTIONAL)/antenna.log; exit 1; }
+	$(call orfs,tpg_partition,$(ECO_RESYNC_FUNCTIONAL),do-6_report do-gds) NUM_CORES=$(ECO_RESYNC_CORES) \
+	  > $(ECO_RESYNC_FUNCTIONAL)/finish.log 2>&1 || { tail -5 $(ECO_RESYNC_FUNCTIONAL)/finish.log; exit 1; }
+	test -f $(ECO_RESYNC_FUNCTIONAL)/results/6_final.odb && test -f $(ECO_RESYNC_FUNCTIONAL)/results/6_final.gds
+
+
+# The timing round, on the sign-off's extraction of the functional ECO's
+# layout (the release's configuration on that layout, parasitics only)
+ECO_RESYNC_ROUND_SETUP_MARGIN ?= 0.3
+eco-resync-partition-round:
+	test -f $(ECO_RESYNC_FUNCTIONAL)/results/6_final.odb
+	rm -rf $(ECO_RESYNC_FUNCTIONAL_EXTRACTION)
+	$(SIGNOFF) run signoff/tpg_partition.toml -j $(ECO_RESYNC_CORES) -D layout=$(ECO_RESYNC_FUNCTIONAL)/results \
+	  --only parasitics --out $(ECO_RESYNC_FUNCTIONAL_EXTRACTION)
+	test -s $(ECO_RESYNC_FUNCTIONAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef
+	test -s $(ECO_RESYNC_FUNCTIONAL_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+	rm -rf $(ECO_RESYNC_PARTITION) && mkdir -p $(ECO_RESYNC_PARTITION)/results $(ECO_RESYNC_PARTITION)/logs \
+	  $(ECO_RESYNC_PARTITION)/reports
+	cp -a $(ECO_RESYNC_FUNCTIONAL)/objects $(ECO_RESYNC_PARTITION)/
+	cp $(ECO_RESYNC_FUNCTIONAL)/results/6_1_fill.sdc $(ECO_RESYNC_FUNCTIONAL)/results/1_2_yosys.v $(ECO_RESYNC_PARTITION)/results/
+	cp flow/common/eco_round.tcl $(ECO_RESYNC_PARTITION)/eco_round.tcl
+	env ECO_ODB=$(ECO_RESYNC_FUNCTIONAL)/results/6_final.odb ECO_RELEASED_ODB=$(PARTITION_FINAL)/6_final.odb \
+	  ECO_SDC=$(CURDIR)/constraints/tpg_partition/flow.sdc $(PARTITION_ROUTING) \
+	  ECO_SPEF_SLOW=$(ECO_RESYNC_FUNCTIONAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(ECO_RESYNC_FUNCTIONAL_EXTRACTION)/parasitics/fast_1p32V_m40C.spef \
+	  ECO_LIBS_SLOW="$(ECO_SLOW_LIBS)" ECO_LIBS_FAST="$(ECO_FAST_LIBS)" ECO_THREADS=$(ECO_RESYNC_CORES) \
+	  ECO_OUT=$(ECO_RESYNC_PARTITION)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_SETUP_MARGIN=$(ECO_RESYNC_ROUND_SETUP_MARGIN) ECO_HOLD_MARGIN=0.05 \
+	  taskset -c $(ECO_RESYNC_CPUS) openroad -no_init -exit $(ECO_RESYNC_PARTITION)/eco_round.tcl \
 	  > $(ECO_RESYNC_PARTITION)/eco.log 2>&1 || { tail -5 $(ECO_RESYNC_PARTITION)/eco.log; exit 1; }
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-round-finish
+
+# Antenna diodes and fill in a session of their own, then ORFS's final
+# database, reports and GDS
+.PHONY: eco-resync-partition-round-finish
+eco-resync-partition-round-finish:
+	test -f $(ECO_RESYNC_PARTITION)/results/6_1_fill.routed.odb
 	cp flow/common/eco_antenna.tcl $(ECO_RESYNC_PARTITION)/eco_antenna.tcl
 	env ECO_ROUTED_ODB=$(ECO_RESYNC_PARTITION)/results/6_1_fill.routed.odb ECO_OUT=$(ECO_RESYNC_PARTITION)/results/6_1_fill.odb \
 	  ECO_THREADS=$(ECO_RESYNC_CORES) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(PARTITION_ROUTING) \

@@ -140,3 +140,10 @@ x15,tpg_top,working copy after 3b6a7fc,functional ECO (rewind trial),-6.70,-939,
 ep8,tpg_partition,working copy after 580eaee,functional ECO (rewind),-1.15,,0.05,,,,"ep7 with the new registers left out of the spreading (for the clock slew) and resized released cells held at their origin, at the released size where the new one overlapped (40 kept, 29 restored; for the frozen placement): the first setup repair stopped on ODB-0373 (repair view -1.15 ns) and the last legalization left one overlap (DPL-0033), so the run stopped before routing and both changes were taken out again"
 x19,tpg_top,580eaee,functional ECO (rewind trial),-2.05,,0.02,0,0,,"the committed top recipe on the released partition views (3 threads): 4,990 cells in (140 registers, 20 new leaf drivers), 3,366 out, cells added 6,094, 77 resized, 7,884 nets; detailed route 0 violations; eco_antenna.tcl in the ECO session put 10 diodes on 9 nets and routed them clean, and 6_1_fill.eco.odb was written; setup is the repair view only (x15, the same placement, read -6.70 ns on its own extraction); not relinked and not signed off"
 ci7,both,580eaee,CI,,,,,,,"local CI on a clean clone with an empty HOME, beside the ECO runs ep8 and x19: every step passed in 31.0 minutes (1,862 s)"
+r1,tpg_partition,working copy after 38c96de,timing round (rewind),-1.521,-93.154,-0.075,,,,"first eco_round.tcl trial on ep7 with sr1's extraction, stopped before routing (8 threads): 35 moved released cells back at their origin (32 at the released size, 2 upsized released neighbours shrunk, 5 new cells displaced), 9 new leaf clock gates moved 54-161 um to their registers; repair of the new cells and their neighbours from -2.269 to -1.521 ns (repair's view, placement estimates for changed nets); worst path u_merge.g_buffer[0].read_ptr to start_pick[4], 28 cells with six single-load rebuffers"
+r2,tpg_partition,working copy after 38c96de,timing round (rewind),-1.490,-134.062,0.056,,,,"r1 with the 88 single-load rebuffer cells of the functional ECO removed first: -2.260 to -1.490 ns, 135 cells added, 722 nets to route again; both setup repairs stopped on pin swaps next to dont_touch nets (ODB-0373, ODB-0372); the start scan's pick (read mux, scan mux, 16-bit compare and start_pick's mux, 28 cells, 8 ns of data) is all sixteen worst endpoints, so the restart pick goes over two cycles in the RTL patch"
+r3,tpg_partition,working copy after 38c96de,timing round (rewind),-1.645,-75.056,-0.075,,0,,"r2 with setup repair by sizing and buffering only (8 threads), routed to 0 violations, antenna step 0 diodes, ORFS final and GDS (build/eco/resync/flow/partition_r3); 413 cells added, 1,482 nets routed again; figures are the repair's view before legalization"
+sr2p,tpg_partition,working copy after 38c96de,sign-off (rewind; frozen, parasitics, slack, clocks, electrical, goals),-4.737,,0.055,,,,"r3 checked with --only: frozen placement passes (only its pending row fails); clock slew 202.6 ps at typical on 8 pins (u_merge.start_pick[11], new registers up to 110 um from their moved leaf gate); setup -4.737 ns at slow, u_merge.g_buffer[0].read_ptr to u_merge.last_pick through a chain of 35 single-load buf_1 rebuffer cells that the round's setup repair strung there; hold +0.055 ns; electrical pass"
+r4,tpg_partition,working copy after 38c96de,timing round (rewind trial),-2.424,-202.428,-0.075,,,,"r3 before routing with sizing only in both setup repairs: 43 upsized released cells went back after the first, ending worse than the start (-2.260)"
+r5,tpg_partition,working copy after 38c96de,timing round (rewind trial),-1.857,-124.928,-0.075,,,,"r3 before routing, sizing and buffering, then sizing only: -1.857 ns after legalization on estimates, 310 cells added, 1,202 nets"
+r6,tpg_partition,working copy after 38c96de,timing round (rewind trial),-1.877,-93.061,-0.075,,,,"r5 with both repairs sizing and buffering and only released cells held in legalization (new cells may make room): 37 upsized released cells still went back after the first repair; 399 cells added, 2,042 nets"

@@ -36,7 +36,13 @@ next-state function, and ``start_ok`` is unchanged.
 partition merge) a restart beat waits at the head of its lane's buffer and
 counts as having closed C. Once both lanes show one and no end-of-window beat
 is due, the existing start scan finds the earliest of their windows, one input
-a cycle, and the merge loads it as C and sends one restart beat.
+a cycle, and the merge loads it as C and sends one restart beat. The scan
+reads an input's head into ``scan_held`` in one cycle and compares it with
+``start_pick`` in the next, so the heads' read muxes and the 16-bit compare
+lie in different cycles; a scan of two inputs takes three cycles, one more
+than the released start scan. In one cycle the partition's restart pick
+missed setup by 1.5 ns at the slow corner after a timing round that had
+sized every new cell (run r2 of the ECO's record).
 
 At 0 (``tpg_top`` sets it) a restart beat is taken at once, or a ``PART_EN``
 bit is set during a run, and the input is out of step. Its primitives then
@@ -75,13 +81,15 @@ The new registers are these.
    * - partition
      - ``window_merge`` (``u_merge``)
      - ``scan_index``, ``scan_found``, ``scan_done``, ``start_pick``
-       (the partition merge had no start scan)
-     - 1, 1, 1, 16
+       (the partition merge had no start scan), ``scan_primed``,
+       ``scan_held``, ``scan_held_wanted``, ``scan_held_last``
+     - 1, 1, 1, 16, 1, 16, 1, 1
    * - top
      - ``window_merge`` (``u_merge``)
      - ``out_of_step``, ``next_known``, ``g_closed[i].g_step.enable_q``,
-       ``next_offset[0:3]``
-     - 4, 4, 4, 64
+       ``next_offset[0:3]``, ``scan_primed``, ``scan_held``,
+       ``scan_held_wanted``, ``scan_held_last``
+     - 4, 4, 4, 64, 1, 16, 1, 1
    * - top
      - ``top_regfile`` (``u_regs``)
      - ``rewind_count[0:3]``

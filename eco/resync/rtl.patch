@@ -496,7 +496,7 @@ diff -ruN a/rtl/window_merge.sv b/rtl/window_merge.sv
                  marker_reached[i] <= window_valid && !head_offset[i][15];
              end else if (send_end && marker_ahead[i] == 16'd0) begin
                  marker_reached[i] <= 1'b0;
-@@ -191,21 +217,81 @@
+@@ -191,25 +217,94 @@
          end
  
          always_ff @(posedge clk) begin
@@ -580,7 +580,20 @@ diff -ruN a/rtl/window_merge.sv b/rtl/window_merge.sv
      logic [INDEX_BITS-1:0] scan_index;
      logic                  scan_found;
      logic                  scan_take;
-@@ -217,15 +303,35 @@
+     logic [15:0]           scan_window;
++    // The scan reads one input a cycle into scan_held and compares it with
++    // start_pick in the cycle after, so that the heads' read muxes and the
++    // serial compare lie in different cycles. In one cycle the partition's
++    // restart pick missed setup by 1.5 ns at the slow corner with every new
++    // cell sized. scan_primed is set once scan_held holds an input.
++    logic                  scan_primed;
++    logic [15:0]           scan_held;
++    logic                  scan_held_wanted;
++    logic                  scan_held_last;
+ 
+     // The scan also runs after run is cleared. A light run can stop before
+     // every partition has sent its first item, and draining then would drop
+@@ -217,33 +312,60 @@
      assign start_wanted = in_enable & ~input_drained;
      assign start_now = start_from_inputs && !window_valid && !restart &&
                         |start_wanted && (start_wanted & ~head_valid) == '0;
@@ -594,15 +607,15 @@ diff -ruN a/rtl/window_merge.sv b/rtl/window_merge.sv
 +    if (HOLD_RESTART) begin : g_rewind_held
 +        assign rewind_now = window_valid && |start_wanted && (start_wanted & ~head_rewind) == '0 && !end_due;
 +        assign scan_window = head_window[scan_index];
-+        assign scan_take = start_wanted[scan_index] && (!scan_found || window_before(scan_window, start_pick));
++        assign scan_take = scan_held_wanted && (!scan_found || window_before(scan_held, start_pick));
 +        assign rewind_load = rewind_now && scan_done && out_free;
 +        assign rewind_beat = rewind_load;
 +    end else begin : g_rewind_step
 +        assign rewind_now = window_valid && |start_wanted && (start_wanted & ~(out_of_step & next_known)) == '0 &&
 +                            !end_due && step_back == '0;
 +        assign scan_window = start_now ? head_window[scan_index] : next_offset[scan_index];
-+        assign scan_take = start_wanted[scan_index] &&
-+                           (!scan_found || (start_now ? window_before(scan_window, start_pick) : scan_window < start_pick));
++        assign scan_take = scan_held_wanted &&
++                           (!scan_found || (start_now ? window_before(scan_held, start_pick) : scan_held < start_pick));
 +        assign rewind_load = rewind_now && scan_done;
 +        assign rewind_beat = 1'b0;
 +    end
@@ -612,23 +625,44 @@ diff -ruN a/rtl/window_merge.sv b/rtl/window_merge.sv
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              scan_index <= '0;
++            scan_primed <= 1'b0;
              scan_found <= 1'b0;
              scan_done <= 1'b0;
 -        end else if (!start_now) begin
 +        end else if (!scan_active) begin
              scan_index <= '0;
++            scan_primed <= 1'b0;
              scan_found <= 1'b0;
              scan_done <= 1'b0;
-@@ -242,7 +348,7 @@
+         end else if (!scan_done) begin
+-            if (scan_take) begin
++            scan_primed <= 1'b1;
++            if (scan_primed && scan_take) begin
+                 scan_found <= 1'b1;
+             end
+-            if (scan_index == INDEX_BITS'(N_INPUTS - 1)) begin
++            if (scan_primed && scan_held_last) begin
+                 scan_done <= 1'b1;
+-            end else begin
++            end
++            if (scan_index != INDEX_BITS'(N_INPUTS - 1)) begin
+                 scan_index <= scan_index + 1'b1;
+             end
+         end
      end
  
      always_ff @(posedge clk) begin
 -        if (start_now && !scan_done && scan_take) begin
-+        if (scan_active && !scan_done && scan_take) begin
-             start_pick <= scan_window;
+-            start_pick <= scan_window;
++        scan_held <= scan_window;
++        scan_held_wanted <= start_wanted[scan_index];
++        scan_held_last <= scan_index == INDEX_BITS'(N_INPUTS - 1);
++        if (scan_active && scan_primed && !scan_done && scan_take) begin
++            start_pick <= scan_held;
          end
      end
-@@ -259,8 +365,13 @@
+ 
+@@ -259,8 +381,13 @@
  
      for (genvar i = 0; i < N_INPUTS; i++) begin : g_eligible
          assign eligible[i] = in_enable[i] && head_primitive[i] &&
@@ -644,7 +678,7 @@ diff -ruN a/rtl/window_merge.sv b/rtl/window_merge.sv
      end
  
      always_comb begin
-@@ -289,10 +400,10 @@
+@@ -289,10 +416,10 @@
  
      // Disabled inputs drop every item, markers go at once, primitives when taken
      for (genvar i = 0; i < N_INPUTS; i++) begin : g_pop
@@ -657,7 +691,7 @@ diff -ruN a/rtl/window_merge.sv b/rtl/window_merge.sv
      end
  
      // Output register
-@@ -316,7 +427,7 @@
+@@ -316,7 +443,7 @@
                  out_valid <= 1'b1;
                  out_check <= 1'b0;
              end else begin
@@ -666,7 +700,7 @@ diff -ruN a/rtl/window_merge.sv b/rtl/window_merge.sv
                  out_check <= 1'b0;
              end
          end
-@@ -328,7 +439,7 @@
+@@ -328,7 +455,7 @@
              if (!rst_n) begin
                  out_valid <= 1'b0;
              end else if (out_free) begin
@@ -675,7 +709,7 @@ diff -ruN a/rtl/window_merge.sv b/rtl/window_merge.sv
              end
          end
      end
-@@ -340,6 +451,8 @@
+@@ -340,6 +467,8 @@
              out_data <= head_data[pick_index];
          end else if (out_free && send_end) begin
              out_data <= {TYPE_END, 10'd0, window, 36'd0};
