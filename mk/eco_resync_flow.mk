@@ -21,11 +21,12 @@ eco-resync-partition-synth: eco-resync-src
 # (eco_functional.tcl), which is then routed, repaired on the sign-off's
 # extraction of the released layout, and written as 6_1_fill.odb of a work
 # folder of its own (ECO_RESYNC_FUNCTIONAL), where ORFS writes the final
-# database and the GDS. A timing round (eco_round.tcl) then repairs the new
-# cells on the sign-off's extraction of that layout, with every released
-# cell held, and its result in ECO_RESYNC_PARTITION is the ECO'd partition.
+# database and the GDS. Two timing rounds (eco_round.tcl) then repair the
+# new cells on the sign-off's extraction of the layout before each, with
+# every released cell held, and the second's result in
+# ECO_RESYNC_PARTITION is the ECO'd partition.
 ECO_RESYNC_FUNCTIONAL := $(ECO_RESYNC_BUILD)/partition_functional
-ECO_RESYNC_FUNCTIONAL_EXTRACTION := $(ECO_RESYNC_BUILD)/partition_functional_parasitics
+ECO_RESYNC_ROUND1 := $(ECO_RESYNC_BUILD)/partition_round1
 ECO_RESYNC_PARTITION := $(ECO_RESYNC_BUILD)/partition
 # Registers whose next state changes, one a line, as the patch's README
 # lists them. Optional: cones are also copied where a sink reads a new
@@ -40,7 +41,10 @@ eco-resync-partition: eco-resync-partition-synth
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-layout
 
 eco-resync-partition-layout: eco-resync-partition-functional
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-round
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-round \
+	  ROUND_FROM=$(ECO_RESYNC_FUNCTIONAL) ROUND_TO=$(ECO_RESYNC_ROUND1)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-round \
+	  ROUND_FROM=$(ECO_RESYNC_ROUND1) ROUND_TO=$(ECO_RESYNC_PARTITION)
 
 eco-resync-partition-functional:
 	test -f $(ECO_RESYNC_BUILD)/partition_synth/results/1_2_yosys.v
@@ -75,31 +79,35 @@ eco-resync-partition-functional:
 	test -f $(ECO_RESYNC_FUNCTIONAL)/results/6_final.odb && test -f $(ECO_RESYNC_FUNCTIONAL)/results/6_final.gds
 
 
-# The timing round, on the sign-off's extraction of the functional ECO's
-# layout (the release's configuration on that layout, parasitics only)
+# The timing rounds, each on the sign-off's extraction of the layout before
+# it (the release's configuration on that layout, parasitics only), from
+# ROUND_FROM to ROUND_TO. The first starts from the functional ECO, the
+# second from the first, whose result is the ECO'd partition: the first
+# round of ep9 left the lanes' marker queue at -1.51 ns in its own view.
 ECO_RESYNC_ROUND_SETUP_MARGIN ?= 0.3
+ROUND_FROM ?= $(ECO_RESYNC_FUNCTIONAL)
+ROUND_TO ?= $(ECO_RESYNC_PARTITION)
 eco-resync-partition-round:
-	test -f $(ECO_RESYNC_FUNCTIONAL)/results/6_final.odb
-	rm -rf $(ECO_RESYNC_FUNCTIONAL_EXTRACTION)
-	$(SIGNOFF) run signoff/tpg_partition.toml -j $(ECO_RESYNC_CORES) -D layout=$(ECO_RESYNC_FUNCTIONAL)/results \
-	  --only parasitics --out $(ECO_RESYNC_FUNCTIONAL_EXTRACTION)
-	test -s $(ECO_RESYNC_FUNCTIONAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef
-	test -s $(ECO_RESYNC_FUNCTIONAL_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
-	rm -rf $(ECO_RESYNC_PARTITION) && mkdir -p $(ECO_RESYNC_PARTITION)/results $(ECO_RESYNC_PARTITION)/logs \
-	  $(ECO_RESYNC_PARTITION)/reports
-	cp -a $(ECO_RESYNC_FUNCTIONAL)/objects $(ECO_RESYNC_PARTITION)/
-	cp $(ECO_RESYNC_FUNCTIONAL)/results/6_1_fill.sdc $(ECO_RESYNC_FUNCTIONAL)/results/1_2_yosys.v $(ECO_RESYNC_PARTITION)/results/
-	cp flow/common/eco_round.tcl $(ECO_RESYNC_PARTITION)/eco_round.tcl
-	env ECO_ODB=$(ECO_RESYNC_FUNCTIONAL)/results/6_final.odb ECO_RELEASED_ODB=$(PARTITION_FINAL)/6_final.odb \
+	test -f $(ROUND_FROM)/results/6_final.odb
+	rm -rf $(ROUND_FROM)_parasitics
+	$(SIGNOFF) run signoff/tpg_partition.toml -j $(ECO_RESYNC_CORES) -D layout=$(ROUND_FROM)/results \
+	  --only parasitics --out $(ROUND_FROM)_parasitics
+	test -s $(ROUND_FROM)_parasitics/parasitics/slow_1p08V_125C.spef
+	test -s $(ROUND_FROM)_parasitics/parasitics/fast_1p32V_m40C.spef
+	rm -rf $(ROUND_TO) && mkdir -p $(ROUND_TO)/results $(ROUND_TO)/logs $(ROUND_TO)/reports
+	cp -a $(ROUND_FROM)/objects $(ROUND_TO)/
+	cp $(ROUND_FROM)/results/6_1_fill.sdc $(ROUND_FROM)/results/1_2_yosys.v $(ROUND_TO)/results/
+	cp flow/common/eco_round.tcl $(ROUND_TO)/eco_round.tcl
+	env ECO_ODB=$(ROUND_FROM)/results/6_final.odb ECO_RELEASED_ODB=$(PARTITION_FINAL)/6_final.odb \
 	  ECO_SDC=$(CURDIR)/constraints/tpg_partition/flow.sdc $(PARTITION_ROUTING) \
-	  ECO_SPEF_SLOW=$(ECO_RESYNC_FUNCTIONAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(ECO_RESYNC_FUNCTIONAL_EXTRACTION)/parasitics/fast_1p32V_m40C.spef \
+	  ECO_SPEF_SLOW=$(ROUND_FROM)_parasitics/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(ROUND_FROM)_parasitics/parasitics/fast_1p32V_m40C.spef \
 	  ECO_LIBS_SLOW="$(ECO_SLOW_LIBS)" ECO_LIBS_FAST="$(ECO_FAST_LIBS)" ECO_THREADS=$(ECO_RESYNC_CORES) \
-	  ECO_OUT=$(ECO_RESYNC_PARTITION)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
+	  ECO_OUT=$(ROUND_TO)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_SETUP_MARGIN=$(ECO_RESYNC_ROUND_SETUP_MARGIN) ECO_HOLD_MARGIN=0.05 \
-	  taskset -c $(ECO_RESYNC_CPUS) openroad -no_init -exit $(ECO_RESYNC_PARTITION)/eco_round.tcl \
-	  > $(ECO_RESYNC_PARTITION)/eco.log 2>&1 || { tail -5 $(ECO_RESYNC_PARTITION)/eco.log; exit 1; }
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-round-finish
+	  taskset -c $(ECO_RESYNC_CPUS) openroad -no_init -exit $(ROUND_TO)/eco_round.tcl \
+	  > $(ROUND_TO)/eco.log 2>&1 || { tail -5 $(ROUND_TO)/eco.log; exit 1; }
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-round-finish ECO_RESYNC_PARTITION=$(ROUND_TO)
 
 # Antenna diodes and fill in a session of their own, then ORFS's final
 # database, reports and GDS

@@ -1,11 +1,12 @@
-Release 1.1 rewind ECO (runs ep1 to ep7, et1, x1 to x18)
-=========================================================
+Release 1.1 rewind ECO (runs ep1 to ep9, et1, x1 to x20, r1 to r8)
+==================================================================
 
 The rewind is added to the released layouts as a functional ECO. The RTL
 and bench changes are the patches in ``eco/resync/``, and the ECO is
 ``flow/common/eco_functional.tcl`` with ``scripts/eco_cones.py``, run by
 ``make eco-resync-partition`` and ``make eco-resync-top``
-(``mk/eco_resync_flow.mk``).
+(``mk/eco_resync_flow.mk``). The partition then gets two timing rounds,
+``flow/common/eco_round.tcl`` (last section).
 
 How the cones are found
 -----------------------
@@ -413,3 +414,100 @@ the 7.5 ns period, against 4.02 ns in the released netlist, and synthesis
 with ABC's delay script left less, 2.67 ns. As in the partition, the new
 merge logic is about one nanosecond deeper than the released logic, which
 the layout cannot give back.
+
+Timing rounds and the two-cycle restart pick (``r1`` to ``r8``, ``ep9``)
+------------------------------------------------------------------------
+
+The functional ECO repairs its cones on placement estimates, and ``sr1``
+read its routed layout 1.2 ns worse than those estimates, on new gates of
+drive 1 with slews of 0.5 to 1.1 ns. ``flow/common/eco_round.tcl`` is a
+timing round on the routed ECO'd database, against the sign-off's own
+extraction of it, with every released cell held:
+
+- The released cells that the functional ECO's legalizer moved go back to
+  their released origin: at their new size where it fits among the other
+  released cells, else at the released size, with new cells in the way
+  displaced and upsized released neighbours shrunk where that clears the
+  way (ep7: 35 cells, 32 of them at the released size). ``sr2p`` and
+  ``sr3p`` pass the frozen placement.
+- New leaf clock gates go to the mean of their registers, and new
+  registers more than 25 um from their gate go beside it. ``sr2p`` (gates
+  only) still read 202.6 ps of clock slew on 8 pins; ``sr3p`` (both)
+  passes the clock checks.
+- Single-load rebuffer cells of the functional ECO go before repair (88 in
+  ep7, 180 in ep9), and chains of three or more that the round's own setup
+  repair strings go after each pass: in ``r3`` one chain of 35 ``buf_1``
+  cells on a side path into ``u_merge.last_pick`` read -4.737 ns in
+  ``sr2p`` although the repair's own view was -1.645 ns.
+- Repair may change the new cells and the released cells on their nets.
+  A released cell that repair upsizes keeps the new size only where it
+  overlaps no other released cell, and otherwise goes back to its size and
+  is dont_touch afterwards (37 to 43 after the first pass). Making the
+  cells without room dont_touch from the start stopped repair_design on a
+  dont_touch load (RSZ-3006, ``r7``). Pin swaps stopped on dont_touch nets
+  (ODB-0373, ODB-0372 in ``r2``) and are left out.
+
+On ep7 the rounds' trials ended before routing at -1.49 to -1.88 ns in
+their own view (``r2`` to ``r8``), and in every one the sixteen worst
+endpoints were ``u_merge.start_pick``: the restart pick read a lane's head
+through the FIFO read mux and the scan mux and compared it with
+``start_pick`` in one cycle, 28 cells and 8 ns of data with every cell
+sized. The RTL patch now reads the head into ``scan_held`` in one cycle
+and compares it in the next (one cycle more for each restart, which no
+bench run or model case depends on). Bench, coverage and mutants pass on
+the patched copy at both levels (``rf3``, ``rf4``; mutants 27 of 30 and
+17 of 20 in the partition, the same survivors as release 1.0).
+
+``ep9`` is the committed ``make eco-resync-partition-layout`` on the new
+RTL: the functional ECO (2,256 new cells, 43 registers, 14 new leaf
+drivers, 1,651 dead cells swept; detailed route 10,812 violations to 0 in
+22 iterations, 30 minutes at 10 threads; 27 antenna diodes), then two
+timing rounds.
+
+.. list-table:: ``ep9`` step by step, setup at the slow corner
+   :header-rows: 1
+
+   * - Step
+     - Repair's view after the step
+     - Sign-off's extraction of its layout
+   * - functional ECO (``partition_functional``)
+     - -1.26 ns
+     - -2.405 ns (read at the start of the first round, with its moves)
+   * - timing round 1 (``partition_round1``)
+     - -1.506 ns
+     - -2.009 ns (``sr3p``)
+   * - timing round 2 (``partition``)
+     - -1.741 ns
+     - -1.915 ns (``sr3``)
+
+The sign-off ``sr3`` (``make signoff-partition-resync``) of the second
+round's layout ends SIGNOFF OPEN: 29 checks pass, the frozen placement and
+the clock checks among them (clock slew 145.0 ps, hold +0.049 ns at the
+fast corner), and setup is the one open item at -1.915 ns on 257
+endpoints. The goals hold: cells added 2,974 against at most 3,254,
+removed 1,650 against 1,651, nets rerouted 7,359 against 8,878 (the bounds
+come from ep9's patch as in the section on goals).
+
+What limits setup now is not one path but the ECO's cones as a whole. The
+worst endpoints are the lanes' marker queue (``u_hit_finder.marker_entry``,
+from ``u_desc_fifo.read_ptr`` through the decoder's marker choice, about
+20 new gates), the partition merge's ``out_data``, ``marker_ahead`` and
+``window``, and the start scan's serial 16-bit compare into
+``start_pick``. The same registers had +0.42 ns (``marker_entry``),
++0.98 ns (``out_data``) and +0.92 ns (``marker_ahead``) on the released
+layout, so the new logic costs about 2.3 ns on them: its cells stand in
+the free space next to the released logic rather than where a placer would
+have put them, and the released buffer trees that now also drive them
+(``desc_fifo.read_ptr``'s ``buf_1`` fanout tree, for one) keep their size
+because they cannot grow in place. Three attempts of different kinds have
+missed the target: the functional ECO with repair on placement estimates
+(``ep7``, -2.172 ns), the restart pick over two cycles in the RTL patch
+(``ep9``'s functional step), and two timing rounds on the sign-off's
+extraction with the released cells held (-1.915 ns, the best figure). The
+row ``tpg_partition_resync:slack`` of ``signoff/pending`` keeps it open.
+
+The top's trial ``x20`` ran the committed top recipe on the new RTL: the
+seeded start worked as in ``x19`` (5,067 new cells from 3,554 dead ones),
+and the global placement of the new cells then diverged (GPL-0305), which
+``x19`` had survived by reverting at an overflow of 0.24. There is no top
+layout of this RTL.

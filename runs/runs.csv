@@ -147,3 +147,12 @@ sr2p,tpg_partition,working copy after 38c96de,sign-off (rewind; frozen, parasiti
 r4,tpg_partition,working copy after 38c96de,timing round (rewind trial),-2.424,-202.428,-0.075,,,,"r3 before routing with sizing only in both setup repairs: 43 upsized released cells went back after the first, ending worse than the start (-2.260)"
 r5,tpg_partition,working copy after 38c96de,timing round (rewind trial),-1.857,-124.928,-0.075,,,,"r3 before routing, sizing and buffering, then sizing only: -1.857 ns after legalization on estimates, 310 cells added, 1,202 nets"
 r6,tpg_partition,working copy after 38c96de,timing round (rewind trial),-1.877,-93.061,-0.075,,,,"r5 with both repairs sizing and buffering and only released cells held in legalization (new cells may make room): 37 upsized released cells still went back after the first repair; 399 cells added, 2,042 nets"
+rf3,tpg_partition,dc9568b,function (release 1.1 sources),,,,,,,"signoff/tpg_partition_resync.toml --only lock,design,bench,coverage,mutants on the patched copy with the two-cycle restart pick: PASS; the runs took 46 s (over the 40 s asked), lines 99.8%, branches 99.4%, mutants 90% and 85% (control), 27 of 30 and 17 of 20"
+rf4,tpg_top,dc9568b,function (release 1.1 sources),,,,,,,"signoff/tpg_top_resync.toml --only lock,design,bench,coverage,mutants on the same copy: PASS; 45 s, lines 99.7%, branches 99.4%, mutants 96.7% and 95% (control), 29 of 30 (2 others proved equivalent) and 19 of 20; survivors in sram_2p_256x32 (a BIST clock inverted) and lane_state_port (func_hold stuck at 0)"
+x20,tpg_top,dc9568b,functional ECO (rewind trial),,,,,,,"the committed top recipe on the new RTL (top synthesis of the two-cycle restart pick, released partition views, 4 threads): 5,067 new cells seeded from 3,554 dead ones, then the global placement of the new cells diverged (GPL-0305, overflow 0.23 after 3,850 iterations) and the script stopped; no top layout of the new RTL"
+ep9,tpg_partition,dc9568b,functional ECO (rewind),-1.26,,0.05,,0,,"make eco-resync-partition-layout on the two-cycle restart pick (10 threads), functional part (build/eco/resync/flow/partition_functional): 2,256 new cells (43 registers, 14 new leaf drivers), 1,651 dead cells swept, cells added 2,942, 79 resized, 5,536 nets with new wires; detailed route 10,812 to 0 violations in 22 iterations (30 min); 27 antenna diodes in two rounds; setup is the repair's view; the timing round read -2.405 ns on the sign-off's extraction of it"
+ep9r1,tpg_partition,dc9568b,timing round 1 (rewind),-1.506,-167.784,0.049,,0,,"the first eco_round.tcl round on ep9 (partition_round1): 41 moved released cells back at their origin, 14 leaf gates and 23 registers moved together, 180 single-load rebuffers removed before repair and 279 chain rebuffers after; 194 cells added, 1,687 nets routed again, 0 violations after 6 iterations (7 min); 14 antenna diodes; figures are the repair's view"
+sr3p,tpg_partition,dc9568b,sign-off (rewind; frozen, parasitics, slack, clocks, electrical, goals),-2.009,,,,,,"ep9r1 checked with --only: frozen placement and clock checks pass (only their pending rows fail); setup -2.009 ns at slow, u_merge.start_pick[3] to start_pick[12] (the start scan's 16-bit serial compare, 17 cells of drive 1, with start_pick's Q at 67 fF after its register moved to its leaf gate); 256 endpoints"
+ep9r2,tpg_partition,dc9568b,timing round 2 (rewind),-1.741,-172.189,0.040,,0,,"the second round on ep9r1's sign-off extraction (build/eco/resync/flow/partition): from -2.059 to -1.741 ns in its view, worst the lanes' marker queue (u_hit_finder.marker_entry); 128 cells added, 922 nets routed again, 0 violations after 22 iterations (25 min); 4 antenna diodes; ORFS final and GDS"
+sr3,tpg_partition,dc9568b + pending,sign-off (rewind),-1.915,-240.3,0.049,,0,,"make signoff-partition-resync on ep9r2 (12 jobs, --record): SIGNOFF OPEN, 29 checks pass (frozen, clocks, equiv, rtl, gatesim, mutants, drc, lvs, ir, goals among them), slack open: setup -1.915 ns at slow (257 of 16,985 endpoints, g_lane[1].u_lane.u_desc_fifo.read_ptr[0] to u_hit_finder.marker_entry[1][15]), +1.691 at typical, +3.634 at fast; hold +0.049 ns at fast; clock slew 145.0 ps; cells added 2,974 (at most 3,254), removed 1,650 (1,651), resized 67, moved 0, nets rerouted 7,359 (8,878); power 71.0 mW, IR 0.06%"
+av2,tpg_partition,dc9568b,views (rewind),,,,,,,"make eco-resync-partition-views on ep9r2: the release's configuration on the ECO'd layout for its extraction, then each corner's timing view and latency in a session of its own (build/eco/resync/flow/abstract); for the top's ECO, which has no layout of this RTL yet"

@@ -17,24 +17,24 @@ tpg_partition,setup_slack_ns,0.006487
 tpg_partition,synth_cells,83828
 tpg_partition,timed_endpoints,38085
 tpg_partition,wire_length_um,3.72627e+06
-tpg_partition_resync,bench_cycles,25926
+tpg_partition_resync,bench_cycles,25883
 tpg_partition_resync,bench_samples_per_cycle,7.87
-tpg_partition_resync,bench_virus_end_ns,194449
+tpg_partition_resync,bench_virus_end_ns,194126
 tpg_partition_resync,bench_virus_start_ns,27152
-tpg_partition_resync,cell_area_um2,1.10058e+06
+tpg_partition_resync,cell_area_um2,1.10881e+06
 tpg_partition_resync,core_area_um2,2.65837e+06
 tpg_partition_resync,die_area_um2,2.686e+06
 tpg_partition_resync,excepted_endpoints,494
 tpg_partition_resync,exceptions,8
-tpg_partition_resync,hold_slack_ns,0.052555
+tpg_partition_resync,hold_slack_ns,0.04851
 tpg_partition_resync,max_delays_ns,7.5
 tpg_partition_resync,multicycles,3
 tpg_partition_resync,period_ns,7.5
-tpg_partition_resync,power_mw,70.6779
-tpg_partition_resync,setup_slack_ns,-2.17178
-tpg_partition_resync,synth_cells,82963
-tpg_partition_resync,timed_endpoints,47406
-tpg_partition_resync,wire_length_um,4.04496e+06
+tpg_partition_resync,power_mw,71.021
+tpg_partition_resync,setup_slack_ns,-1.9149
+tpg_partition_resync,synth_cells,83750
+tpg_partition_resync,timed_endpoints,47499
+tpg_partition_resync,wire_length_um,4.05794e+06
 tpg_top,bench_cycles,25926
 tpg_top,bench_samples_per_cycle,7.87
 tpg_top,bench_virus_end_ns,194449

@@ -50,7 +50,7 @@ The partition is run `p14` with four ECO rounds, `e14` to `e17`
 rounds, `t12a` and `t12b`, and the relink onto the partition's final LEF
 and GDS, `t12c` (build/flow/tpg_top_eco2). Both sign-offs ran with
 `--record`, and `runs/signoff.csv` is the one they wrote, with release
-1.1's partition run `sr1` added after them. An earlier
+1.1's partition run `sr3` added after them. An earlier
 attempt, `cb2` at 5f7fe64, stopped in the second partition round on a stale
 global route (RSZ-0074), and c3c4641 fixed it. The commits after 7d744bc
 leave release 1.0's RTL and flow as they were. They add release 1.1's
@@ -187,25 +187,28 @@ sign-offs, hand-off views and own checks from a clean checkout.
 |---|---|---|
 | Specification, interface and review of the rewind | done; the review's ten cases are fixed or, for RW-6, answered in the specification | `doc/design_review.rst` |
 | Model | the rewind modelled; every release 1.0 case regenerates byte-identical; 87 tests pass. A partition enabled during a run is not modelled | `make model` |
-| RTL and bench patches | no port and no register name changes; the five rewind cases play in the `resync` run; every run passes on the patched copy and the rewind cases fail on release 1.0 | `eco/resync/` |
-| Function checks on the patched copy | SIGNOFF lock, design, bench, coverage and mutants pass at both levels: partition 99.8% lines, 99.4% branches, mutants 27 of 30 and 17 of 20; top 99.7%, 99.4%, 29 of 30 and 18 of 20. The twelve runs take 41 to 42 s, over the 40 s asked | `rf1`, `rf2` |
-| Partition ECO | routed and written to GDS (`ep7`): 2,880 cells added, 1,771 removed, 79 resized and 7,142 nets with new or changed wires as the sign-off counts them, 0 detailed-route violations after 22 iterations, 23 antenna diodes placed by the project's own step. Its sign-off `sr1` fails on setup (-2.172 ns at the slow corner, 355 endpoints, the partition merge's new restart pick), clock slew (237 ps at the typical corner on 14 new registers of one new leaf) and the frozen placement (33 released cells that repair upsized moved by one to three sites). A run with fixes for the last two (`ep8`) stopped before routing and is not part of the script | `ep4` to `ep8`, `sr1`, `runs/eco_resync.rst` |
-| Top ECO | open: routable once its new cells are seeded from the dead cones and placed within the rows (`x15`: 0 overflow, 0 detailed-route violations; `x19`: the ECO's final database with its antenna diodes), but setup is about -6.7 ns on the top merge's new logic, so it is not put onto the ECO'd partition or signed off | `x1` to `x19` |
+| RTL and bench patches | no port and no register name changes; the five rewind cases play in the `resync` run; every run passes on the patched copy and the rewind cases fail on release 1.0. The merge's start scan reads a head in one cycle and compares it in the next, since in one cycle the partition's restart pick missed by 1.5 ns with every cell sized | `eco/resync/`, `r2` |
+| Function checks on the patched copy | SIGNOFF lock, design, bench, coverage and mutants pass at both levels: partition 99.8% lines, 99.4% branches, mutants 27 of 30 and 17 of 20; top 99.7%, 99.4%, 29 of 30 and 19 of 20. The runs take 45 to 46 s, over the 40 s asked | `rf3`, `rf4` |
+| Partition ECO | `make eco-resync-partition-layout` at dc9568b (`ep9`): the functional ECO and then two timing rounds on the sign-off's extraction with every released cell held (`flow/common/eco_round.tcl`), routed to 0 violations each time and written to GDS. Its sign-off `sr3` ends SIGNOFF OPEN: 29 checks pass, the frozen placement and the clock checks among them, and setup is open at -1.915 ns at the slow corner on 257 endpoints (the lanes' marker queue, the partition merge and its start scan), after three attempts of different kinds; -1.915 ns is the best figure (`signoff/pending`) | `ep7`, `ep9`, `r1` to `r8`, `sr1`, `sr3`, `runs/eco_resync.rst` |
+| Top ECO | open: on the first patch routable once its new cells are seeded from the dead cones and placed within the rows (`x15`: 0 overflow, 0 detailed-route violations; `x19`: the ECO's final database with its antenna diodes), but setup was about -6.7 ns on the top merge's new logic; on the patch with the two-cycle pick the global placement of its new cells diverged (GPL-0305, `x20`). It is not put onto the ECO'd partition or signed off. The ECO'd partition's timing views for it exist (`av2`) | `x1` to `x20` |
 | Own checks and hand-off views of the ECO'd levels | not run, since neither level passes its sign-off | |
 | Clean run of `make release-1.1` | not run | |
 
-The ECO'd partition against release 1.0, from the sign-offs `sp13` and
-`sr1` (`runs/eco_resync.rst`):
+The ECO'd partition against release 1.0, from the sign-offs `sp13`,
+`sr1` and `sr3` (`runs/eco_resync.rst`). The goals of `sr3` are derived
+from `ep9`'s patch, those of `sr1` from `ep7`'s:
 
-| Figure | Release 1.0 (`e17`, `sp13`) | Release 1.1 partition (`ep7`, `sr1`) | Goal |
-|---|---|---|---|
-| Cells added / removed | | 2,880 / 1,771 (79 resized) | at most 3,308 / 1,772: pass |
-| Nets with new or changed wires | | 7,142 | at most 9,086: pass |
-| Setup, slow / typical / fast corner | +0.006 / +2.863 / +3.631 ns | -2.172 / +1.773 / +3.636 ns | at least 0: fails at slow |
-| Hold, fast corner | +0.052 ns | +0.053 ns | at least 0: pass |
-| Clock slew, worst pin | within 150 ps | 237 ps at typical (14 new registers) | at most 150 ps: fails |
-| Power, virus workload / static drop | 69.9 mW / 0.06% | 70.7 mW / 0.06% | |
-| Equivalence, routing, DRC, LVS, gate-level simulation | pass | pass | |
+| Figure | Release 1.0 (`e17`, `sp13`) | First patch, functional ECO only (`ep7`, `sr1`) | Release 1.1 partition (`ep9`, `sr3`) | Goal of `sr3` |
+|---|---|---|---|---|
+| Cells added / removed | | 2,880 / 1,771 (79 resized) | 2,974 / 1,650 (67 resized, 0 moved) | at most 3,254 / 1,651: pass |
+| Nets with new or changed wires | | 7,142 | 7,359 | at most 8,878: pass |
+| Setup, slow / typical / fast corner | +0.006 / +2.863 / +3.631 ns | -2.172 / +1.773 / +3.636 ns | -1.915 / +1.691 / +3.634 ns | at least 0: open at slow |
+| Hold, fast corner | +0.052 ns | +0.053 ns | +0.049 ns | at least 0: pass |
+| Shift mode, `scan_en` timed: setup at slow / fast, hold at fast | +29.864 / +34.217 / +0.052 ns (`ss1`) | +29.760 / +34.184 / +0.053 ns | +29.706 / +34.180 / +0.049 ns | at least 0: pass |
+| Clock slew, worst pin | within 150 ps | 237 ps at typical (14 new registers) | 145.0 ps | at most 150 ps: pass |
+| Frozen placement | | 33 released cells moved | pass | pass |
+| Power, virus workload / static drop | 69.9 mW / 0.06% | 70.7 mW / 0.06% | 71.0 mW / 0.06% | |
+| Equivalence, routing, DRC, LVS, gate-level simulation | pass | pass | pass | |
 
 The top's ECO is not signed off, so no flat figure of release 1.1 exists
 yet.
@@ -214,7 +217,7 @@ The release review's other findings are settled on release 1.0's layouts:
 
 | Finding | Result | Run |
 |---|---|---|
-| `scan_en` was never timed | timed in shift mode at both levels (3.0 ns budget in the partition, 10.0 ns at the top): setup +29.864 and +22.136 ns, hold +0.425 and +0.081 ns at the worst corner; every timing check passes, nothing reopened. On the ECO'd partition the shift mode's worst setup is +29.760 ns at slow and +34.184 ns at fast, and its hold +0.053 ns | `ss1`, `ss2`, `sr1`, `runs/scan_enable_timing.rst` |
+| `scan_en` was never timed | timed in shift mode at both levels (3.0 ns budget in the partition, 10.0 ns at the top): setup +29.864 and +22.136 ns, hold +0.425 and +0.081 ns at the worst corner; every timing check passes, nothing reopened. On the ECO'd partition the shift mode's worst setup is +29.706 ns at slow and +34.180 ns at fast, and its hold +0.049 ns | `ss1`, `ss2`, `sr3`, `runs/scan_enable_timing.rst` |
 | The kit's extra DRC rules had never run | the whole deck (862 rules) on both released GDS: 0 markers, 72 minutes on the partition and 52 on the top | `fd1`, `fd2`, `runs/full_drc_deck.rst` |
 | The partition's views read one extraction at every corner | the top's sign-off now reads views written from each corner's sign-off extraction (`make partition-abstract-signoff`); the top's worst slacks are unchanged, its boundary paths move by up to 165 ps (setup into the partitions +0.884 to +0.719 ns at slow, hold +0.113 to +0.094 ns at fast) | `av1`, `runs/partition_views_signoff.rst` |
 | The hand-off SDCs read only in this environment | `make handoff` writes each mode's SDC once for each corner with every value written out, and reads each back in a plain `sta` session, failing on any warning, error or changed slack | `make handoff` |
@@ -245,7 +248,7 @@ its Python module, Python 3 and the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make pictures` | the layout pictures and the congestion map in `doc/images/` |
 | `make partition-abstract-signoff` | the partition's timing views for the top's sign-off, each corner from the sign-off's extraction of that corner, in `build/flow/abstract_signoff/` |
 | `make eco-resync-src`, `make eco-resync-lint` | release 1.1: the patches of `eco/resync/` applied to a copy in `build/eco/resync/src`, and both levels of it linted (in CI too) |
-| `make eco-resync-partition`, `make eco-resync-top` | release 1.1: the patched RTL synthesized and its changed cones put into the released layouts (`flow/common/eco_functional.tcl`) |
+| `make eco-resync-partition`, `make eco-resync-top` | release 1.1: the patched RTL synthesized and its changed cones put into the released layouts (`flow/common/eco_functional.tcl`), and at the partition two timing rounds on the sign-off's extraction (`flow/common/eco_round.tcl`) |
 | `make signoff-partition-resync`, `make signoff-top-resync`, `make own-checks-resync`, `make handoff-resync`, `make fulldeck-resync` | release 1.1: the sign-off, the own checks, the hand-off views and the kit's whole DRC deck on the ECO'd layouts |
 | `make release-1.1` | release 1.0's layouts and then all of release 1.1 above, from a clean checkout |
 
