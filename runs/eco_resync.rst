@@ -511,3 +511,10 @@ seeded start worked as in ``x19`` (5,067 new cells from 3,554 dead ones),
 and the global placement of the new cells then diverged (GPL-0305), which
 ``x19`` had survived by reverting at an overflow of 0.24. There is no top
 layout of this RTL.
+
+Two trials on ``sr3``'s extraction stopped before routing: a third round
+(``r9``) went from -2.101 to -1.772 ns in its own view, no better than the
+second round's -1.741 ns, and moving every new combinational cell that
+misses setup (1,477 of them) to the median of its neighbours before repair
+(``r10``) halved the TNS but left the worst path at -4.54 ns and 2,819 nets
+to route again, so that code was taken out again.

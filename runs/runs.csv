@@ -156,3 +156,5 @@ sr3p,tpg_partition,dc9568b,sign-off (rewind; frozen, parasitics, slack, clocks, 
 ep9r2,tpg_partition,dc9568b,timing round 2 (rewind),-1.741,-172.189,0.040,,0,,"the second round on ep9r1's sign-off extraction (build/eco/resync/flow/partition): from -2.059 to -1.741 ns in its view, worst the lanes' marker queue (u_hit_finder.marker_entry); 128 cells added, 922 nets routed again, 0 violations after 22 iterations (25 min); 4 antenna diodes; ORFS final and GDS"
 sr3,tpg_partition,dc9568b + pending,sign-off (rewind),-1.915,-240.3,0.049,,0,,"make signoff-partition-resync on ep9r2 (12 jobs, --record): SIGNOFF OPEN, 29 checks pass (frozen, clocks, equiv, rtl, gatesim, mutants, drc, lvs, ir, goals among them), slack open: setup -1.915 ns at slow (257 of 16,985 endpoints, g_lane[1].u_lane.u_desc_fifo.read_ptr[0] to u_hit_finder.marker_entry[1][15]), +1.691 at typical, +3.634 at fast; hold +0.049 ns at fast; clock slew 145.0 ps; cells added 2,974 (at most 3,254), removed 1,650 (1,651), resized 67, moved 0, nets rerouted 7,359 (8,878); power 71.0 mW, IR 0.06%"
 av2,tpg_partition,dc9568b,views (rewind),,,,,,,"make eco-resync-partition-views on ep9r2: the release's configuration on the ECO'd layout for its extraction, then each corner's timing view and latency in a session of its own (build/eco/resync/flow/abstract); for the top's ECO, which has no layout of this RTL yet"
+r9,tpg_partition,83c8edf,timing round 3 (rewind trial),-1.772,-188.702,0.049,,,,"a third eco_round.tcl round on ep9r2 with sr3's extraction, stopped before routing (3 threads): from -2.101 to -1.772 ns in its view, against -1.741 in the second round's; a third round does not gain"
+r10,tpg_partition,83c8edf,timing round 3 (rewind trial),-4.542,-96.461,0.049,,,,"r9 with each new combinational cell that misses setup (1,477) moved to the median of its neighbours over three passes before repair (trial code, since taken out): TNS -96 against -189, but the worst path -4.54 ns and 2,819 nets to route again; not kept"

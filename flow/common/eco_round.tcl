@@ -175,6 +175,14 @@ proc mark_nets {block names} {
         $iterm connect $net
     }
 }
+proc estimate_names {names} {
+    foreach name $names {
+        set net [get_nets -quiet [string map {\\ {}} $name]]
+        if {$net ne ""} {
+            catch {est::estimate_parasitic_net $net}
+        }
+    }
+}
 set chain_names {}
 foreach inst [$block getInsts] {
     if {[dict exists $released [$inst getName]]} continue
@@ -535,14 +543,6 @@ proc new_rebuffer_chains {block before min_length} {
         }
     }
     return $found
-}
-proc estimate_names {names} {
-    foreach name $names {
-        set net [get_nets -quiet [string map {\\ {}} $name]]
-        if {$net ne ""} {
-            catch {est::estimate_parasitic_net $net}
-        }
-    }
 }
 
 repair_design -verbose
