@@ -158,3 +158,6 @@ sr3,tpg_partition,dc9568b + pending,sign-off (rewind),-1.915,-240.3,0.049,,0,,"m
 av2,tpg_partition,dc9568b,views (rewind),,,,,,,"make eco-resync-partition-views on ep9r2: the release's configuration on the ECO'd layout for its extraction, then each corner's timing view and latency in a session of its own (build/eco/resync/flow/abstract); for the top's ECO, which has no layout of this RTL yet"
 r9,tpg_partition,83c8edf,timing round 3 (rewind trial),-1.772,-188.702,0.049,,,,"a third eco_round.tcl round on ep9r2 with sr3's extraction, stopped before routing (3 threads): from -2.101 to -1.772 ns in its view, against -1.741 in the second round's; a third round does not gain"
 r10,tpg_partition,83c8edf,timing round 3 (rewind trial),-4.542,-96.461,0.049,,,,"r9 with each new combinational cell that misses setup (1,477) moved to the median of its neighbours over three passes before repair (trial code, since taken out): TNS -96 against -189, but the worst path -4.54 ns and 2,819 nets to route again; not kept"
+scan5,tpg_partition,915cb2d,scan shift (rewind),,,,,,,"make scan-shift-partition on the ECO'd partition's final netlist (ep9r2): 4 chains, 7,247 flops, 0 mismatches, 0 unknown, 87 s"
+fpf3,tpg_partition,915cb2d,floorplan targets (rewind),,,,,,,"make floorplan-final on the ECO'd partition (ep9r2): utilization 56.0% (target 53% +- 3%), macro keep-outs, pin sides, macro orientation, scan chains and routing layers pass"
+ci8,both,83c8edf,CI,,,,,,,"local CI on a clean clone with an empty HOME, beside the trials r9 and r10 and the partition's full deck: every step passed in 28.2 minutes (1,692 s)"

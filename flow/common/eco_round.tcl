@@ -1,24 +1,27 @@
 # Timing round on a functional ECO's routed database, every released cell held
 #
 # openroad -exit eco_round.tcl, with ECO_ODB (the functional ECO's final
-# database), ECO_RELEASED_ODB (the released database that the ECO started
-# from), ECO_SDC, ECO_SPEF_SLOW and ECO_SPEF_FAST (the sign-off's extraction
-# of ECO_ODB), ECO_LIBS_SLOW, ECO_LIBS_FAST, ECO_OUT, ECO_THREADS,
-# DONT_USE_CELLS, FILL_CELLS, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN and the
-# level's global-route settings (FASTROUTE_TCL, COMMON_FLOW). The routed
-# database is written as <ECO_OUT root>.routed.odb; eco_antenna.tcl then
-# places the diodes and the fill in a session of its own, as after the
+# database, or an earlier round's), ECO_RELEASED_ODB (the released database
+# that the ECO started from), ECO_SDC, ECO_SPEF_SLOW and ECO_SPEF_FAST (the
+# sign-off's extraction of ECO_ODB), ECO_LIBS_SLOW, ECO_LIBS_FAST, ECO_OUT,
+# ECO_THREADS, DONT_USE_CELLS, FILL_CELLS, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN
+# and the level's global-route settings (FASTROUTE_TCL, COMMON_FLOW). The
+# routed database is written as <ECO_OUT root>.routed.odb; eco_antenna.tcl
+# then places the diodes and the fill in a session of its own, as after the
 # functional ECO. ECO_PADDING is the free sites kept on either side of a
-# cell that this round adds (default 1), and ECO_STOP = preroute ends the
-# round before routing, with the legal placement written beside ECO_OUT.
+# cell that this round adds (default 1), ECO_LEAF_REACH the distance from
+# its clock gate beyond which a new register moves to it (default 25 um),
+# and ECO_STOP = preroute ends the round before routing, with the legal
+# placement written beside ECO_OUT.
 #
-# Why a second round: the functional ECO repairs its cones on placement
-# estimates, and the sign-off's extraction of its routed layout read the
-# partition 1.2 ns worse than those estimates (run sr1: -2.172 ns against
-# -0.93), on new gates of drive 1 with slews of 0.5 to 1.1 ns. This round
-# repairs on that extraction. Released cells are dont_touch and stay where
-# they are, since the ECO's [frozen] keeps their placement; the new cells
-# and what repair adds take every change.
+# Why a round after the functional ECO: that repairs its cones on
+# placement estimates, and the sign-off's extraction of its routed layout
+# read the partition 1.2 ns worse than those estimates (run sr1: -2.172 ns
+# against -0.93), on new gates of drive 1 with slews of 0.5 to 1.1 ns. This
+# round repairs on that extraction. Every released cell stays at its
+# released origin, since the ECO's [frozen] keeps their placement: the new
+# cells and what repair adds take every change, and a released cell next
+# to them may only change its size in place.
 
 set_thread_count $::env(ECO_THREADS)
 

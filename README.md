@@ -191,7 +191,7 @@ sign-offs, hand-off views and own checks from a clean checkout.
 | Function checks on the patched copy | SIGNOFF lock, design, bench, coverage and mutants pass at both levels: partition 99.8% lines, 99.4% branches, mutants 27 of 30 and 17 of 20; top 99.7%, 99.4%, 29 of 30 and 19 of 20. The runs take 45 to 46 s, over the 40 s asked | `rf3`, `rf4` |
 | Partition ECO | `make eco-resync-partition-layout` at dc9568b (`ep9`): the functional ECO and then two timing rounds on the sign-off's extraction with every released cell held (`flow/common/eco_round.tcl`), routed to 0 violations each time and written to GDS. Its sign-off `sr3` ends SIGNOFF OPEN: 29 checks pass, the frozen placement and the clock checks among them, and setup is open at -1.915 ns at the slow corner on 257 endpoints (the lanes' marker queue, the partition merge and its start scan), after three attempts of different kinds; -1.915 ns is the best figure (`signoff/pending`) | `ep7`, `ep9`, `r1` to `r8`, `sr1`, `sr3`, `runs/eco_resync.rst` |
 | Top ECO | open: on the first patch routable once its new cells are seeded from the dead cones and placed within the rows (`x15`: 0 overflow, 0 detailed-route violations; `x19`: the ECO's final database with its antenna diodes), but setup was about -6.7 ns on the top merge's new logic; on the patch with the two-cycle pick the global placement of its new cells diverged (GPL-0305, `x20`). It is not put onto the ECO'd partition or signed off. The ECO'd partition's timing views for it exist (`av2`) | `x1` to `x20` |
-| Own checks and hand-off views of the ECO'd levels | not run, since neither level passes its sign-off | |
+| Own checks and hand-off views of the ECO'd levels | on the ECO'd partition, scan shift through its 4 chains (7,247 flops, 0 mismatches) and the floorplan targets (utilization 56.0%) pass; the checks that need the top and the hand-off views are not run, since the top has no ECO'd layout | `scan5`, `fpf3` |
 | Clean run of `make release-1.1` | not run | |
 
 The ECO'd partition against release 1.0, from the sign-offs `sp13`,
