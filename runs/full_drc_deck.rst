@@ -34,3 +34,11 @@ top in the sign-off runs ``sp13`` and ``st11``. The top's run takes the
 partition as a black box, as every top run does, since the partition's own
 run passed on the same GDS. Density was not checked, as in the sign-off runs,
 because the layouts have no fill of their own.
+
+The ECO'd partition (``fd3``)
+-----------------------------
+
+The same deck on the ECO'd partition's GDS (``ep9``'s second timing round,
+``signoff/tpg_partition_fulldeck.toml -D layout=build/eco/resync/flow/partition/results``,
+4 jobs) passed with 0 markers in 6,570 s, beside local CI and placement
+trials. The ECO'd top has no GDS yet, so its run is still to come.

@@ -161,3 +161,4 @@ r10,tpg_partition,83c8edf,timing round 3 (rewind trial),-4.542,-96.461,0.049,,,,
 scan5,tpg_partition,915cb2d,scan shift (rewind),,,,,,,"make scan-shift-partition on the ECO'd partition's final netlist (ep9r2): 4 chains, 7,247 flops, 0 mismatches, 0 unknown, 87 s"
 fpf3,tpg_partition,915cb2d,floorplan targets (rewind),,,,,,,"make floorplan-final on the ECO'd partition (ep9r2): utilization 56.0% (target 53% +- 3%), macro keep-outs, pin sides, macro orientation, scan chains and routing layers pass"
 ci8,both,83c8edf,CI,,,,,,,"local CI on a clean clone with an empty HOME, beside the trials r9 and r10 and the partition's full deck: every step passed in 28.2 minutes (1,692 s)"
+fd3,tpg_partition,83c8edf,full DRC deck (rewind),,,,,0,,"the kit's main and extra rules (862 KLayout rules) once on the ECO'd partition's GDS (ep9r2), signoff/tpg_partition_fulldeck.toml -D layout, -j 4: drc PASS, 0 markers, 6,570 s beside CI and trials (release 1.0's fd1: 4,322 s)"

@@ -138,8 +138,9 @@ Open:
   times `scan_en` in shift mode at its tester budget, where both levels
   pass (`runs/scan_enable_timing.rst`), and the ECO of release 1.1 uses
   constraints with the same budget.
-* CI takes about 23 minutes (`ci5`, 1,359 s), over the aim of 20. The
-  top's mutants alone take 10 minutes at 8 jobs.
+* CI takes 23 to 31 minutes (`ci5`, 1,359 s, to `ci8`, 1,692 s, each
+  beside other runs), over the aim of 20. The top's mutants alone take 10
+  minutes at 8 jobs.
 * A backwards jump of a partition's window numbers is recovered only by
   clearing and setting `run` (design review SR-3). Release 1.1 adds the
   rewind, below, and is not yet signed off.
@@ -218,7 +219,7 @@ The release review's other findings are settled on release 1.0's layouts:
 | Finding | Result | Run |
 |---|---|---|
 | `scan_en` was never timed | timed in shift mode at both levels (3.0 ns budget in the partition, 10.0 ns at the top): setup +29.864 and +22.136 ns, hold +0.425 and +0.081 ns at the worst corner; every timing check passes, nothing reopened. On the ECO'd partition the shift mode's worst setup is +29.706 ns at slow and +34.180 ns at fast, and its hold +0.049 ns | `ss1`, `ss2`, `sr3`, `runs/scan_enable_timing.rst` |
-| The kit's extra DRC rules had never run | the whole deck (862 rules) on both released GDS: 0 markers, 72 minutes on the partition and 52 on the top | `fd1`, `fd2`, `runs/full_drc_deck.rst` |
+| The kit's extra DRC rules had never run | the whole deck (862 rules) on both released GDS: 0 markers, 72 minutes on the partition and 52 on the top; on the ECO'd partition's GDS 0 markers in 110 minutes (beside other runs); the ECO'd top has no GDS yet | `fd1`, `fd2`, `fd3`, `runs/full_drc_deck.rst` |
 | The partition's views read one extraction at every corner | the top's sign-off now reads views written from each corner's sign-off extraction (`make partition-abstract-signoff`); the top's worst slacks are unchanged, its boundary paths move by up to 165 ps (setup into the partitions +0.884 to +0.719 ns at slow, hold +0.113 to +0.094 ns at fast) | `av1`, `runs/partition_views_signoff.rst` |
 | The hand-off SDCs read only in this environment | `make handoff` writes each mode's SDC once for each corner with every value written out, and reads each back in a plain `sta` session, failing on any warning, error or changed slack | `make handoff` |
 
