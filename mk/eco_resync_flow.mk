@@ -21,12 +21,14 @@ eco-resync-partition-synth: eco-resync-src
 # (eco_functional.tcl), which is then routed, repaired on the sign-off's
 # extraction of the released layout, and written as 6_1_fill.odb of a work
 # folder of its own (ECO_RESYNC_FUNCTIONAL), where ORFS writes the final
-# database and the GDS. Two timing rounds (eco_round.tcl) then repair the
+# database and the GDS. Three timing rounds (eco_round.tcl) then repair the
 # new cells on the sign-off's extraction of the layout before each, with
-# every released cell held, and the second's result in
-# ECO_RESYNC_PARTITION is the ECO'd partition.
+# every released cell held, the third with the path fixes of
+# eco_paths.tcl, and the third's result in ECO_RESYNC_PARTITION is the
+# ECO'd partition.
 ECO_RESYNC_FUNCTIONAL := $(ECO_RESYNC_BUILD)/partition_functional
 ECO_RESYNC_ROUND1 := $(ECO_RESYNC_BUILD)/partition_round1
+ECO_RESYNC_ROUND2 := $(ECO_RESYNC_BUILD)/partition_round2
 ECO_RESYNC_PARTITION := $(ECO_RESYNC_BUILD)/partition
 # Registers whose next state changes, one a line, as the patch's README
 # lists them. Optional: cones are also copied where a sink reads a new
@@ -44,7 +46,9 @@ eco-resync-partition-layout: eco-resync-partition-functional
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-round \
 	  ROUND_FROM=$(ECO_RESYNC_FUNCTIONAL) ROUND_TO=$(ECO_RESYNC_ROUND1)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-round \
-	  ROUND_FROM=$(ECO_RESYNC_ROUND1) ROUND_TO=$(ECO_RESYNC_PARTITION)
+	  ROUND_FROM=$(ECO_RESYNC_ROUND1) ROUND_TO=$(ECO_RESYNC_ROUND2)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-round \
+	  ROUND_FROM=$(ECO_RESYNC_ROUND2) ROUND_TO=$(ECO_RESYNC_PARTITION) ROUND_PATHS="$(ECO_RESYNC_ROUND_PATHS)"
 
 # The placement of the new cells (eco_functional.tcl's ECO_PLACE settings):
 # each starts from the dead cells of its registers' released cones, and a
@@ -95,6 +99,21 @@ eco-resync-partition-functional:
 ECO_RESYNC_ROUND_SETUP_MARGIN ?= 0.3
 ROUND_FROM ?= $(ECO_RESYNC_FUNCTIONAL)
 ROUND_TO ?= $(ECO_RESYNC_PARTITION)
+# The third round's path fixes ahead of its repair (eco_paths.tcl): new leaf
+# gates split where their registers see more than 0.22 ns of clock slew at
+# the slow corner (about 134 ps at the typical one, where the limit is 150),
+# released buffer chains of more than 0.5 ns bypassed, the single-load new
+# cells of the worst 200 failing paths put on their lines and legalized,
+# a first setup pass that may take new buffers out (ECO_UNBUFFER), and a
+# setup margin of 0.8 ns, since the repair's view read 0.1 to 0.9 ns better
+# than the extraction of the routed round in the trials pr1 to pr3. Without
+# them the rounds had stopped at -1.162 ns (sr5); the third round so gave
+# -0.344 ns on its extraction (pr3), and a fourth one as it (pr4) -0.355 ns.
+# ROUND_PATHS is empty for the first two rounds, which stay as ep11 ran
+# them.
+ECO_RESYNC_ROUND_PATHS ?= ECO_SPLIT_SLEW=0.22 ECO_BYPASS_GAIN=0.5 ECO_COMPACT_PATHS=200 ECO_UNBUFFER=1 \
+	ECO_SETUP_MARGIN=0.8
+ROUND_PATHS ?=
 eco-resync-partition-round:
 	test -f $(ROUND_FROM)/results/6_final.odb
 	rm -rf $(ROUND_FROM)_parasitics
@@ -113,15 +132,21 @@ eco-resync-partition-round:
 	  ECO_LIBS_SLOW="$(ECO_SLOW_LIBS)" ECO_LIBS_FAST="$(ECO_FAST_LIBS)" ECO_THREADS=$(ECO_RESYNC_CORES) \
 	  ECO_OUT=$(ROUND_TO)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_SETUP_MARGIN=$(ECO_RESYNC_ROUND_SETUP_MARGIN) ECO_HOLD_MARGIN=0.05 \
-	  taskset -c $(ECO_RESYNC_CPUS) openroad -no_init -exit $(ROUND_TO)/eco_round.tcl \
+	  $(ROUND_PATHS) taskset -c $(ECO_RESYNC_CPUS) openroad -no_init -exit $(ROUND_TO)/eco_round.tcl \
 	  > $(ROUND_TO)/eco.log 2>&1 || { tail -5 $(ROUND_TO)/eco.log; exit 1; }
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-partition-round-finish ECO_RESYNC_PARTITION=$(ROUND_TO)
 
-# Antenna diodes and fill in a session of their own, then ORFS's final
-# database, reports and GDS
+# Leaf clock buffers over the fanout limit (eco_clock_fanout.tcl, which
+# writes nothing where none is over), antenna diodes and fill, each in a
+# session of its own, then ORFS's final database, reports and GDS
 .PHONY: eco-resync-partition-round-finish
 eco-resync-partition-round-finish:
 	test -f $(ECO_RESYNC_PARTITION)/results/6_1_fill.routed.odb
+	cp flow/common/eco_clock_fanout.tcl $(ECO_RESYNC_PARTITION)/eco_clock_fanout.tcl
+	env ECO_ROUTED_ODB=$(ECO_RESYNC_PARTITION)/results/6_1_fill.routed.odb ECO_RELEASED_ODB=$(PARTITION_FINAL)/6_final.odb \
+	  ECO_OUT=$(ECO_RESYNC_PARTITION)/results/6_1_fill.odb ECO_MAX_FANOUT=8 ECO_THREADS=$(ECO_RESYNC_CORES) $(PARTITION_ROUTING) \
+	  taskset -c $(ECO_RESYNC_CPUS) openroad -no_init -exit $(ECO_RESYNC_PARTITION)/eco_clock_fanout.tcl \
+	  > $(ECO_RESYNC_PARTITION)/clock_fanout.log 2>&1 || { tail -5 $(ECO_RESYNC_PARTITION)/clock_fanout.log; exit 1; }
 	cp flow/common/eco_antenna.tcl $(ECO_RESYNC_PARTITION)/eco_antenna.tcl
 	env ECO_ROUTED_ODB=$(ECO_RESYNC_PARTITION)/results/6_1_fill.routed.odb ECO_OUT=$(ECO_RESYNC_PARTITION)/results/6_1_fill.odb \
 	  ECO_THREADS=$(ECO_RESYNC_CORES) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(PARTITION_ROUTING) \
@@ -212,7 +237,9 @@ eco-resync-top: eco-resync-top-synth eco-resync-partition-views
 # The functional ECO and its finish. The timing round below is not part of
 # it: on x22 it gained 2.2 ns in its own view, but its detailed route in a
 # fresh session rerouted parts of the clock trunk and branches and left 10
-# of them open (xr1, srt3).
+# of them open (xr1, srt3). With the path fixes and those nets routed whole
+# it reached -3.848 ns in its view (tr1), and its detailed route had not
+# converged after three hours, so it has not been signed off.
 ECO_RESYNC_TOP_FUNCTIONAL := $(ECO_RESYNC_BUILD)/top_functional
 eco-resync-top-layout: eco-resync-top-eco
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-top-finish
@@ -265,6 +292,10 @@ eco-resync-top-finish:
 # partition's LEF and ORFS's final database and GDS (eco-resync-top-finish).
 TOP_ROUND_FROM ?= $(ECO_RESYNC_TOP_FUNCTIONAL)
 TOP_ROUND_TO ?= $(ECO_RESYNC_TOP)
+# The path fixes of eco_paths.tcl as in the partition's third round, with
+# the single-load new cells of the worst 400 failing paths on their lines,
+# and the nets with a non-default rule routed whole (tr1)
+ECO_RESYNC_TOP_ROUND_PATHS ?= ECO_REROUTE_NDR=1 ECO_SPLIT_SLEW=0.22 ECO_BYPASS_GAIN=0.5 ECO_COMPACT_PATHS=400
 .PHONY: eco-resync-top-round
 eco-resync-top-round:
 	test -f $(TOP_ROUND_FROM)/results/6_final.odb
@@ -286,7 +317,7 @@ eco-resync-top-round:
 	  ECO_LIBS_FAST="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_fast_1p32V_m55C.lib $(ECO_RESYNC_TOP_REPAIR_VIEWS)/tpg_partition_fast.lib" \
 	  ECO_THREADS=$(ECO_RESYNC_CORES) ECO_OUT=$(TOP_ROUND_TO)/results/6_1_fill.eco.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_SETUP_MARGIN=$(ECO_RESYNC_ROUND_SETUP_MARGIN) ECO_HOLD_MARGIN=0.05 \
-	  ECO_ANTENNA=session \
+	  ECO_ANTENNA=session $(ECO_RESYNC_TOP_ROUND_PATHS) \
 	  taskset -c $(ECO_RESYNC_TOP_CPUS) openroad -no_init -exit $(TOP_ROUND_TO)/eco_round.tcl \
 	  > $(TOP_ROUND_TO)/eco_round.log 2>&1 || { tail -5 $(TOP_ROUND_TO)/eco_round.log; exit 1; }
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-top-finish ECO_RESYNC_TOP=$(TOP_ROUND_TO)

@@ -1,5 +1,5 @@
-Release 1.1 rewind ECO (runs ep1 to ep11, et1, x1 to x22, xr1, r1 to r10, tg1)
-===============================================================================
+Release 1.1 rewind ECO (runs ep1 to ep11, et1, x1 to x22, xr1, r1 to r10, tg1, ph1 to ph4, pr1 to pr4, tp1, tr1)
+================================================================================================================
 
 The rewind is added to the released layouts as a functional ECO. The RTL
 and bench changes are the patches in ``eco/resync/``, and the ECO is
@@ -696,3 +696,139 @@ has just built, so a rebuild repairs the top against ``ep11``'s views
 (``av3``), on which ``srt4`` signed ``x22`` off. The boundary paths are not
 among the top's worst.
 
+
+Path fixes ahead of the rounds' repair (``pr1`` to ``pr4``, ``tr1``)
+--------------------------------------------------------------------
+
+``sr5`` left the partition's setup at -1.162 ns on two kinds of path, and
+neither was one that sizing and buffering could mend. The start scan's
+16-bit compare into ``start_pick`` was a ripple of 16 and-or-invert gates
+of drive 1, for which the library has no larger size, spread over about
+300 by 250 um beside each bit's registers, so that each gate drove 20 to
+45 fF (0.3 to 0.7 ns a stage). And lane 1's marker queue read
+``desc_fifo.read_ptr`` through seven released buffers and an inverter
+(1.87 ns) that climbed 330 um up to the decoder's released loads and came
+back down to the new cone. The clock check had failed on the four
+registers of one new leaf gate, 43 um out from it after legalization.
+``flow/common/eco_paths.tcl`` now acts in a timing round, once the
+sign-off's extraction is read and before repair, in three steps that the
+environment sets:
+
+- ``ECO_BYPASS_GAIN``: a new cell on a failing path that reads a buffer
+  tree through two released buffers or more below the tree's first
+  buffer of drive 4 or more reads that buffer's net through a new buffer
+  (or an inverter, where the chain inverts) beside it, where the chain
+  costs more than the gain given (0.5 ns). The first trial on ``ep11``
+  (``ph1``, a session of the script alone) also bypassed the leaf buffers
+  of a new clock gate, since a path from a register holds its clock's
+  path up to the clock port; the path's pins are now taken from the last
+  pin on a clock net or into a register. The second (``ph2``) tapped a
+  drive-1 buffer, whose net then read 2.1 ns of slew; the tap is now the
+  first cell of drive 4 or more. On ``ep11`` it bypassed lane 1's chain
+  and the ``bist_en_q`` tree of lane 1's decoder window (5.57 ns).
+- ``ECO_COMPACT_PATHS``: the new combinational cells of one load on the
+  worst failing paths (200 of them) are put evenly on the straight line
+  between the cells on either side of them that stay, and legalized at
+  once with every released cell held. On the top, moving every new cell of
+  the paths, loads elsewhere or not, read -15.5 ns for -8.3 (``tp1``'s
+  view), and only single-load cells move since. Repaired on the lines and
+  legalized only afterwards, the partition's ``pr1`` read -0.47 ns in the
+  repair's view and -1.351 ns on the extraction of its routed layout, so
+  the cells are legalized before repair now.
+- ``ECO_SPLIT_SLEW``: after the round's legalization, a new leaf clock gate
+  whose registers see more than 0.22 ns of clock slew at the slow corner
+  (about 134 ps at the typical one, where the limit is 150) is split in
+  two, as ``slew_fixes.tcl`` split released gates, and the clone is
+  legalized. Before repair the round has just moved the registers to their
+  gate, so the split is judged after legalization (0.226 ns on
+  ``clock_leaf_gate_299_eco5_eco8`` in ``pr1`` and ``pr3``).
+
+The estimator keeps every net that these edits touch as invalid, and the
+first repair then stopped (EST-0104, in ``pr1``'s first start and in
+``tp1``): the script estimates the level again, reads the extraction over
+it and estimates the changed nets. The round also gained two settings:
+``ECO_UNBUFFER`` adds a first setup pass that may take new buffers out,
+every released cell dont_touch for it (lane 0's marker queue held 9
+buffers in 30 stages in ``pr1``), and the third round repairs with a setup
+margin of 0.8 ns, since the repair's view read 0.1 to 0.9 ns better than
+the extraction of the routed round in ``pr1`` to ``pr3``.
+
+.. list-table:: Third rounds on ``ep11`` (``sr5``'s layout), setup at the slow corner
+   :header-rows: 1
+
+   * - Round
+     - Settings
+     - Repair's view after repair
+     - Extraction of the routed round
+   * - ``pr1``
+     - bypass, every new cell of 200 paths on its line, split, margin 0.3
+     - -0.473 ns
+     - -1.351 ns (TNS -84.5)
+   * - ``pr2`` (from ``pr1``)
+     - bypass, single-load cells on their lines, split, margin 0.3
+     - -0.776 ns
+     - -1.199 ns (TNS -60.9)
+   * - ``pr3``
+     - the same, legalized before repair, buffer removal, margin 0.8
+     - -0.232 ns
+     - -0.344 ns (TNS -12.4)
+   * - ``pr4`` (from ``pr3``)
+     - as ``pr3``
+     - -0.231 ns
+     - -0.355 ns (TNS -10.6)
+
+The extractions are read in a plain OpenROAD session with the flow's
+constraints and the sign-off's slow extraction, which gave ``ep11``
+exactly ``sr5``'s -1.162 ns and TNS -63.989. ``pr3`` is the third round of
+``make eco-resync-partition-layout`` (``ECO_RESYNC_ROUND_PATHS``), and its
+layout is the ECO'd partition; a fourth round as it (``pr4``) gained
+nothing. What is left is lane 0's marker queue from
+``desc_fifo.read_ptr[1]``: a released ``buf_1`` that drives 8 loads
+(0.43 ns) and has no room to grow, then 30 stages of the new cone.
+
+The sign-off of ``pr3`` (``sr6``) passed the clock checks, with the row
+for the clock slew now without a failure under it, but failed
+``electrical`` on one fanout: the split clone took its clock from its
+gate's leaf buffer, which then drove 9 gates (``clkbuf_leaf_246_clk``, at
+most 8). The rounds' finish now runs ``flow/common/eco_clock_fanout.tcl``
+on the routed database ahead of the diodes and the fill: a new leaf gate
+on a leaf buffer over the limit goes to the nearest other leaf buffer of
+the same clock root with room, and only the changed clock nets are routed
+again; where no buffer is over the limit it writes nothing, as for the
+first two rounds. On ``pr3`` it moved the clone 44.5 um over to
+``clkbuf_leaf_258_clk`` and routed the two nets again (``cf1``).
+
+The sign-off ``sr7`` (``make signoff-partition-resync``, ``--record``) of
+``pr3`` after that finish ends SIGNOFF OPEN with 29 checks passing, the
+clock checks (worst clock pin 135 ps at the typical corner), electrical
+(worst fanout 8), frozen placement and clock tree, equivalence, gate-level
+simulation, mutants (27 of 30 and 17 of 20), DRC, LVS, IR and the goals
+among them: cells added 2,922 against at most 3,254, removed 1,648 against
+1,649, nets rerouted 7,092 against 8,912. Setup is the one open item:
+-0.344 ns at the slow corner on 74 endpoints (TNS -12.4 ns), +2.621 ns at
+the typical corner and +3.635 ns at the fast one, with hold +0.050 ns.
+This fifth attempt gained 0.82 ns on ``ep11``; what limits it is lane 0's
+marker queue from ``desc_fifo.read_ptr[1]``, whose released ``buf_1``
+drives 8 loads (0.43 ns) without room to grow, ahead of about 30 stages of
+the new cone, so a shallower patch of the marker queue is what is left.
+
+The top (``x22``) put onto this partition's views (``av4``) and signed off
+in ``srt5`` (``--record``) reads as in ``srt4``: SIGNOFF OPEN with 28
+checks passing, setup -8.108 ns at the slow corner and -1.650 ns at the
+typical one, the 5 slew pins, and ``levels`` open with the partition's
+run.
+
+On the top, the same path fixes in a round on ``x22`` (``tr1``,
+``ECO_RESYNC_TOP_ROUND_PATHS``, with the nets of non-default rule routed
+whole) bypassed 5 chains, put 810 single-load cells of the worst 400
+paths on their lines (-8.266 to -5.719 ns) and repaired to -3.848 ns in
+its view, against -6.089 ns in ``xr1``. Its first start stopped on
+FLW-0812: ``repair_design`` legalizes what it inserts, and with the
+compacted cells over them it had moved 320 released cells by a site or
+two. Each released cell now goes back to its origin before the round's
+own legalization (at its released size where its new one overlaps a
+released neighbour there), which is what the round then did. Its detailed
+route went from about 10,000 violations to 39 in three hours, about eight
+minutes an iteration, and had not ended when this record was written, so
+its layout is not signed off and the top's recipe stays the functional
+ECO.

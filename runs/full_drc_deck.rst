@@ -43,11 +43,18 @@ The same deck on the ECO'd partition's GDS (``ep9``'s second timing round,
 4 jobs) passed with 0 markers in 6,570 s, beside local CI and placement
 trials.
 
-The final ECO'd layouts (``fd4``, ``fd5``)
-------------------------------------------
+The ECO'd layouts on ``ep11`` (``fd4``, ``fd5``)
+------------------------------------------------
 
-On the final ECO'd partition (``ep11``, 3 jobs) the deck passed with 0
+On the ECO'd partition of two rounds (``ep11``, 3 jobs) the deck passed with 0
 markers in 4,055 s. The ECO'd top (``x22`` on ``ep11``'s partition,
 ``signoff/tpg_top_fulldeck.toml`` with ``-D layout``, ``-D partition`` and
 ``-D abstract``, 3 jobs) is run ``fd5``: 0 markers in 2,627 s, the partition a black box as in every
 top run. Both ran beside other runs.
+
+The partition's third timing round (``pr3``, with the clock-fanout stage
+``cf1``) changed about 1,900 nets' wires after ``fd4``, and the top was put
+onto it. The whole deck has not run on those two GDS: a run on ``pr3``'s
+GDS at one thread was stopped after 27 minutes to free its core for the
+own checks, and on them only the sign-off's main deck has run (``sr7`` and
+``srt5``, both passing).

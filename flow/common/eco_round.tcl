@@ -13,7 +13,11 @@
 # its clock gate beyond which a new register moves to it (default 25 um),
 # and ECO_STOP = preroute ends the round before routing, with the legal
 # placement written beside ECO_OUT. ECO_ANTENNA = session places the diodes
-# and the fill in the round's own session (the top's trial round).
+# and the fill in the round's own session (the top's round). ECO_SPLIT_SLEW,
+# ECO_BYPASS_GAIN and ECO_COMPACT_PATHS set the path fixes ahead of repair
+# (eco_paths.tcl), ECO_UNBUFFER = 1 adds a first setup pass that may take
+# new buffers out, and ECO_REROUTE_NDR = 1 routes the nets with a
+# non-default rule whole.
 #
 # Why a round after the functional ECO: that repairs its cones on
 # placement estimates, and the sign-off's extraction of its routed layout
@@ -461,6 +465,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# Path fixes ahead of repair (eco_paths.tcl): new leaf gates split for
+# clock slew, released buffer chains bypassed and the worst paths' new
+# cells put on their lines, each where the environment asks for it
+source $::env(COMMON_FLOW)/eco_paths.tcl
+
 # Repair in and next to the new cells
 # The new cells and the released cells on their nets may change, every
 # other cell is dont_touch, and so is every clock net and every net that no
@@ -570,6 +579,30 @@ repair_design -verbose
 fit_step repair_design
 global_route -end_incremental
 global_route -start_incremental
+# ECO_UNBUFFER = 1: a first setup pass that takes buffers off the failing
+# paths and sizes, with every released cell dont_touch for it, since a
+# released buffer may not go. On the partition's pr1 the lanes' marker
+# queue paths held 9 buffers in 30 stages.
+if {[info exists ::env(ECO_UNBUFFER)] && $::env(ECO_UNBUFFER) ne "0"} {
+    set unheld {}
+    foreach name [dict keys $released] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend unheld $inst
+        }
+    }
+    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+            -sequence unbuffer,sizeup -skip_pin_swap -skip_gate_cloning -verbose} message]} {
+        utl::warn FLW 833 "eco_round.tcl: setup repair with buffer removal stopped: $message"
+    }
+    foreach inst $unheld {
+        $inst setDoNotTouch 0
+    }
+    fit_step "setup repair with buffer removal"
+    global_route -end_incremental
+    global_route -start_incremental
+}
 foreach pass {1 2} {
     if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
             -sequence sizeup,buffer -skip_pin_swap -skip_gate_cloning -verbose} message]} {
@@ -640,6 +673,24 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min -fields {fanout cap slew} -digits 3
 global_connect
 
+# Released cells that a repair step left off their origin go back to it,
+# and fit_released then takes any that overlaps a released neighbour there
+# back to its released size: the top's round tr1 stopped on FLW-0812 with
+# an upsized released inverter off its origin before legalization.
+set restored 0
+dict for {name entry} $released {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $entry master x y orient
+    if {[lrange [$inst getLocation] 0 1] ne [list $x $y] || [$inst getOrient] ne $orient} {
+        utl::info FLW 832 "eco_round.tcl: released cell $name ([[$inst getMaster] getName]) back from [$inst getLocation] [$inst getOrient] to its origin"
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr restored
+    }
+}
+fit_step "the return of $restored released cells to their origin"
+
 # Legal places for what this round added, resized or moved. Released cells
 # are held; the functional ECO's new cells may make room.
 set held {}
@@ -666,6 +717,11 @@ foreach inst $held {
 }
 check_placement
 set_placement_padding -global -left 0 -right 0
+# New leaf gates whose registers the legalizer put too far out are split
+# and legalized again (eco_paths.tcl)
+if {[info exists ::env(ECO_SPLIT_SLEW)] && $::env(ECO_SPLIT_SLEW) ne ""} {
+    eco_paths_split_placed $block $::env(ECO_SPLIT_SLEW) $held
+}
 foreach name [dict keys $released] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
@@ -729,6 +785,20 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "preroute"} {
     exit
 }
 
+# ECO_REROUTE_NDR = 1 takes the wires off every net with a non-default
+# rule (the top's clock trunk and branches), as the functional ECO does, so
+# that the detailed router routes them whole on their guides: the top's
+# round xr1 rerouted parts of them and left 10 of them open (srt3).
+if {[info exists ::env(ECO_REROUTE_NDR)] && $::env(ECO_REROUTE_NDR) ne "0"} {
+    set ndr_nets 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr ndr_nets
+        }
+    }
+    utl::info FLW 831 "eco_round.tcl: wires of $ndr_nets nets with a non-default rule taken off, to be routed whole"
+}
 global_route -end_incremental
 detailed_route -save_guide_updates -verbose 1
 source $::env(COMMON_FLOW)/eco_inputs.tcl
