@@ -239,7 +239,7 @@ eco-resync-top: eco-resync-top-synth eco-resync-partition-views
 # fresh session rerouted parts of the clock trunk and branches and left 10
 # of them open (xr1, srt3). With the path fixes and those nets routed whole
 # it reached -3.848 ns in its view (tr1), and its detailed route stalled at
-# 28 violations after four hours, so it has not been signed off.
+# 13 violations after four and a half hours, so it has not been signed off.
 ECO_RESYNC_TOP_FUNCTIONAL := $(ECO_RESYNC_BUILD)/top_functional
 eco-resync-top-layout: eco-resync-top-eco
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-resync-top-finish

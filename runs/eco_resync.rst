@@ -828,8 +828,8 @@ compacted cells over them it had moved 320 released cells by a site or
 two. Each released cell now goes back to its origin before the round's
 own legalization (at its released size where its new one overlaps a
 released neighbour there), which is what the round then did. Its detailed
-route went from about 10,000 violations to 28 in 26 iterations over four
-hours and stayed at 28 for its last three, each of them 8 to 15 minutes;
-it was stopped there, so its layout is not signed off and the top's recipe
+route went from about 10,000 violations to 13 in 31 iterations over four
+and a half hours, and stayed at 13 for its last three; it was stopped
+there, so its layout is not signed off and the top's recipe
 stays the functional ECO. Whether the trunk's nets, routed whole, came out
 connected is not known either.

@@ -191,7 +191,7 @@ sign-offs, hand-off views and own checks from a clean checkout.
 | RTL and bench patches | no port and no register name changes; the five rewind cases play in the `resync` run; every run passes on the patched copy and the rewind cases fail on release 1.0. The merge's start scan reads a head in one cycle and compares it in the next, since in one cycle the partition's restart pick missed by 1.5 ns with every cell sized | `eco/resync/`, `r2` |
 | Function checks on the patched copy | SIGNOFF lock, design, bench, coverage and mutants pass at both levels: partition 99.8% lines, 99.4% branches, mutants 27 of 30 and 17 of 20; top 99.7%, 99.4%, 29 of 30 and 19 of 20. The runs take 45 to 52 s, over the 40 s asked | `rf3`, `rf4`, `sr5` |
 | Partition ECO | `make eco-resync-partition-layout` (`pr3`): the functional ECO, its new cells seeded from the dead cones and placed by a timing-driven global placement of the new cells alone with every released cell held (`tg1`), then three timing rounds on the sign-off's extraction (`flow/common/eco_round.tcl`), each routed to 0 violations and written to GDS. The third adds the path fixes of `flow/common/eco_paths.tcl`: released buffer chains bypassed, the single-load new cells of the worst paths put on their lines and legalized before repair, a setup pass that may take new buffers out and a margin of 0.8 ns, and a new leaf gate split where its registers' clock slew is high; the finish moves a split gate off a leaf buffer over its fanout limit (`flow/common/eco_clock_fanout.tcl`). Its sign-off `sr7` ends SIGNOFF OPEN with 29 checks passing, the clock checks, electrical, frozen placement, equivalence, gate-level simulation, mutants, DRC, LVS, IR and the goals among them. Setup alone is open, at -0.344 ns at the slow corner on 74 endpoints of lane 0's marker queue, after five attempts of different kinds (from -1.162 ns in `sr5`; best figure, `signoff/pending`) | `ep7`, `ep9`, `tg1`, `ep11`, `pr1` to `pr4`, `cf1`, `sr1`, `sr3` to `sr7`, `runs/eco_resync.rst` |
-| Top ECO | `make eco-resync-top-layout` (`x22`): the functional ECO with no pin swaps in repair, resized released cells held in place and the clock trunk routed whole, put onto the final ECO'd partition's LEF, GDS and views (`av4`). Its sign-off `srt5` ends SIGNOFF OPEN with 28 checks passing, equivalence, gate-level simulation with the rewind cases, the frozen placement, routing, LVS, DRC, the clock checks, IR and the goals among them. Setup misses by 8.108 ns at the slow corner and 1.649 ns at the typical one in the top merge's new logic, after three attempts (`signoff/pending`); 5 pins of one released net are over their slew limit; `levels` is open since the partition's run is. The same layout on the earlier partition `ep11` (`srt4`) read the same figures. Trial `x21` had shown three faults that no earlier top trial had been judged on (an input left open by a stopped pin swap, 108 registers wrong; 11 clock trunk nets open; 15 released cells moved), and `x22` fixes them. A timing round on the top (`xr1`) broke the trunk's routing again and is not used; a second one with the path fixes and the trunk routed whole (`tr1`) reached -3.848 ns in its repair's view, and its detailed route stalled at 28 violations after four hours and was stopped | `x19` to `x22`, `xr1`, `tp1`, `tr1`, `srt1` to `srt5`, `runs/eco_resync.rst` |
+| Top ECO | `make eco-resync-top-layout` (`x22`): the functional ECO with no pin swaps in repair, resized released cells held in place and the clock trunk routed whole, put onto the final ECO'd partition's LEF, GDS and views (`av4`). Its sign-off `srt5` ends SIGNOFF OPEN with 28 checks passing, equivalence, gate-level simulation with the rewind cases, the frozen placement, routing, LVS, DRC, the clock checks, IR and the goals among them. Setup misses by 8.108 ns at the slow corner and 1.649 ns at the typical one in the top merge's new logic, after three attempts (`signoff/pending`); 5 pins of one released net are over their slew limit; `levels` is open since the partition's run is. The same layout on the earlier partition `ep11` (`srt4`) read the same figures. Trial `x21` had shown three faults that no earlier top trial had been judged on (an input left open by a stopped pin swap, 108 registers wrong; 11 clock trunk nets open; 15 released cells moved), and `x22` fixes them. A timing round on the top (`xr1`) broke the trunk's routing again and is not used; a second one with the path fixes and the trunk routed whole (`tr1`) reached -3.848 ns in its repair's view, and its detailed route stalled at 13 violations after four and a half hours and was stopped | `x19` to `x22`, `xr1`, `tp1`, `tr1`, `srt1` to `srt5`, `runs/eco_resync.rst` |
 | Own checks on the ECO'd layouts | all run on the final layouts (`pr3`, `x22` on it); all pass but flat setup at the slow corner. Passing: the floorplan targets (utilization 55.9%), scan shift through every chain of both levels (7,247 and 33,091 flops, 0 mismatches), memory BIST on both final netlists, TM2.bR and the four-state check on the patched RTL. Flat timing in both modes at both corners passes but for setup at the slow corner (-8.108 ns on 1,211 endpoints: 915 in the top and 74 in each partition, as in the two sign-offs), with hold +0.034 ns at fast, clock insertion 4.087 ns and skew 0.619 ns at slow (limits 5.1 and 0.7); flat IR at the virus power VDD 0.510% and VSS 0.599% (limit 1.6%), at 1.25 times 0.638% and 0.749% (limit 2%). The supply taps carry 43.8 to 68.5 mA each, and each rail's five add up to its 281.15 mA; the drop maps are `doc/images/release_1_1/ir_*.png`, written by `make own-checks-resync` | `fpf5`, `scan7`, `bist5`, `tm2r2`, `fs3`, `f10`, `ir6`, `taps4` |
 | Hand-off views of the ECO'd levels (`make handoff-resync`) | written for both final levels (`pr3`, `x22` on it) into `build/eco/resync/handoff`; each mode's SDC for each corner (12) reads back in a plain `sta` session without warning or error. They are views of layouts that are not signed off | `ho3` |
 | Clean run of `make release-1.1` | not run: release 1.0's clean build alone takes 4 hours 11 minutes, and the ECO, its sign-offs and checks about 4 more | |
