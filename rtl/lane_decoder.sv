@@ -1,8 +1,9 @@
 // Packet sequencer and code-length loop of a lane. Between packets it takes
 // window marks and descriptors in order, sends end-of-window markers and
-// starts a packet once its channel state is ready. While a packet runs, each
-// cycle finds the next codeword's length from the head of an 82-bit window and
-// shifts the window by it, so that one sample leaves per cycle.
+// restart beats, and starts a packet once its channel state is ready. While a
+// packet runs, each cycle finds the next codeword's length from the head of an
+// 82-bit window and shifts the window by it, so that one sample leaves per
+// cycle.
 module lane_decoder (
     input  logic         clk,
     input  logic         rst_n,
@@ -44,6 +45,7 @@ module lane_decoder (
     input  logic         marker_room,
     output logic         marker_push,
     output logic [15:0]  marker_window,
+    output logic         marker_restart,
     output logic [9:0]   start_detector,
 
     output logic         done,
@@ -134,6 +136,10 @@ module lane_decoder (
     // sequencing
     logic [15:0]  window_step;
     logic         head_later;
+    logic         head_restart;
+    logic         marker_sent;
+    logic         restart_close;
+    logic         restart_take;
     logic         take_mark;
     logic         send_marker;
     logic         start_ok;
@@ -261,22 +267,29 @@ module lane_decoder (
     // between packets
     assign window_step = head_window - lane_window;
     assign head_later  = window_set && window_step != 16'd0 && !window_step[15];
-    assign send_marker = !busy && head_valid && head_later && marker_room;
-    assign take_mark   = !busy && head_valid && head_mark && !head_later;
+    assign send_marker = !busy && head_valid && head_later && marker_room && !head_restart;
+    assign take_mark   = !busy && head_valid && head_mark && !head_later && !head_restart;
     assign start_ok    = !busy && head_valid && !head_mark && !head_later && state_ready && fetch_ahead && !error_pulse;
     assign stop_now    = !busy && !head_valid && !cfg_run && !stopped && (marker_room || !window_set);
 
     assign start        = start_ok;
     assign start_parity = ~tag[0];
-    assign head_pop  = take_mark || start_ok || (send_marker && head_mark);
+    assign head_pop  = take_mark || start_ok || (send_marker && head_mark) || restart_take;
+
+    // A restart mark first closes the current window and then sends its
+    // restart beat, whatever the order of the two windows.
+    assign head_restart  = head_mark && head_words[0];
+    assign restart_close = !busy && head_valid && head_restart && window_set && !marker_sent && marker_room;
+    assign restart_take  = !busy && head_valid && head_restart && (!window_set || marker_sent) && marker_room;
 
     assign forward     = ctx_valid && head_slot == cur_slot;
     assign fresh       = !forward && !state_slot_valid;
     assign last_window = forward ? cur_window : state_window;
     assign discont     = !fresh && head_window != last_window + 16'd1;
 
-    assign marker_push   = send_marker || (stop_now && window_set);
-    assign marker_window = send_marker ? head_window - 16'd1 : lane_window;
+    assign marker_push    = send_marker || restart_close || restart_take || (stop_now && window_set);
+    assign marker_window  = send_marker ? head_window - 16'd1 : (restart_take ? head_window : lane_window);
+    assign marker_restart = restart_take;
     assign start_detector = head_detector;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -296,6 +309,7 @@ module lane_decoder (
             pkt_forward   <= 1'b0;
             lane_window   <= '0;
             window_set    <= 1'b0;
+            marker_sent   <= 1'b0;
             run_delayed   <= 1'b0;
             stopped       <= 1'b0;
             done          <= 1'b0;
@@ -310,6 +324,7 @@ module lane_decoder (
             tag           <= '0;
             ctx_valid     <= 1'b0;
             window_set    <= 1'b0;
+            marker_sent   <= 1'b0;
             run_delayed   <= 1'b0;
             stopped       <= 1'b0;
             done          <= 1'b0;
@@ -359,9 +374,15 @@ module lane_decoder (
                 window_set <= 1'b0;
             end else if (send_marker) begin
                 lane_window <= head_window;
-            end else if ((take_mark || start_ok) && !window_set) begin
+            end else if (restart_take || ((take_mark || start_ok) && !window_set)) begin
                 lane_window <= head_window;
                 window_set  <= 1'b1;
+            end
+
+            if (restart_close) begin
+                marker_sent <= 1'b1;
+            end else if (restart_take) begin
+                marker_sent <= 1'b0;
             end
 
             if (head_valid) begin

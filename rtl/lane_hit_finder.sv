@@ -1,7 +1,7 @@
 // Hit finder at the end of the lane pipeline. It merges over-threshold runs of
-// the filter output into primitives and turns marker items into
-// end-of-window beats, so both leave in pipeline order. The open hit of a
-// channel is swapped with the state port at the first item of each packet.
+// the filter output into primitives and turns marker items into end-of-window
+// or restart beats, so all leave in pipeline order. The open hit of a channel
+// is swapped with the state port at the first item of each packet.
 module lane_hit_finder #(
     parameter int OFFSET = 0
 ) (
@@ -19,6 +19,7 @@ module lane_hit_finder #(
     input  logic [9:0]  start_detector,
     input  logic        marker_push,
     input  logic [15:0] marker_window,
+    input  logic        marker_restart,
     output logic        marker_room,
 
     input  logic        y_sample,
@@ -53,6 +54,7 @@ module lane_hit_finder #(
     logic [15:0] packet_window [2];
     logic [9:0]  packet_detector [2];
     logic [15:0] marker_entry [2];
+    logic        marker_is_restart [2];
     logic        marker_read;
     logic        marker_write;
     logic [1:0]  marker_count;
@@ -110,6 +112,7 @@ module lane_hit_finder #(
     always_ff @(posedge clk) begin
         if (marker_write) begin
             marker_entry[marker_read ^ marker_count[0]] <= marker_window;
+            marker_is_restart[marker_read ^ marker_count[0]] <= marker_restart;
         end
     end
 
@@ -217,7 +220,7 @@ module lane_hit_finder #(
 
     always_comb begin
         if (y_marker) begin
-            beat_data = {2'b10, 10'd0, marker_entry[marker_read], 36'd0};
+            beat_data = {1'b1, marker_is_restart[marker_read], 10'd0, marker_entry[marker_read], 36'd0};
         end else begin
             beat_data = {2'b01, packet_detector[y_parity], packet_window[y_parity], index, ctx_span, ctx_peak, ctx_sum[15:4]};
         end

@@ -41,7 +41,7 @@ module part_intake (
     output logic        start_valid,
     output logic [15:0] start_window,
 
-    // long, short, marker, window, resync, abandon
+    // long, short, marker, window, resync, abandon, and window with resync for a rewind
     output logic [5:0]  err,
     output logic        stopped
 );
@@ -239,8 +239,10 @@ module part_intake (
     // Header judgement
     logic       lane;
     logic       in_range;
-    logic       ahead;
+    logic       near_behind;
     logic       resync_hit;
+    logic       rewind_hit;
+    logic       rewind_room;
     logic       window_ok;
     logic       window_later;
     logic [1:0] room;
@@ -252,11 +254,13 @@ module part_intake (
 
     assign lane = header_channel[0];
     assign in_range = header_offset[15:2] == '0;
-    assign ahead = !header_offset[15] && !in_range;
-    assign resync_hit = ahead && resync_count == 2'd3 && header_window == resync_window;
+    // A source 1 to 15 windows behind catches up by itself, so it never rewinds
+    assign near_behind = header_offset[15:4] == 12'hfff && header_offset[3:0] != 4'd0;
+    assign resync_hit = !in_range && !near_behind && resync_count == 2'd3 && header_window == resync_window;
+    assign rewind_hit = resync_hit && header_offset[15];
     assign window_ok = !window_valid || in_range || resync_hit;
     assign window_later = !window_valid || header_offset != '0;
-    assign space_ok = room[lane] && !desc_valid[lane];
+    assign space_ok = room[lane] && !desc_valid[lane] && (!rewind_hit || rewind_room);
     assign judge = state == S_DECIDE && (!header_marker_ok || !window_ok || space_ok);
     assign accept = judge && header_marker_ok && window_ok;
 
@@ -274,13 +278,11 @@ module part_intake (
             window_current <= header_window;
             resync_count <= '0;
         end else if (judge && header_marker_ok) begin
-            if (ahead && resync_count != '0 && header_window == resync_window) begin
+            if (resync_count != '0 && header_window == resync_window) begin
                 resync_count <= resync_count + 2'd1;
-            end else if (ahead) begin
+            end else begin
                 resync_count <= 2'd1;
                 resync_window <= header_window;
-            end else begin
-                resync_count <= '0;
             end
         end
     end
@@ -422,8 +424,15 @@ module part_intake (
     logic [1:0]  mark_pending;
     logic [15:0] mark_window [2];
     logic        push_desc;
+    logic        rewind_accept;
 
     assign push_desc = good_end || long_end;
+
+    // A rewind puts a restart mark (a mark with a word count of 1) into both
+    // descriptor registers at once. It waits for both queues to have room,
+    // so that the owner's register is free again when its descriptor follows.
+    assign rewind_room = desc_valid == '0 && desc_ready == 2'b11 && !mark_pending[!lane];
+    assign rewind_accept = accept && rewind_hit;
 
     for (genvar l = 0; l < 2; l++) begin : g_desc
         logic own_packet;
@@ -431,7 +440,7 @@ module part_intake (
         logic move_mark;
 
         assign own_packet = (state == S_DECIDE || state == S_ACCEPT) && lane == 1'(l);
-        assign send_mark = accept && lane != 1'(l) && window_later;
+        assign send_mark = accept && !rewind_hit && lane != 1'(l) && window_later;
         assign move_mark = mark_pending[l] && !desc_valid[l] && !own_packet;
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -469,6 +478,14 @@ module part_intake (
                 desc_window[l] <= header_window;
                 desc_start[l] <= packet_start[7:0];
                 desc_words[l] <= words + 7'd1;
+            end else if (rewind_accept) begin
+                desc_valid[l] <= 1'b1;
+                desc_mark_only[l] <= 1'b1;
+                desc_slot[l] <= '0;
+                desc_detector[l] <= '0;
+                desc_window[l] <= header_window;
+                desc_start[l] <= '0;
+                desc_words[l] <= 7'd1;
             end else if (move_mark) begin
                 desc_valid[l] <= 1'b1;
                 desc_mark_only[l] <= 1'b1;
@@ -498,7 +515,7 @@ module part_intake (
             err[0] <= long_end;
             err[1] <= short_end || (accept && header_last);
             err[2] <= judge && !header_marker_ok;
-            err[3] <= judge && header_marker_ok && !window_ok;
+            err[3] <= (judge && header_marker_ok && !window_ok) || rewind_accept;
             err[4] <= accept && resync_hit;
             err[5] <= expire && (state == S_ACCEPT || state == S_DECIDE);
             stopped <= !run && pin_closed && at_boundary && !pin_word && mark_pending == '0 && desc_valid == '0;

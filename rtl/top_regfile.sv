@@ -73,6 +73,7 @@ module top_regfile #(
     logic        is_setting;
     logic        is_remap;
     logic        is_err;
+    logic        is_rewind;
     logic        is_bist_fail;
     logic        forwarded;
     logic        mapped;
@@ -98,6 +99,7 @@ module top_regfile #(
     assign is_remap = (access_addr >= 10'h100) && (access_addr <= 10'h2FF);
     assign is_err = (access_addr[9:5] == 5'b11000);
     assign is_bist_fail = (access_addr == 10'h320);
+    assign is_rewind = (access_addr[9:2] == 8'hC9);
 
     assign remap_part = 2'(access_addr[9:7] - 3'd2);
     assign err_part = access_addr[4:3];
@@ -107,7 +109,7 @@ module top_regfile #(
                       | is_symbol;
     assign forwarded = is_setting | is_remap;
     assign mapped = is_id | is_ctrl | is_cmd | is_status | is_part_en | forwarded | is_err
-                  | is_bist_fail;
+                  | is_bist_fail | is_rewind;
     assign idle_only = is_cmd | forwarded;
 
     // Refused writes, besides unmapped addresses
@@ -178,7 +180,9 @@ module top_regfile #(
     // Error counters
     // A write clears the counter and wins over an error in the same cycle.
     // The two lanes' decode and discontinuity pulses add to one counter.
+    // Window and resync pulses together are a rewind and count in neither.
     logic [15:0] err_count [32];
+    logic [15:0] rewind_count [4];
 
     for (genvar p = 0; p < 4; p++) begin : g_err_part
         for (genvar k = 0; k < 8; k++) begin : g_err
@@ -187,7 +191,9 @@ module top_regfile #(
             logic [16:0] sum;
             logic        cleared;
 
-            if (k < 6) begin : g_single
+            if (k == 3 || k == 4) begin : g_window
+                assign increment = {1'b0, stat_err[10*p + k] & ~stat_err[10*p + 7 - k]};
+            end else if (k < 6) begin : g_single
                 assign increment = {1'b0, stat_err[10*p + k]};
             end else begin : g_pair
                 assign increment = 2'(stat_err[10*p + 2*k - 6]) + 2'(stat_err[10*p + 2*k - 5]);
@@ -207,6 +213,16 @@ module top_regfile #(
                 end else begin
                     count <= sum[15:0];
                 end
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                rewind_count[p] <= '0;
+            end else if (write_ok && is_rewind && access_addr[1:0] == 2'(p)) begin
+                rewind_count[p] <= '0;
+            end else if (stat_err[10*p + 3] && stat_err[10*p + 4] && rewind_count[p] != 16'hFFFF) begin
+                rewind_count[p] <= rewind_count[p] + 16'd1;
             end
         end
     end
@@ -251,14 +267,14 @@ module top_regfile #(
             wait_count <= '0;
         end else if (access_start) begin
             small_q <= small_value;
-            err_q <= err_count[{err_part, err_index}];
+            err_q <= is_rewind ? rewind_count[access_addr[1:0]] : err_count[{err_part, err_index}];
             part_q <= is_remap ? remap_part : 2'd0;
             error_q <= ~mapped | refused;
             busy <= 1'b1;
             if (!mapped || access_write) begin
                 group_q <= READ_ZERO;
                 wait_count <= '0;
-            end else if (is_err) begin
+            end else if (is_err || is_rewind) begin
                 group_q <= READ_ERR;
                 wait_count <= '0;
             end else if (forwarded) begin

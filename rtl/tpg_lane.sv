@@ -122,6 +122,7 @@ module tpg_lane #(
     logic         marker_room;
     logic         marker_push;
     logic [15:0]  marker_window;
+    logic         marker_restart;
     logic [9:0]   start_detector;
     logic         dec_idle;
     logic         dec_stopped;
@@ -336,6 +337,7 @@ module tpg_lane #(
         .marker_room      (marker_room),
         .marker_push      (marker_push),
         .marker_window    (marker_window),
+        .marker_restart   (marker_restart),
         .start_detector   (start_detector),
         .done             (dec_done),
         .done_end         (dec_end),
@@ -465,6 +467,7 @@ module tpg_lane #(
         .start_detector (start_detector),
         .marker_push    (marker_push),
         .marker_window  (marker_window),
+        .marker_restart (marker_restart),
         .marker_room    (marker_room),
         .y_sample       (y_sample),
         .y_abort        (y_abort),

@@ -582,7 +582,8 @@ module tpg_top (
     end
 
     window_merge #(
-        .N_INPUTS (4)
+        .N_INPUTS     (4),
+        .HOLD_RESTART (1'b0)
     ) u_merge (
         .clk               (clk),
         .rst_n             (core_rst_n),

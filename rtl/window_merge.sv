@@ -3,12 +3,20 @@
 // output register: a primitive of the current window C in rotating order, a
 // primitive of an earlier window at once, or the end-of-window beat for C once
 // every enabled input has closed C. Markers from the inputs only tell how far
-// each input has closed and are never passed on.
+// each input has closed and are never passed on. After a rewind the inputs
+// send restart beats, and once every input has restarted C starts again from
+// a window that they can still send.
 module window_merge #(
     parameter int N_INPUTS = 2,
     // 1 when out_ready arrives through a register, one cycle after the
     // transfer that it answers
-    parameter bit OUT_READY_LATE = 1'b0
+    parameter bit OUT_READY_LATE = 1'b0,
+    // 1 where every input restarts at one point of the stream (the lanes of
+    // a partition): a restart beat waits at the head of its input, and the
+    // merge sends one of its own. 0 at the top: a restart beat is taken at
+    // once and its input is out of step until its next window comes within
+    // reach of C.
+    parameter bit HOLD_RESTART = 1'b1
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -35,6 +43,7 @@ module window_merge #(
 
     localparam logic [1:0] TYPE_PRIMITIVE = 2'b01;
     localparam logic [1:0] TYPE_END = 2'b10;
+    localparam logic [1:0] TYPE_RESTART = 2'b11;
 
     // Serial-number order of 16-bit windows
     function automatic logic window_before(input logic [15:0] a, input logic [15:0] b);
@@ -93,6 +102,7 @@ module window_merge #(
     logic        start_now;
     logic        scan_done;
     logic [15:0] start_pick;
+    logic        rewind_load;
 
     assign restart = cfg_run & ~run_q;
 
@@ -116,6 +126,8 @@ module window_merge #(
         end else if (start_now && scan_done) begin
             window_valid <= 1'b1;
             window <= start_pick;
+        end else if (rewind_load) begin
+            window <= HOLD_RESTART ? start_pick : window + start_pick;
         end else if (send_end) begin
             window <= window + 16'd1;
         end
@@ -130,6 +142,8 @@ module window_merge #(
     // primitive that is still waiting.
     logic [N_INPUTS-1:0] head_primitive;
     logic [N_INPUTS-1:0] head_marker;
+    logic [N_INPUTS-1:0] head_rewind;
+    logic [N_INPUTS-1:0] out_of_step;
     logic [N_INPUTS-1:0] head_current;
     logic [N_INPUTS-1:0] head_early;
     logic [N_INPUTS-1:0] head_later;
@@ -137,13 +151,14 @@ module window_merge #(
     logic [15:0]         head_offset [N_INPUTS];
     logic                window_load;
 
-    assign window_load = start_valid || restart || (start_now && scan_done);
+    assign window_load = start_valid || restart || (start_now && scan_done) || rewind_load;
 
     for (genvar i = 0; i < N_INPUTS; i++) begin : g_head
         assign head_window[i] = head_data[i][51:36];
         assign head_offset[i] = head_window[i] - window;
         assign head_primitive[i] = head_valid[i] && head_data[i][63:62] == TYPE_PRIMITIVE;
         assign head_marker[i] = head_valid[i] && head_data[i][63:62] == TYPE_END;
+        assign head_rewind[i] = head_valid[i] && head_data[i][63:62] == TYPE_RESTART;
         assign head_current[i] = head_window[i] == window;
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -155,7 +170,8 @@ module window_merge #(
                 head_later[i] <= 1'b0;
             end else begin
                 head_early[i] <= head_offset[i][15];
-                head_later[i] <= !head_offset[i][15] && head_offset[i] != 16'd0;
+                head_later[i] <= !head_offset[i][15] && head_offset[i] != 16'd0 &&
+                                 !(HOLD_RESTART ? head_rewind[i] : out_of_step[i]);
             end
         end
     end
@@ -173,17 +189,27 @@ module window_merge #(
     logic [N_INPUTS-1:0] input_closed;
     logic [N_INPUTS-1:0] input_drained;
     logic [N_INPUTS-1:0] take_marker;
+    logic [N_INPUTS-1:0] take_rewind;
+    logic [N_INPUTS-1:0] taken;
+    logic [N_INPUTS-1:0] next_known;
+    logic [N_INPUTS-1:0] step_back;
+    logic [N_INPUTS-1:0] enable_rise;
+    logic [15:0]         next_offset [N_INPUTS];
+    logic                end_due;
 
     for (genvar i = 0; i < N_INPUTS; i++) begin : g_closed
         assign input_drained[i] = in_stopped[i] && !in_valid[i] && !head_valid[i];
-        assign input_closed[i] = !in_enable[i] || marker_reached[i] || input_drained[i] || head_later[i];
+        assign input_closed[i] = !in_enable[i] || marker_reached[i] || input_drained[i] || head_later[i] ||
+                                 (HOLD_RESTART ? head_rewind[i] : out_of_step[i]);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 marker_reached[i] <= 1'b0;
-            end else if (window_load) begin
+            end else if (window_load || enable_rise[i]) begin
                 marker_reached[i] <= 1'b0;
-            end else if (take_marker[i]) begin
+            end else if (step_back[i]) begin
+                marker_reached[i] <= next_offset[i] != 16'd0;
+            end else if (take_marker[i] && !out_of_step[i]) begin
                 marker_reached[i] <= window_valid && !head_offset[i][15];
             end else if (send_end && marker_ahead[i] == 16'd0) begin
                 marker_reached[i] <= 1'b0;
@@ -191,25 +217,94 @@ module window_merge #(
         end
 
         always_ff @(posedge clk) begin
-            if (take_marker[i]) begin
+            if (take_marker[i] && !out_of_step[i]) begin
                 marker_ahead[i] <= head_offset[i];
+            end else if (step_back[i]) begin
+                marker_ahead[i] <= next_offset[i] - 16'd1;
             end else if (send_end) begin
                 marker_ahead[i] <= marker_ahead[i] - 16'd1;
             end
         end
+
+        // Out of step at the top, from a restart beat taken at once or a
+        // PART_EN bit set during a run. The next window is kept as its
+        // distance from C, like the markers, and the input is back in step
+        // once that distance is 0 to 3. It then counts as having delivered
+        // a marker for the window before its next window.
+        if (HOLD_RESTART) begin : g_in_step
+            assign out_of_step[i] = 1'b0;
+            assign next_known[i] = 1'b0;
+            assign enable_rise[i] = 1'b0;
+            assign next_offset[i] = '0;
+        end else begin : g_step
+            logic enable_q;
+
+            assign enable_rise[i] = in_enable[i] && !enable_q && window_valid;
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    enable_q <= 1'b0;
+                    out_of_step[i] <= 1'b0;
+                    next_known[i] <= 1'b0;
+                end else begin
+                    enable_q <= in_enable[i];
+                    if (window_load && !rewind_load) begin
+                        out_of_step[i] <= 1'b0;
+                    end else if (enable_rise[i]) begin
+                        out_of_step[i] <= 1'b1;
+                        next_known[i] <= 1'b0;
+                    end else if (take_rewind[i] && in_enable[i]) begin
+                        out_of_step[i] <= 1'b1;
+                        next_known[i] <= 1'b1;
+                    end else if (step_back[i]) begin
+                        out_of_step[i] <= 1'b0;
+                    end else if ((taken[i] || take_marker[i]) && out_of_step[i]) begin
+                        next_known[i] <= 1'b1;
+                    end
+                end
+            end
+
+            always_ff @(posedge clk) begin
+                if (rewind_load) begin
+                    next_offset[i] <= next_offset[i] - start_pick;
+                end else if (take_rewind[i] || (taken[i] && out_of_step[i] && !next_known[i])) begin
+                    next_offset[i] <= head_offset[i];
+                end else if (take_marker[i] && out_of_step[i]) begin
+                    next_offset[i] <= head_offset[i] + 16'd1;
+                end else if (send_end) begin
+                    next_offset[i] <= next_offset[i] - 16'd1;
+                end
+            end
+        end
+
+        assign step_back[i] = out_of_step[i] && next_known[i] && next_offset[i][15:2] == '0;
     end
 
-    assign send_end = window_valid && out_free && &input_closed && |((marker_reached | head_later) & in_enable) && !pick_any;
+    // No end beat goes out in a cycle that puts an input back in step
+    assign end_due = &input_closed && |((marker_reached | head_later) & in_enable) && step_back == '0;
+    assign send_end = window_valid && out_free && end_due && !pick_any;
 
     // Start window from the inputs: the serially earliest head among the
     // enabled inputs that are still running, once each of them has one. The
     // heads are held while the merge waits, so they are scanned one input a
     // cycle, which keeps a chain of compares off the window register.
     logic [N_INPUTS-1:0]   start_wanted;
+    logic                  rewind_now;
+    logic                  rewind_beat;
+    logic                  scan_active;
     logic [INDEX_BITS-1:0] scan_index;
     logic                  scan_found;
     logic                  scan_take;
     logic [15:0]           scan_window;
+    // The scan reads one input a cycle into scan_held and compares it with
+    // start_pick in the cycle after, so that the heads' read muxes and the
+    // serial compare lie in different cycles. In one cycle the partition's
+    // restart pick missed setup by 1.5 ns at the slow corner with every new
+    // cell sized. scan_primed is set once scan_held holds an input.
+    logic                  scan_primed;
+    logic [15:0]           scan_held;
+    logic                  scan_held_wanted;
+    logic                  scan_held_last;
 
     // The scan also runs after run is cleared. A light run can stop before
     // every partition has sent its first item, and draining then would drop
@@ -217,33 +312,60 @@ module window_merge #(
     assign start_wanted = in_enable & ~input_drained;
     assign start_now = start_from_inputs && !window_valid && !restart &&
                        |start_wanted && (start_wanted & ~head_valid) == '0;
-    assign scan_window = head_window[scan_index];
-    assign scan_take = start_wanted[scan_index] && (!scan_found || window_before(scan_window, start_pick));
+
+    // Joint restart, once every running input has restarted and no end beat
+    // is due. The same scan finds the new C: in the partition the earliest
+    // held restart window, at the top the nearest next window counting
+    // forward from C, which start_pick then holds as a distance.
+    if (HOLD_RESTART) begin : g_rewind_held
+        assign rewind_now = window_valid && |start_wanted && (start_wanted & ~head_rewind) == '0 && !end_due;
+        assign scan_window = head_window[scan_index];
+        assign scan_take = scan_held_wanted && (!scan_found || window_before(scan_held, start_pick));
+        assign rewind_load = rewind_now && scan_done && out_free;
+        assign rewind_beat = rewind_load;
+    end else begin : g_rewind_step
+        assign rewind_now = window_valid && |start_wanted && (start_wanted & ~(out_of_step & next_known)) == '0 &&
+                            !end_due && step_back == '0;
+        assign scan_window = start_now ? head_window[scan_index] : next_offset[scan_index];
+        assign scan_take = scan_held_wanted &&
+                           (!scan_found || (start_now ? window_before(scan_held, start_pick) : scan_held < start_pick));
+        assign rewind_load = rewind_now && scan_done;
+        assign rewind_beat = 1'b0;
+    end
+
+    assign scan_active = start_now || rewind_now;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scan_index <= '0;
+            scan_primed <= 1'b0;
             scan_found <= 1'b0;
             scan_done <= 1'b0;
-        end else if (!start_now) begin
+        end else if (!scan_active) begin
             scan_index <= '0;
+            scan_primed <= 1'b0;
             scan_found <= 1'b0;
             scan_done <= 1'b0;
         end else if (!scan_done) begin
-            if (scan_take) begin
+            scan_primed <= 1'b1;
+            if (scan_primed && scan_take) begin
                 scan_found <= 1'b1;
             end
-            if (scan_index == INDEX_BITS'(N_INPUTS - 1)) begin
+            if (scan_primed && scan_held_last) begin
                 scan_done <= 1'b1;
-            end else begin
+            end
+            if (scan_index != INDEX_BITS'(N_INPUTS - 1)) begin
                 scan_index <= scan_index + 1'b1;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (start_now && !scan_done && scan_take) begin
-            start_pick <= scan_window;
+        scan_held <= scan_window;
+        scan_held_wanted <= start_wanted[scan_index];
+        scan_held_last <= scan_index == INDEX_BITS'(N_INPUTS - 1);
+        if (scan_active && scan_primed && !scan_done && scan_take) begin
+            start_pick <= scan_held;
         end
     end
 
@@ -259,8 +381,13 @@ module window_merge #(
 
     for (genvar i = 0; i < N_INPUTS; i++) begin : g_eligible
         assign eligible[i] = in_enable[i] && head_primitive[i] &&
-                             (draining || (window_valid && (head_current[i] || head_early[i])));
-        assign take_marker[i] = in_enable[i] && head_marker[i] && (draining || (window_valid && !send_end));
+                             (draining || (window_valid && (head_current[i] || head_early[i] || out_of_step[i])));
+        // At the top the next windows are held still while the scan reads
+        // them, and while an input goes back in step
+        assign take_marker[i] = in_enable[i] && head_marker[i] &&
+                                (draining || (window_valid && !send_end && (HOLD_RESTART || (!rewind_now && !step_back[i]))));
+        assign take_rewind[i] = head_rewind[i] &&
+                                (HOLD_RESTART ? draining || rewind_beat : !rewind_now && !send_end && !step_back[i]);
     end
 
     always_comb begin
@@ -289,10 +416,10 @@ module window_merge #(
 
     // Disabled inputs drop every item, markers go at once, primitives when taken
     for (genvar i = 0; i < N_INPUTS; i++) begin : g_pop
+        assign taken[i] = pick_any && out_free && pick_index == INDEX_BITS'(i);
         assign pop[i] = head_valid[i] &&
                         (!in_enable[i] || take_marker[i] ||
-                          (pick_any && out_free && pick_index == INDEX_BITS'(i)) ||
-                         (!head_primitive[i] && !head_marker[i]));
+                          taken[i] || take_rewind[i] || (!head_primitive[i] && !head_marker[i] && !head_rewind[i]));
     end
 
     // Output register
@@ -316,7 +443,7 @@ module window_merge #(
                 out_valid <= 1'b1;
                 out_check <= 1'b0;
             end else begin
-                out_valid <= pick_any || send_end;
+                out_valid <= pick_any || send_end || rewind_beat;
                 out_check <= 1'b0;
             end
         end
@@ -328,7 +455,7 @@ module window_merge #(
             if (!rst_n) begin
                 out_valid <= 1'b0;
             end else if (out_free) begin
-                out_valid <= pick_any || send_end;
+                out_valid <= pick_any || send_end || rewind_beat;
             end
         end
     end
@@ -340,6 +467,8 @@ module window_merge #(
             out_data <= head_data[pick_index];
         end else if (out_free && send_end) begin
             out_data <= {TYPE_END, 10'd0, window, 36'd0};
+        end else if (rewind_beat) begin
+            out_data <= {TYPE_RESTART, 10'd0, start_pick, 36'd0};
         end
     end
 

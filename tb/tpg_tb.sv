@@ -2024,7 +2024,173 @@ module tpg_tb;
             @(posedge clk);
         end
         case_end(30000);
-        finish_run($sformatf("%0d beats, %0d windows", u_checker.beats, u_checker.windows));
+        rewind_cases();
+        finish_run($sformatf("resync, held_mark and six rewind cases, %0d late primitives", rewind_late));
+    endtask
+
+    // rewind
+    // A rewind case carries origin.hex for the checker and rewinds.hex with
+    // the REWIND counters. Every rewind case starts from both resets, so the
+    // counters must read 0 before it.
+    logic [16:0] rewind_lines [5];
+    int unsigned rewind_late;
+
+    task automatic case_load_rewind(string name);
+        string path;
+        case_load(name);
+        path = case_file(name, "origin.hex");
+        if (u_checker.load_origins(path) < 0) begin
+            fatal($sformatf("case %s cannot be used", name));
+        end
+        path = case_file(name, "rewinds.hex");
+        for (int i = 0; i < 5; i++) begin
+            rewind_lines[i] = 17'h1_0000;
+        end
+        $readmemh(path, rewind_lines);
+        if (rewind_lines[3][16] || !rewind_lines[4][16]) begin
+            fatal($sformatf("%s: missing, or not 4 lines", path));
+        end
+        require_counter(ERR_WINDOW, "WINDOW");
+        require_counter(ERR_DISCONT, "DISCONT");
+        if (rewind_lines[0][15:0] + rewind_lines[1][15:0] + rewind_lines[2][15:0] + rewind_lines[3][15:0] == 0) begin
+            fail($sformatf("case %s never counts REWIND", case_name));
+        end
+        for (int p = 0; p < 4; p++) begin
+            reg_expect(rewind_addr(p), 32'h0, $sformatf("REWIND[%0d] before case %s", p, name));
+        end
+    endtask
+
+    // The counters after the drain, then a write that clears them
+    task automatic check_rewinds();
+        for (int p = 0; p < 4; p++) begin
+            reg_expect(rewind_addr(p), {16'b0, rewind_lines[p][15:0]}, $sformatf("%s counter REWIND[%0d]", case_name, p));
+        end
+        for (int p = 0; p < 4; p++) begin
+            reg_write(rewind_addr(p), 32'h0);
+            reg_expect(rewind_addr(p), 32'h0, $sformatf("REWIND[%0d] after its clear", p));
+        end
+        rewind_late += u_checker.late;
+    endtask
+
+    // The case once as it comes, then again with random input gaps and
+    // output stalls, since the rules must hold at any timing
+    task automatic run_rewind_case(string name, int unsigned epochs, longint unsigned limit);
+        for (int pass = 0; pass < 2; pass++) begin
+            reset_both();
+            case_load_rewind(name);
+            ready_mode = pass == 0 ? READY_HIGH : READY_RANDOM;
+            case_start(0, pass == 0 ? 0 : 10);
+            if (u_checker.top_epochs() != epochs) begin
+                fail($sformatf("case %s steps the output back %0d times, the run needs %0d", name,
+                               u_checker.top_epochs() - 1, epochs - 1));
+            end
+            wait_inputs(limit);
+            ready_mode = READY_HIGH;
+            case_end(limit);
+            check_rewinds();
+        end
+    endtask
+
+    // Partition 0 alone jumps back, and only its primitives may be late
+    task automatic rewind_one_case();
+        run_rewind_case("rewind_one", 1, 30000);
+        if (u_checker.late == 0) begin
+            fail("no primitive of partition 0 left after its rewind");
+        end
+    endtask
+
+    // Partition 1 holds a window open with a pause while the others rewind.
+    // Their primitives must pass at once, so some leave before that
+    // window's end beat.
+    task automatic rewind_pending_case();
+        int pause_window;
+        int late_items;
+        reset_both();
+        case_load_rewind("rewind_pending");
+        load_params(3);
+        pause_window = u_source1.pause_inside(u_source1.middle_packet(int'(params[0])), int'(params[1]));
+        if (pause_window != int'(params[2])) begin
+            fatal($sformatf("case %s: the pause falls in window %04h, params.hex gives %04h", case_name,
+                            pause_window, params[2]));
+        end
+        case_start(0, 0);
+        if (u_checker.top_epochs() != 2) begin
+            fail($sformatf("case %s must step the output back once", case_name));
+        end
+        wait_inputs(30000);
+        case_end(30000);
+        check_rewinds();
+        late_items = u_checker.late_before(16'(params[2]), 0);
+        if (late_items <= 0) begin
+            fail($sformatf("no late primitive left while window %04h was held open by input 1", params[2]));
+        end
+    endtask
+
+    // Partition 0 runs ahead with markers alone while input 1 holds window
+    // 1000, then rewinds to a window that is still ahead of C. An input out of
+    // step passes its primitives at once whatever their window, so some of
+    // them leave before the end beat of 1000.
+    task automatic rewind_ahead_case();
+        int pause_window;
+        int ahead_items;
+        reset_both();
+        case_load_rewind("rewind_ahead");
+        load_params(3);
+        pause_window = u_source1.pause_inside(u_source1.middle_packet(int'(params[0])), int'(params[1]));
+        if (pause_window != int'(params[2])) begin
+            fatal($sformatf("case %s: the pause falls in window %04h, params.hex gives %04h", case_name,
+                            pause_window, params[2]));
+        end
+        case_start(0, 0);
+        if (u_checker.top_epochs() != 1) begin
+            fail($sformatf("case %s must not step the output back", case_name));
+        end
+        wait_inputs(30000);
+        case_end(30000);
+        check_rewinds();
+        ahead_items = u_checker.late_before(16'(params[2]), 1);
+        if (ahead_items <= 0) begin
+            fail($sformatf("no primitive of a later window left while window %04h was held open by input 1",
+                           params[2]));
+        end
+    endtask
+
+    // Headers at the edge of the rewind rule. Only partition 3, 16 windows
+    // behind, may rewind.
+    task automatic rewind_step_case();
+        run_rewind_case("rewind_step", 1, 30000);
+        for (int p = 0; p < 3; p++) begin
+            if (rewind_lines[p][15:0] != 0) begin
+                fail($sformatf("case %s: partition %0d must not rewind", case_name, p));
+            end
+        end
+    endtask
+
+    // The far edges of the rule and the 16-bit wrap. Partitions 0 to 2
+    // rewind once each, by 32,768, 538 and 16 windows, and partition 3,
+    // whose headers lie 15 behind, never does.
+    task automatic rewind_edge_case();
+        run_rewind_case("rewind_edge", 1, 30000);
+        for (int p = 0; p < 4; p++) begin
+            if (rewind_lines[p][15:0] != ((p < 3) ? 16'd1 : 16'd0)) begin
+                fail($sformatf("case %s: rewinds.hex gives REWIND[%0d] = %0d, the case needs %0d", case_name, p,
+                               rewind_lines[p][15:0], (p < 3) ? 1 : 0));
+            end
+        end
+        if (u_checker.late == 0) begin
+            fail("no primitive left out of step after the rewinds of partitions 0 to 2");
+        end
+    endtask
+
+    // Every rewind case in turn, each from both resets
+    task automatic rewind_cases();
+        rewind_late = 0;
+        rewind_one_case();
+        run_rewind_case("rewind_all", 2, 30000);
+        rewind_pending_case();
+        rewind_ahead_case();
+        rewind_step_case();
+        rewind_edge_case();
     endtask
 
     // mask
@@ -2227,7 +2393,7 @@ module tpg_tb;
             "stop": cycle_limit = 100000;
             "bist": cycle_limit = 100000;
             "wrap": cycle_limit = 40000;
-            "resync": cycle_limit = 40000;
+            "resync": cycle_limit = 160000;
             "mask": cycle_limit = 80000;
             "pedestal": cycle_limit = 20000;
             default: cycle_limit = 0;

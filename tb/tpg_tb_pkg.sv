@@ -20,6 +20,7 @@ package tpg_tb_pkg;
     localparam logic [11:0] ADDR_REMAP      = 12'h400;
     localparam logic [11:0] ADDR_ERR        = 12'hC00;
     localparam logic [11:0] ADDR_BIST_FAIL  = 12'hC80;
+    localparam logic [11:0] ADDR_REWIND     = 12'hC90;
 
     localparam logic [31:0] ID_VALUE = 32'h5450_4701;
 
@@ -52,6 +53,10 @@ package tpg_tb_pkg;
         return ADDR_ERR + 12'(32 * partition + 4 * kind);
     endfunction
 
+    function automatic logic [11:0] rewind_addr(int partition);
+        return ADDR_REWIND + 12'(4 * partition);
+    endfunction
+
     function automatic logic [11:0] remap_addr(int partition, int channel);
         return ADDR_REMAP + 12'(512 * partition + 4 * channel);
     endfunction
@@ -76,6 +81,7 @@ package tpg_tb_pkg;
         if (word >= ADDR_REMAP && word < ADDR_ERR) return 32'h3FF;
         if (word >= ADDR_ERR && word < ADDR_BIST_FAIL) return 32'hFFFF;
         if (word == ADDR_BIST_FAIL) return 32'h3_FFFF;
+        if (word >= ADDR_REWIND && word < ADDR_REWIND + 12'd16) return 32'hFFFF;
         return 32'h0;
     endfunction
 

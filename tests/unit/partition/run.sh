@@ -67,7 +67,7 @@ fi
 partition_rtl="$rtl/tpg_partition.sv $rtl/part_config.sv $rtl/part_intake.sv $rtl/part_remap.sv $rtl/window_merge.sv $rtl/tpg_lane.sv
     $rtl/lane_*.sv $rtl/reset_sync.sv $rtl/clock_gate.sv $rtl/sram_2p_256x32.sv $rtl/sram_1p_256x64.sv
     $rtl/bist_collar_2p.sv $rtl/bist_collar_1p.sv tb/models/sg13g2_slgcp_1.v $sram_models"
-cases="smoke errors wrap resync discont stop"
+cases="smoke errors wrap resync discont stop rewind_one rewind_all rewind_pending rewind_step rewind_ahead rewind_edge"
 if ! python3 tests/unit/partition/partition_cases.py "$work/cases" $cases >"$work/cases.log" 2>&1; then
     echo "FAIL partition cases (see $work/cases.log)"
     failed=1

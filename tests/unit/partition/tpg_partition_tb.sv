@@ -86,7 +86,7 @@ module tpg_partition_tb;
     logic [43:0] config_lines [4096];
     logic [34:0] input_lines [65536];
     logic [63:0] expect_lines [65536];
-    logic [15:0] counter_lines [8];
+    logic [15:0] counter_lines [9];
     logic [9:0]  remap [128];
 
     // Stream source, output sink and error counts, all in one process
@@ -95,7 +95,7 @@ module tpg_partition_tb;
     logic        source_on = 1'b0;
     logic        pin_ready_at_edge = 1'b0;
     logic [63:0] beats [$];
-    int          counts [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    int          counts [9] = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
     int          valid_percent = 80;
     int          ready_percent = 70;
 
@@ -120,9 +120,11 @@ module tpg_partition_tb;
             beats.push_back(m_axis_tdata);
         end
 
+        // Bits 3 and 4 together are a rewind, counted in neither
         for (int k = 0; k < 6; k++) begin
-            counts[k] += int'(stat_err[k]);
+            counts[k] += int'(stat_err[k] && !(k inside {3, 4} && stat_err[3] && stat_err[4]));
         end
+        counts[8] += int'(stat_err[3] && stat_err[4]);
         counts[6] += int'(stat_err[6]) + int'(stat_err[7]);
         counts[7] += int'(stat_err[8]) + int'(stat_err[9]);
     end
@@ -331,7 +333,7 @@ module tpg_partition_tb;
             repeat (10) tick();
 
             check_beats();
-            for (int k = 0; k < 8; k++) begin
+            for (int k = 0; k < 9; k++) begin
                 if (counts[k] != int'(counter_lines[k])) begin
                     fail($sformatf("error %0d counted %0d times, expected %0d", k, counts[k], counter_lines[k]));
                 end

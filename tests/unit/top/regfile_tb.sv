@@ -357,12 +357,14 @@ module regfile_tb;
     endtask
 
     int want_count [4][8];
+    int want_rewind [4];
 
     task automatic check_counters(input string when);
         for (int p = 0; p < 4; p++) begin
             for (int k = 0; k < 8; k++) begin
                 expect_read(12'hC00 + 12'(32*p + 4*k), 32'(want_count[p][k]));
             end
+            expect_read(12'hC90 + 12'(4*p), 32'(want_rewind[p]));
         end
         $display("counters checked %s", when);
     endtask
@@ -399,6 +401,7 @@ module regfile_tb;
         read_settings();
         read_remap();
         for (int p = 0; p < 4; p++) for (int k = 0; k < 8; k++) want_count[p][k] = 0;
+        for (int p = 0; p < 4; p++) want_rewind[p] = 0;
         check_counters("after reset");
         expect_read(12'hC80, 32'd0);
         $display("reset values checked");
@@ -613,6 +616,12 @@ module regfile_tb;
             bits = 40'({$urandom, $urandom});
             pulse_errors(bits);
             for (int p = 0; p < 4; p++) begin
+                // bits 3 and 4 together are a rewind
+                if (bits[10*p + 3] && bits[10*p + 4]) begin
+                    want_rewind[p]++;
+                    bits[10*p + 3] = 1'b0;
+                    bits[10*p + 4] = 1'b0;
+                end
                 for (int k = 0; k < 6; k++) want_count[p][k] += int'(bits[10*p + k]);
                 want_count[p][6] += int'(bits[10*p + 6]) + int'(bits[10*p + 7]);
                 want_count[p][7] += int'(bits[10*p + 8]) + int'(bits[10*p + 9]);
@@ -620,12 +629,13 @@ module regfile_tb;
         end
         check_counters("after random pulses");
         @(negedge clk);
-        stat_err = {4{10'b0011000001}};
+        stat_err = {4{10'b0011011001}};
         repeat (66000) @(negedge clk);
         stat_err = '0;
         for (int p = 0; p < 4; p++) begin
             want_count[p][0] = 65535;
             want_count[p][6] = 65535;
+            want_rewind[p] = 65535;
         end
         check_counters("after saturation");
         for (int p = 0; p < 4; p++) begin
@@ -633,6 +643,8 @@ module regfile_tb;
                 expect_write(12'hC00 + 12'(32*p + 4*k), 32'd0, 1'b0);
                 want_count[p][k] = 0;
             end
+            expect_write(12'hC90 + 12'(4*p), 32'd0, 1'b0);
+            want_rewind[p] = 0;
         end
         check_counters("after clearing");
 
@@ -652,6 +664,23 @@ module regfile_tb;
         pulse_errors({10'd0, 10'd0, 10'b0000000100, 10'd0});
         want_count[1][2] = 1;
         check_counters("after a later error");
+
+        // The same for a rewind of partition 2
+        @(negedge clk);
+        access_start = 1'b1;
+        access_write = 1'b1;
+        access_addr = 10'h324 + 10'd2;
+        access_wdata = 32'd0;
+        stat_err = {10'd0, 10'b0000011000, 10'd0, 10'd0};
+        @(negedge clk);
+        access_start = 1'b0;
+        stat_err = '0;
+        while (!access_done) @(negedge clk);
+        @(negedge clk);
+        check_counters("after a clear met a rewind");
+        pulse_errors({10'd0, 10'b0000011000, 10'd0, 10'd0});
+        want_rewind[2] = 1;
+        check_counters("after a later rewind");
 
         if (errors == 0) begin
             $display("BENCH PASS");
