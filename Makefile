@@ -34,6 +34,11 @@ bench-top:
 bench-partition:
 	$(SIGNOFF) run signoff/tpg_partition.toml -j $(JOBS) --only lock,design,bench --out build/signoff/function_partition
 
+# Partition unit benches (collars, merge, intake, the partition against the model)
+.PHONY: unit-partition
+unit-partition:
+	PARTITION_WORK=build/unit_partition bash tests/unit/partition/run.sh
+
 -include flow/flow.mk
 include mk/abstract_signoff.mk
 include mk/fourstate.mk
@@ -42,12 +47,8 @@ include mk/ir.mk
 include mk/timing.mk
 include mk/bench_probe.mk
 include mk/handoff.mk
-include mk/eco_resync.mk
-include mk/eco_resync_flow.mk
-include mk/release.mk
 
-# Landing checks: the model, the four-state check, the release 1.1 patches
-# applied to a copy and linted, the bench's probe build
+# Landing checks: the model, the four-state check, the bench's probe build
 # (primitive latency and the code limits' multicycle path), the sign-off's
 # function group with coverage at both levels, the partition through placement, and
 # the early constraint checks.
@@ -75,7 +76,7 @@ ci-early-checks:
 # levels' function groups) beside the layout branch (the partition through
 # placement and its checks, then the top's synthesis), and the early
 # constraint checks once both have ended.
-ci: model fourstate fourstate-bad eco-resync-lint
+ci: model fourstate fourstate-bad
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 ci-function ci-layout
 	$(MAKE) ci-early-checks
 

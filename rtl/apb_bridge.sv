@@ -47,8 +47,8 @@ module apb_bridge (
     logic       ack_s;
     logic       tag_s;
     logic       core_up_s;
-    logic       core_up_q;
-    logic       core_lost;
+    logic [1:0] view_fill;
+    logic       core_down;
     logic       pending;
     logic       access_phase;
     logic       answer;
@@ -72,7 +72,11 @@ module apb_bridge (
         .q     (core_up_s)
     );
 
-    assign core_lost = core_up_q & ~core_up_s;
+    // The core view counts only once u_core_sync has refilled after our own
+    // reset, which takes three edges if the first sample settles late. Until
+    // then its reset value would refuse an access that starts right after
+    // presetn rises.
+    assign core_down = (view_fill == 2'd3) & ~core_up_s;
     assign pending = apb_psel & ~apb_pready;
     assign access_phase = apb_psel & apb_penable & ~apb_pready;
     assign answer = (state == WAIT_ACK) & access_phase & ack_s & (tag_s == req_tag);
@@ -84,9 +88,11 @@ module apb_bridge (
             state <= RESYNC;
             settle <= '0;
             req <= 1'b0;
-            core_up_q <= 1'b0;
+            view_fill <= '0;
         end else begin
-            core_up_q <= core_up_s;
+            if (view_fill != 2'd3) begin
+                view_fill <= view_fill + 2'd1;
+            end
             case (state)
                 RESYNC: begin
                     if (!core_up_s || ack_s) begin
@@ -121,8 +127,10 @@ module apb_bridge (
     end
 
     // Completion
-    // An access under way when the core goes into reset ends with an error.
-    // One that starts during a core reset waits for its end.
+    // An access that is pending while we see the core in reset is refused
+    // with read data 0, whether it was under way when the reset fell or
+    // started during it. One that starts during it never reaches the core.
+    // An answer already on its way back still wins.
     always_ff @(posedge pclk or negedge presetn) begin
         if (!presetn) begin
             abort <= 1'b0;
@@ -137,12 +145,12 @@ module apb_bridge (
                 apb_pslverr <= ack_error;
                 apb_prdata <= ack_error ? 32'd0 : ack_rdata;
                 abort <= 1'b0;
-            end else if (access_phase && abort) begin
+            end else if (access_phase && (abort || core_down)) begin
                 apb_pready <= 1'b1;
                 apb_pslverr <= 1'b1;
                 apb_prdata <= '0;
                 abort <= 1'b0;
-            end else if (core_lost && pending) begin
+            end else if (pending && core_down) begin
                 abort <= 1'b1;
             end
         end

@@ -2,7 +2,9 @@
 // buffer of the lane that owns the channel and hands that lane a descriptor.
 // Words pass through a four-entry queue because s_axis_tready is a flop and
 // answers one cycle late. A header is registered in one cycle and judged in
-// the next, so a packet costs its length plus one cycle.
+// the next, so a packet costs its length plus one cycle. We take a header
+// only when its lane is known to have room for it behind every packet
+// already taken, so the judgement never waits for space.
 module part_intake (
     input  logic        clk,
     input  logic        rst_n,
@@ -10,6 +12,10 @@ module part_intake (
     input  logic        scan_en,
     input  logic        run,
     input  logic        bist_en,
+
+    // the stream pins' valid and last, for the ready flop alone
+    input  logic        pin_valid,
+    input  logic        pin_last,
 
     // registered copies of the stream pins, and the ready flop for its pin
     input  logic        in_valid,
@@ -59,13 +65,27 @@ module part_intake (
 
     state_t state;
 
-    // Run edges and the abandon timer
+    // Run edges and the abandon timer. The timer counts only cycles in which
+    // an open packet waits for a word that its source does not offer, so a
+    // packet that we hold back ourselves is never abandoned. It also counts
+    // while we still wait for the first tlast after run rose and no word is
+    // left, because the pins are closed then. Once the timer runs out, ready
+    // is kept low and the packet is dropped after two low cycles, when no
+    // word can still be on its way.
     logic        run_q;
     logic        run_rise;
     logic [10:0] stop_timer;
+    logic        starved;
+    logic        timer_done;
     logic        expire;
+    logic        ready_q;
+    logic        pin_word;
+    logic        boundary_now;
+    logic        drop_waiting;
 
     assign run_rise = run && !run_q;
+    assign starved = (!in_valid && !boundary_now) || drop_waiting;
+    assign timer_done = stop_timer == 11'(ABANDON_CYCLES);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -75,39 +95,42 @@ module part_intake (
             run_q <= run;
             if (run) begin
                 stop_timer <= '0;
-            end else if (stop_timer != 11'(ABANDON_CYCLES)) begin
+            end else if (starved && !timer_done) begin
                 stop_timer <= stop_timer + 11'd1;
             end
         end
     end
 
-    assign expire = !run && stop_timer == 11'(ABANDON_CYCLES - 1);
+    assign expire = !run && timer_done && !in_ready && !ready_q && (!boundary_now || drop_waiting);
 
     // Input queue. The word in the pin register was taken if ready was high
     // in the cycle before, which ready_q keeps.
-    logic [32:0] queue [DEPTH];
+    logic [33:0] queue [DEPTH];
     logic [2:0]  queue_count;
     logic [2:0]  count_next;
     logic [1:0]  queue_write;
     logic [1:0]  queue_read;
-    logic        ready_q;
-    logic        pin_word;
     logic        push;
     logic        pop;
     logic        flush;
     logic        abandoned;
     logic        head_valid;
+    logic        head_lead;
     logic        head_last;
     logic [31:0] head_data;
+    logic        pin_boundary;
+    logic        pin_header;
 
     assign pin_word = in_valid && ready_q;
     assign push = pin_word && !abandoned;
+    assign pin_header = push && pin_boundary && !in_last;
     assign head_valid = queue_count != '0;
-    assign {head_last, head_data} = queue[queue_read];
+    assign {head_lead, head_last, head_data} = queue[queue_read];
 
+    // lead marks the first word of a packet as seen at the pin
     always_ff @(posedge clk) begin
         if (push) begin
-            queue[queue_write] <= {in_last, in_data};
+            queue[queue_write] <= {pin_boundary, in_last, in_data};
         end
     end
 
@@ -141,24 +164,65 @@ module part_intake (
         end
     end
 
-    // Ready. With run set it stays high while the queue can take every word
-    // that may still be on its way. After run is cleared it is raised only
-    // every other cycle, so that the tlast word is seen in the pin register
-    // before another word can be taken, and it stays low from then on.
-    logic pin_boundary;
-    logic boundary_now;
-    logic pin_closed;
-    logic close_pin;
-    logic ready_next;
+    // Headers of packets with a payload waiting in the queue, by lane
+    logic [2:0] queued_headers [2];
+    logic [1:0] pin_header_lane;
+    logic [1:0] pop_header_lane;
+
+    for (genvar l = 0; l < 2; l++) begin : g_queued
+        assign pin_header_lane[l] = pin_header && in_data[16] == 1'(l);
+        assign pop_header_lane[l] = pop && head_lead && !head_last && head_data[16] == 1'(l);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                queued_headers[l] <= '0;
+            end else if (flush) begin
+                queued_headers[l] <= '0;
+            end else begin
+                queued_headers[l] <= queued_headers[l] + 3'(pin_header_lane[l]) - 3'(pop_header_lane[l]);
+            end
+        end
+    end
+
+    // Ready. With run set it needs room in the queue for every word that may
+    // still be on its way, and in front of a header one entry more, because
+    // the header's judgement takes a cycle in which the queue is not read.
+    // Inside a packet it then stays high. It sees tlast on the
+    // pins, so it knows when the next word is a header. It is then high only
+    // if both lanes can take one more packet, or, for a header held on the
+    // pins while ready was low, if that header's lane can. The pin register
+    // shows a held word one cycle ahead, since the source must keep it until
+    // it is taken. After run is cleared ready is
+    // raised only every other cycle, so that the tlast word is seen in the pin
+    // register before another word can be taken, and it stays low from then on.
+    logic       pin_closed;
+    logic       close_pin;
+    logic       ready_next;
+    logic       pin_held;
+    logic [1:0] lane_free;
+    logic [1:0] lane_free_one;
+    logic [1:0] lane_free_two;
+    logic       known_body;
+    logic       header_ok;
 
     assign boundary_now = pin_word ? in_last : pin_boundary;
     assign close_pin = expire || (!run && !in_ready && boundary_now);
+    assign pin_held = in_valid && !ready_q;
+
+    for (genvar l = 0; l < 2; l++) begin : g_free
+        assign lane_free[l] = pin_header_lane[l] ? lane_free_two[l] : lane_free_one[l];
+    end
+
+    assign known_body = (in_ready && pin_valid) ? !pin_last : !boundary_now;
+    assign header_ok = (!in_ready && pin_held) ? lane_free[in_data[16]] : &lane_free;
 
     always_comb begin
         if (run) begin
-            ready_next = count_next + 3'(in_ready) < 3'(DEPTH);
+            ready_next = known_body ? count_next + 3'(in_ready) < 3'(DEPTH) :
+                                      count_next + 3'(in_ready) < 3'(DEPTH - 1) && header_ok;
         end else begin
-            ready_next = !pin_closed && !close_pin && !in_ready && !boundary_now && count_next < 3'(DEPTH - 1);
+            ready_next = !pin_closed && !close_pin && !in_ready && !boundary_now && count_next < 3'(DEPTH - 1) &&
+                         !timer_done;
         end
     end
 
@@ -316,6 +380,7 @@ module part_intake (
     logic at_boundary;
 
     assign at_boundary = state == S_HEADER && !head_valid;
+    assign drop_waiting = state == S_DROP && !head_valid && !pin_word && pin_boundary;
     assign flush = expire && !(at_boundary && !pin_word);
 
     // The header stays in its register while it is judged
@@ -366,26 +431,48 @@ module part_intake (
     logic [8:0] free_ptr [2];
     logic [8:0] packet_start;
     logic       write_word;
+    logic       restart_due;
 
     assign write_word = state == S_ACCEPT && head_valid;
+    assign restart_due = state == S_DECIDE && rewind_hit;
 
     for (genvar l = 0; l < 2; l++) begin : g_lane
         logic [8:0] used;
+        logic       open_packet;
+        logic [2:0] ahead;
+        logic       slot_one;
+        logic       slot_two;
 
         assign used = write_ptr[l] - free_ptr[l];
+
+        // Space for the next header of this lane, behind every packet of the
+        // lane already taken. Each such packet is given 64 words and one
+        // descriptor. The descriptor register and one free queue entry are
+        // all we can see of the lane's descriptor queue.
+        assign open_packet = (state == S_DECIDE || state == S_ACCEPT) && lane == 1'(l);
+        assign ahead = queued_headers[l] + 3'(pin_header_lane[l]) + 3'(open_packet) + 3'(restart_due);
+        assign slot_one = !desc_valid[l] || desc_ready[l];
+        assign slot_two = !desc_valid[l] && desc_ready[l];
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 write_ptr[l] <= '0;
                 free_ptr[l] <= '0;
                 room[l] <= 1'b0;
+                lane_free_one[l] <= 1'b0;
+                lane_free_two[l] <= 1'b0;
             end else if (bist_en) begin
                 write_ptr[l] <= '0;
                 free_ptr[l] <= '0;
                 room[l] <= 1'b0;
+                lane_free_one[l] <= 1'b0;
+                lane_free_two[l] <= 1'b0;
             end else begin
                 free_ptr[l] <= {free_ptr[l][8] ^ (buf_free_ptr[l] < free_ptr[l][7:0]), buf_free_ptr[l]};
                 room[l] <= used <= 9'd192;
+                lane_free_one[l] <= (ahead == 3'd0 && slot_one && used <= 9'd192) ||
+                                    (ahead == 3'd1 && slot_two && used <= 9'd128);
+                lane_free_two[l] <= ahead == 3'd0 && slot_two && used <= 9'd128;
                 if (lane == 1'(l) && restore) begin
                     write_ptr[l] <= packet_start;
                 end else if (lane == 1'(l) && write_word) begin
@@ -419,8 +506,10 @@ module part_intake (
     end
 
     // Descriptors and window marks. A mark waits in mark_pending until the
-    // lane's descriptor register is free. It is dropped when the lane gets a
-    // packet of its own, whose descriptor carries a window at least as late.
+    // lane's descriptor register is free and its queue has room, and while the
+    // lane has no packet of its own taken, so a mark never holds a register
+    // that a packet was promised. It is dropped when the lane gets a packet of
+    // its own, whose descriptor carries a window at least as late.
     logic [1:0]  mark_pending;
     logic [15:0] mark_window [2];
     logic        push_desc;
@@ -439,9 +528,11 @@ module part_intake (
         logic send_mark;
         logic move_mark;
 
-        assign own_packet = (state == S_DECIDE || state == S_ACCEPT) && lane == 1'(l);
+        // A rewind waits for both pending marks, so they may then pass queued headers
+        assign own_packet = ((state == S_DECIDE || state == S_ACCEPT) && lane == 1'(l)) ||
+                            ((queued_headers[l] != '0 || pin_header_lane[l]) && !restart_due);
         assign send_mark = accept && !rewind_hit && lane != 1'(l) && window_later;
-        assign move_mark = mark_pending[l] && !desc_valid[l] && !own_packet;
+        assign move_mark = mark_pending[l] && !desc_valid[l] && desc_ready[l] && !own_packet;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin

@@ -1,8 +1,9 @@
 // One compressed input stream between its port and its partition.
 // Two register slices carry the words. When run is cleared the port closes
-// at the next packet boundary, or 1,024 cycles later if the packet never
-// ends. The partition keeps its run until every word the port took has left
-// the slices, so its intake always stops behind the last word we accepted.
+// at the next packet boundary, or once the open packet has waited 1,024
+// cycles for words that its source does not offer. The partition keeps its
+// run until every word the port took has left the slices, so its intake
+// always stops behind the last word we accepted.
 module top_input_port #(
     parameter int ABANDON_CYCLES = 1024
 ) (
@@ -33,6 +34,7 @@ module top_input_port #(
     logic        timed_out_next;
     logic        open_next;
     logic        port_fire;
+    logic        starved;
 
     logic        near_valid;
     logic        near_ready;
@@ -40,10 +42,12 @@ module top_input_port #(
     logic        near_empty;
     logic        far_empty;
 
-    // Packet tracking at the port
+    // Packet tracking at the port. Only cycles in which we are ready and the
+    // source offers nothing count towards the abandon.
     assign port_fire = s_axis_tvalid & s_axis_tready;
+    assign starved = in_packet & s_axis_tready & ~s_axis_tvalid;
     assign in_packet_next = port_fire ? ~s_axis_tlast : in_packet;
-    assign timed_out_next = ~run_q & in_packet & (timed_out | (wait_count == 10'(ABANDON_CYCLES - 1)));
+    assign timed_out_next = ~run_q & in_packet & (timed_out | (starved & wait_count == 10'(ABANDON_CYCLES - 1)));
     assign open_next = run | (in_packet_next & ~timed_out_next);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -58,7 +62,7 @@ module top_input_port #(
             timed_out <= timed_out_next;
             if (run_q || !in_packet) begin
                 wait_count <= '0;
-            end else if (!timed_out) begin
+            end else if (starved && !timed_out) begin
                 wait_count <= wait_count + 10'd1;
             end
         end

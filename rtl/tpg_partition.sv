@@ -160,13 +160,17 @@ module tpg_partition #(
     logic [5:0]  intake_err;
     logic        intake_stopped;
 
-    // s_axis_tready comes straight from a flop in the intake
+    // s_axis_tready comes straight from a flop in the intake. That flop alone
+    // also sees tvalid and tlast on the pins, so that the intake knows a
+    // packet has ended in the cycle in which it takes the last word.
     part_intake u_intake (
         .clk            (clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
         .run            (run_q),
         .bist_en        (bist_en_q),
+        .pin_valid      (s_axis_tvalid),
+        .pin_last       (s_axis_tlast),
         .in_valid       (s_tvalid_q),
         .in_last        (s_tlast_q),
         .in_data        (s_tdata_q),

@@ -3,9 +3,11 @@
 // output register: a primitive of the current window C in rotating order, a
 // primitive of an earlier window at once, or the end-of-window beat for C once
 // every enabled input has closed C. Markers from the inputs only tell how far
-// each input has closed and are never passed on. After a rewind the inputs
-// send restart beats, and once every input has restarted C starts again from
-// a window that they can still send.
+// each input has closed and are never passed on. An input's items only move
+// forward, so an item that reads as before C from an input that has closed C
+// is 32,768 or more windows ahead and waits at its head. After a rewind the
+// inputs send restart beats, and once every input has restarted C starts
+// again from a window that they can still send.
 module window_merge #(
     parameter int N_INPUTS = 2,
     // 1 when out_ready arrives through a register, one cycle after the
@@ -139,7 +141,8 @@ module window_merge #(
     // The flops read 0 for a head that has just arrived or after C is
     // loaded, so such a head waits one cycle. They stay right while C counts
     // up, because a head before C stays before it, and C never passes a
-    // primitive that is still waiting.
+    // primitive that is still waiting. head_early stays 0 while its input has
+    // closed C, because such a head is out of reach ahead, not behind.
     logic [N_INPUTS-1:0] head_primitive;
     logic [N_INPUTS-1:0] head_marker;
     logic [N_INPUTS-1:0] head_rewind;
@@ -169,7 +172,7 @@ module window_merge #(
                 head_early[i] <= 1'b0;
                 head_later[i] <= 1'b0;
             end else begin
-                head_early[i] <= head_offset[i][15];
+                head_early[i] <= head_offset[i][15] && !marker_reached[i];
                 head_later[i] <= !head_offset[i][15] && head_offset[i] != 16'd0 &&
                                  !(HOLD_RESTART ? head_rewind[i] : out_of_step[i]);
             end
@@ -383,9 +386,12 @@ module window_merge #(
         assign eligible[i] = in_enable[i] && head_primitive[i] &&
                              (draining || (window_valid && (head_current[i] || head_early[i] || out_of_step[i])));
         // At the top the next windows are held still while the scan reads
-        // them, and while an input goes back in step
+        // them, and while an input goes back in step. A marker behind one
+        // that still closes C is taken only once it is known to lie ahead,
+        // because one 32,768 or more windows on would read as before C.
         assign take_marker[i] = in_enable[i] && head_marker[i] &&
-                                (draining || (window_valid && !send_end && (HOLD_RESTART || (!rewind_now && !step_back[i]))));
+                                (draining || (window_valid && !send_end && (HOLD_RESTART || (!rewind_now && !step_back[i])) &&
+                                              (!marker_reached[i] || head_later[i] || out_of_step[i])));
         assign take_rewind[i] = head_rewind[i] &&
                                 (HOLD_RESTART ? draining || rewind_beat : !rewind_now && !send_end && !step_back[i]);
     end
@@ -472,6 +478,6 @@ module window_merge #(
         end
     end
 
-    assign stat_empty = !out_valid && !out_check && head_valid == '0;
+    assign stat_empty = !out_valid && !out_check && head_valid == '0 && !(window_valid && end_due);
 
 endmodule

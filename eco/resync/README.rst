@@ -1,6 +1,16 @@
 Rewind ECO
 ==========
 
+This folder keeps the rewind of release 1.1 as it was built: a functional
+ECO on the released layouts of both levels. The rewind has since been folded
+into ``rtl/``, ``tb/`` and ``tests/`` (the patches applied as they stand), and
+the layouts are made by the main flow from that RTL. The ECO's make files
+(``mk/``) and sign-off configurations (``signoff/``) are therefore outside
+the build and CI. They run at commit bdd6712, where they lay in the
+repository's own ``mk/`` and ``signoff/`` folders, together with the ECO
+scripts ``flow/common/eco_*.tcl``, ``flow/common/stale_guides.tcl`` and
+``scripts/eco_*.py``.
+
 Release 1.1 adds the backwards window resynchronization (the rewind) of the
 specification's Intake, End-of-window markers and Restarts sections as a
 functional ECO on the released layouts of both levels. The release 1.0 RTL

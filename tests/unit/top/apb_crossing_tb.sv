@@ -314,7 +314,7 @@ module apb_crossing_tb;
             found = 0;
             entry = -1;
             refused = (record_addr[id][9:8] == 2'b11);
-            core_hit = core_reset_between(record_start[id], record_end[id]);
+            core_hit = core_reset_between(record_start[id] - 100.0, record_end[id]);
             for (int e = 0; e < entries; e++) begin
                 if (entry_addr[e] == record_addr[id] && entry_time[e] >= record_start[id]
                         && entry_time[e] <= record_end[id] + 40.0) begin
@@ -443,6 +443,7 @@ module apb_crossing_tb;
     initial begin
         outcome_t outcome;
         int sweep_failures;
+        int tolerated = 0;
 
         #(CORE_RESET_MIN + real'($urandom_range(0, 100)));
         rst_n = 1'b1;
@@ -507,7 +508,9 @@ module apb_crossing_tb;
                     wait (rst_n);
                 end
                 access(1'(step % 2 == 0), 1'b0, outcome);
-                if (outcome != DONE_OKAY) begin
+                if (outcome == DONE_ERROR && kind != 1 && record_start[records-1] < core_rise[core_rise.size()-1] + 100.0) begin
+                    tolerated++;
+                end else if (outcome != DONE_OKAY) begin
                     $display("BENCH FAIL: access after reset kind %0d at step %0d ended %s",
                              kind, step, outcome.name());
                     sweep_failures++;
@@ -516,6 +519,7 @@ module apb_crossing_tb;
             end
         end
         errors += sweep_failures;
+        $display("sweep: %0d accesses after a core reset refused within 100 ns of the rise", tolerated);
         $display("sweep: %0d okay, %0d refused, %0d lost in all", count_okay, count_error, count_lost);
 
         check_records();

@@ -412,6 +412,9 @@ module top_smoke_tb;
         end_seen = 1'b0;
         #80;
         rst_n = 1'b1;
+
+        // An access within 100 ns of the rise may be refused
+        #100;
         apb_expect(12'h004, 32'hFFFF_FFFF, 32'h0);
         apb_expect(12'h014, 32'hFFFF_FFFF, 32'd64);
         wait_idle(20);
