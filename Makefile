@@ -49,6 +49,7 @@ include mk/bench_probe.mk
 include mk/handoff.mk
 
 # Landing checks: the model, the four-state check, the bench's probe build
+# and the partition's unit benches
 # (primitive latency and the code limits' multicycle path), the sign-off's
 # function group with coverage at both levels, the partition through placement, and
 # the early constraint checks.
@@ -80,7 +81,7 @@ ci: model fourstate fourstate-bad
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 ci-function ci-layout
 	$(MAKE) ci-early-checks
 
-ci-function: bench-probe
+ci-function: bench-probe unit-partition
 	$(MAKE) ci-function-partition
 	$(MAKE) ci-function-top
 

@@ -24,5 +24,7 @@ scan-shift-bad:
 	$(GATESIM) scan --top tpg_partition --netlist $(PARTITION_NETLIST) --chains 4 --damage reset \
 	  --work $(GATESIM_BUILD)/scan_bad_reset
 
+# A clean BIST, then a stuck read-data bit in one macro of each kind
 bist-gate:
-	$(GATESIM) bist --netlist $(TOP_NETLIST) --partition $(PARTITION_NETLIST) --work $(GATESIM_BUILD)/bist
+	$(GATESIM) bist --netlist $(TOP_NETLIST) --partition $(PARTITION_NETLIST) --work $(GATESIM_BUILD)/bist \
+	  --test bist --test bist_fault

@@ -974,6 +974,75 @@ def held_mark():
 
 
 
+def resync_twice():
+    """Two forward resynchronizations in a row that add up to more than
+    32,768 windows, the same on every input. One window at 51212, then four
+    headers of 9550 on odd channels, the fourth of which resynchronizes,
+    four more of 9550, then the same with 22328 on even channels. Each
+    packet of the jumps holds three hits, so lane 1 stalls on primitives
+    that wait for window 9550 while its descriptors and the window mark of
+    22328 queue up behind them. The merges owe one end beat for each of the
+    36,653 windows from 51212 through the wrap to 22328."""
+    rng = random.Random(23)
+    config = rewind_config(rng, channels=16)
+    case = Case("resync_twice", config, 123)
+    first, second, third = 51212, 9550, 22328
+    for p in range(4):
+        waves = quiet_waves(rng, range(16), 2)
+        for channel in range(8):
+            case.packet(p, channel, first, with_pulse(waves[channel][0], 20 + 2 * channel + p, 350))
+        for window, channels in ((second, range(1, 16, 2)), (third, range(0, 16, 2))):
+            for channel in channels:
+                samples = waves[channel][1]
+                for position in (6, 26, 46):
+                    samples = with_pulse(samples, position + channel % 8, 350)
+                case.packet(p, channel, window, samples)
+    return case
+
+
+def room():
+    """One window of 128 packets in every partition, one for each channel,
+    of about ten words each with one hit. Sent at one word a cycle, they
+    fill both packet buffers, so the intake must hold headers back."""
+    rng = random.Random(29)
+    samples = {}
+    for p in range(4):
+        waves = quiet_waves(rng, range(128), 1, sigma=1.5)
+        for channel in range(128):
+            samples[p, channel] = with_pulse(waves[channel][0], 8 + (channel * 5 + p) % 48, 300)
+    table = code_from_samples(list(samples.values()))
+    config = Config(table, COEFFICIENTS, threshold=64, gap=2, pedestal_limit=16, taps=TAPS)
+    case = Case("room", config, 129)
+    for (p, channel), window_samples in samples.items():
+        case.packet(p, channel, 0x0600, window_samples)
+    return case
+
+
+def stall_stop():
+    """Six windows of 24 channels in every partition, each packet with four
+    hits, so that an output held from the start backs up into the lanes and
+    the packet buffers. Detector 128p + c names the partition, and a
+    primitive's detector and window name the packet that closed it."""
+    rng = random.Random(31)
+    samples = {}
+    for p in range(4):
+        waves = quiet_waves(rng, range(24), 6, sigma=1.5)
+        for window in range(6):
+            for channel in range(24):
+                wave = waves[channel][window]
+                for position in range(2, 56, 16):
+                    wave = with_pulse(wave, position + (channel + window + p) % 3, 350)
+                samples[p, window, channel] = wave
+    remap = [[128 * p + channel if channel < 24 else channel for channel in range(128)] for p in range(4)]
+    config = Config(code_from_samples(list(samples.values())), COEFFICIENTS, threshold=64, gap=2,
+                    pedestal_limit=16, remap=remap, taps=TAPS)
+    case = Case("stall_stop", config, 131)
+    for (p, window, channel), window_samples in samples.items():
+        case.packet(p, channel, 0x0700 + window, window_samples)
+    return case
+
+
+
 # rewinds
 
 REWIND_FIRST = 996
@@ -1351,6 +1420,9 @@ CASES = {
     "limits": limits,
     "pedestal": pedestal,
     "held_mark": held_mark,
+    "resync_twice": resync_twice,
+    "room": room,
+    "stall_stop": stall_stop,
     "rewind_one": rewind_one,
     "rewind_all": rewind_all,
     "rewind_pending": rewind_pending,

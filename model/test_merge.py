@@ -134,6 +134,17 @@ class Merge(unittest.TestCase):
     def test_earliest_in_serial_order(self):
         self.assertEqual(earliest([0x0002, 0xFFFE, None, 0x0000]), 0xFFFE)
 
+    def test_two_jumps_beyond_half_the_window_space(self):
+        # lane 0 delivers its marker of the second jump while C still lags
+        # far behind the first
+        lane0 = [hit(51212, "a"), marker(9549), marker(22327), hit(22328, "b"), marker(22328)]
+        lane1 = [hit(51212, "c"), marker(9549), hit(9550, "d"), marker(22327), marker(22328)]
+        items = merge([lane0, lane1], 51212)
+        ends = [item[1] for item in items if item[0] == "marker"]
+        self.assertEqual(ends, [(51212 + k) & 0xFFFF for k in range(36653)])
+        self.assertEqual(sorted(item[2] for item in items if item[0] == "primitive"), ["a", "b", "c", "d"])
+        self.assertLess(items.index(hit(9550, "d")), items.index(marker(9550)))
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -36,17 +36,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
+# Runs beyond the main bench's twelve. The run that forces macro read data
+# reaches inside the design, which the main bench may not.
+[[extra_bench]]
+top = "tpg_tb"
+files = ["rtl/apb_bridge.sv",
+         "rtl/axis_slice.sv",
+         "rtl/bist_march.sv",
+         "rtl/out_fifo.sv",
+         "rtl/top_apb_target.sv",
+         "rtl/top_cfg_stage.sv",
+         "rtl/top_input_port.sv",
+         "rtl/top_regfile.sv",
+         "rtl/tpg_top.sv",
+         "tb/tpg_tb_pkg.sv",
+         "tb/tpg_tb_checker.sv",
+         "tb/tpg_tb_source.sv",
+         "tb/tpg_tb.sv",
+         "tb/tpg_tb_bist_fault.sv"]
+plusargs = ["+test=bist_fault", "+test=resync_twice", "+test=stop_stall", "+test=core_reset_access"]
+
 # Code that no input reaches
-[[coverage.exclude]]
-module = "bist_collar_1p"
-text = ["end else if (check_now && mismatch) begin"]
-reason = "A fail needs read data that differ from the background bit. March C- writes every address before it reads it and the functional enables are held low while BIST_EN is high. The macro then returns what was written, so only a faulty macro can set the fail bit."
-
-[[coverage.exclude]]
-module = "bist_collar_2p"
-text = ["end else if (check_now && mismatch) begin"]
-reason = "A fail needs read data that differ from the background bit. March C- writes every address before it reads it and the functional enables are held low while BIST_EN is high. The macro then returns what was written, so only a faulty macro can set the fail bit."
-
 [[coverage.exclude]]
 module = "lane_state_port"
 text = ["if (read_now) begin", "end else if (write_now) begin"]

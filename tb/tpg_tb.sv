@@ -95,6 +95,7 @@ module tpg_tb;
     // Stream sources and output checker
     logic checker_armed;
     logic out_of_reset;
+    bit own_output;
 
     assign checker_armed = rst_n && out_of_reset;
 
@@ -137,7 +138,7 @@ module tpg_tb;
     tpg_tb_checker u_checker (
         .clk    (clk),
         .cycle  (cycle),
-        .armed  (checker_armed),
+        .armed  (checker_armed && !own_output),
         .tdata  (m_axis_tdata),
         .tvalid (m_axis_tvalid),
         .tlast  (m_axis_tlast),
@@ -1946,6 +1947,50 @@ module tpg_tb;
         finish_run("two BIST runs passed, traffic after BIST and after clear_state compared");
     endtask
 
+    // bist_fault
+    // tb/tpg_tb_bist_fault.sv binds a module into every SRAM model, and the
+    // one whose name holds all words of fault_macro forces a read-data bit
+    // to fault_value. A bench built without that file forces nothing.
+    event fault_change;
+    string fault_macro;
+    bit fault_value;
+    int faults_forced;
+    string fault_place;
+
+    task automatic set_fault(string macro, bit value);
+        fault_macro = macro;
+        fault_value = value;
+        -> fault_change;
+        @(posedge clk);
+        if (macro != "" && faults_forced != 1) begin
+            fatal($sformatf("%0d macros took the fault on '%s', not one (built without tb/tpg_tb_bist_fault.sv?)",
+                            faults_forced, macro));
+        end
+        if (macro != "") begin
+            note($sformatf("read data bit stuck at %0d in %s", value, fault_place));
+        end
+    endtask
+
+    task automatic run_bist_fault(string what, string macro, bit value, int fail_bit);
+        current_step = $sformatf("BIST with a fault in the %s", what);
+        set_fault(macro, value);
+        reg_write(ADDR_CMD, 32'h2);
+        wait_status(STATUS_BIST_DONE, 1'b1, BIST_CYCLES + 200, "BIST end");
+        check_status(5'b00101, 5'b11111, "BIST done");
+        reg_expect(ADDR_BIST_FAIL, 32'h1 << fail_bit, "BIST_FAIL");
+        set_fault("", 0);
+    endtask
+
+    task automatic test_bist_fault();
+        string buffer;
+        buffer = $test$plusargs("bist_fault_wrong") ? "u_part2 g_lane[0] u_pkt_buf" : "u_part2 g_lane[1] u_pkt_buf";
+        run_bist_fault("packet buffer of partition 2, lane 1", buffer, 0, 10);
+        run_bist_fault("channel state of partition 2, lane 1", "u_part2 g_lane[1] u_state_ram", 1, 11);
+        run_bist_fault("output FIFO, high word", "u_out_fifo u_ram_hi", 1, 17);
+        run_bist(0);
+        finish_run("three faulty macros failed BIST with their own BIST_FAIL bit, then a clean BIST passed");
+    endtask
+
     // wrap
     task automatic test_wrap();
         bit wrapped;
@@ -2255,6 +2300,332 @@ module tpg_tb;
         finish_run($sformatf("%0d beats with PED_LIMIT lowered below the accumulators", u_checker.beats));
     endtask
 
+    // Output judged as a set of primitives
+    // The resync_twice and stop_stall runs keep their own record of the
+    // output, because the place of a primitive among the end beats is free
+    // there. Each primitive must come once and before the end beat of its
+    // own window, and the end beats must come exactly as listed.
+    logic [63:0] own_beats [$];
+    int unsigned own_ends;
+
+    always @(posedge clk) begin
+        if (own_output && rst_n && m_axis_tvalid && m_axis_tready) begin
+            own_beats.push_back(m_axis_tdata);
+            own_ends += int'(m_axis_tdata[63:62] == TYPE_END);
+        end
+    end
+
+    function automatic void check_own_output(logic [63:0] wanted [$]);
+        logic [63:0] ends [$];
+        int unsigned left [logic [63:0]];
+        bit closed [logic [15:0]];
+        int unsigned ends_seen;
+        int unsigned missing;
+        string text;
+        foreach (wanted[n]) begin
+            if (wanted[n][63:62] == TYPE_END) begin
+                ends.push_back(wanted[n]);
+            end else begin
+                left[wanted[n]]++;
+            end
+        end
+        ends_seen = 0;
+        foreach (own_beats[n]) begin
+            if (own_beats[n][63:62] == TYPE_END) begin
+                if (ends_seen >= ends.size() || own_beats[n] != ends[ends_seen]) begin
+                    fail($sformatf("output beat %0d is %s, expected %s", n, beat_text(own_beats[n]),
+                                   ends_seen < ends.size() ? beat_text(ends[ends_seen]) : "no more end beats"));
+                    return;
+                end
+                closed[own_beats[n][51:36]] = 1;
+                ends_seen++;
+            end else if (own_beats[n][63:62] == TYPE_PRIMITIVE && left.exists(own_beats[n])
+                         && left[own_beats[n]] > 0) begin
+                left[own_beats[n]]--;
+                if (closed.exists(own_beats[n][51:36])) begin
+                    fail($sformatf("output beat %0d after the end beat of its window: %s", n,
+                                   beat_text(own_beats[n])));
+                end
+            end else begin
+                fail($sformatf("output beat %0d is not expected, or came twice: %s", n, beat_text(own_beats[n])));
+            end
+        end
+        missing = 0;
+        text = "";
+        foreach (left[beat]) begin
+            if (left[beat] > 0 && missing < 3) begin
+                text = {text, "\n    missing ", beat_text(beat)};
+            end
+            missing += left[beat];
+        end
+        if (ends_seen != ends.size() || missing != 0) begin
+            fail($sformatf("%0d of %0d end beats and %0d primitives missing%s", ends.size() - ends_seen,
+                           ends.size(), missing, text));
+        end
+    endfunction
+
+    // resync_twice
+    // Every input sends one window at 51212, then resynchronizes to 9550 and
+    // at once to 22328, which adds up to more than 32,768 windows. Every
+    // window but the last must close while run is set, and the stop must
+    // end idle with every primitive out.
+    task automatic test_resync_twice();
+        logic [63:0] wanted [$];
+        int unsigned want_ends;
+        longint unsigned deadline;
+        case_load("resync_twice");
+        require_counter(ERR_RESYNC, "RESYNC");
+        want_ends = 0;
+        for (int i = 0; i < u_checker.expected_count; i++) begin
+            wanted.push_back(u_checker.expected[i]);
+            want_ends += int'(u_checker.expected[i][63:62] == TYPE_END);
+        end
+        own_beats.delete();
+        own_ends = 0;
+        own_output = 1;
+        ready_mode = READY_HIGH;
+        apply_config(0);
+        reg_write(ADDR_CTRL, 32'h1);
+        start_sources(0);
+        cases_run++;
+
+        current_step = "two forward resynchronizations with run set";
+        deadline = cycle + 150000;
+        while ((!sources_exhausted() || own_ends + 1 < want_ends) && cycle < deadline) begin
+            @(posedge clk);
+        end
+        if (!sources_exhausted() || own_ends + 1 < want_ends) begin
+            fail($sformatf("%0d of %0d windows closed with run set, inputs %0d/%0d %0d/%0d %0d/%0d %0d/%0d words",
+                           own_ends, want_ends - 1, u_source0.next_word, u_source0.word_count,
+                           u_source1.next_word, u_source1.word_count, u_source2.next_word,
+                           u_source2.word_count, u_source3.next_word, u_source3.word_count));
+        end
+
+        current_step = "stop after two forward resynchronizations";
+        reg_write(ADDR_CTRL, 32'h0);
+        deadline = cycle + 60000;
+        while (own_ends < want_ends && cycle < deadline) begin
+            @(posedge clk);
+        end
+        wait_status(STATUS_IDLE, 1'b1, 20000, "idle after the stop");
+        check_own_output(wanted);
+        for (int p = 0; p < 4; p++) begin
+            for (int k = 0; k < 8; k++) begin
+                reg_expect(err_addr(p, k), {16'b0, expected_counter(p, k)},
+                           $sformatf("%s counter ERR[%0d][%0d]", case_name, p, k));
+            end
+        end
+        own_output = 0;
+        finish_run($sformatf("%0d beats, %0d end beats", own_beats.size(), own_ends));
+    endtask
+
+    // stop_stall
+    function automatic logic [33:0] source_word(int p, int index);
+        case (p)
+            0: return u_source0.words[index];
+            1: return u_source1.words[index];
+            2: return u_source2.words[index];
+            default: return u_source3.words[index];
+        endcase
+    endfunction
+
+    function automatic bit source_inside_packet(int p);
+        case (p)
+            0: return u_source0.packets > 0 && !u_source0.header_next;
+            1: return u_source1.packets > 0 && !u_source1.header_next;
+            2: return u_source2.packets > 0 && !u_source2.header_next;
+            default: return u_source3.packets > 0 && !u_source3.header_next;
+        endcase
+    endfunction
+
+    function automatic int unsigned source_stall(int p);
+        case (p)
+            0: return u_source0.stall_run;
+            1: return u_source1.stall_run;
+            2: return u_source2.stall_run;
+            default: return u_source3.stall_run;
+        endcase
+    endfunction
+
+    // Compact packets at full rate on every input with the output held from
+    // the start, so that the output FIFO and then the lanes fill within
+    // 2,000 cycles. After that, run is cleared once an input has waited 50 cycles inside a
+    // packet whose header was taken, or once every input has waited 200
+    // cycles, and the output is held for 1,500 cycles more. Every packet
+    // whose header was taken must then be taken whole and come out, and
+    // nothing is abandoned. A primitive's detector (128p + c) and window name
+    // the packet that closed it, so the packets taken give the expected
+    // output.
+    task automatic test_stop_stall();
+        logic [63:0] wanted [$];
+        bit taken [logic [25:0]];
+        logic [15:0] last_window;
+        logic [33:0] word;
+        logic [63:0] beat;
+        logic [31:0] detector;
+        longint unsigned deadline;
+        int unsigned index;
+        int unsigned packet;
+        int trigger;
+        bit all_held;
+        string why;
+
+        case_load("stall_stop");
+        own_beats.delete();
+        own_ends = 0;
+        own_output = 1;
+        ready_mode = READY_LOW;
+        apply_config(0);
+        reg_write(ADDR_CTRL, 32'h1);
+        start_sources(0);
+        cases_run++;
+
+        current_step = "stop while the output is held";
+        deadline = cycle + 40000;
+        trigger = -1;
+        all_held = 0;
+        repeat (2000) @(posedge clk);
+        while (trigger < 0 && !all_held && cycle < deadline) begin
+            @(posedge clk);
+            all_held = 1;
+            for (int p = 0; p < 4; p++) begin
+                if (source_inside_packet(p) && source_stall(p) >= 50) begin
+                    trigger = p;
+                end
+                if (source_stall(p) < 200) begin
+                    all_held = 0;
+                end
+            end
+        end
+        why = trigger >= 0 ? $sformatf("input %0d held 50 cycles inside a packet", trigger)
+                           : choose(all_held, "every input held 200 cycles", "time limit");
+        reg_write(ADDR_CTRL, 32'h0);
+        repeat (1500) @(posedge clk);
+        ready_mode = READY_HIGH;
+        wait_status(STATUS_IDLE, 1'b1, 30000, "idle after the stop");
+        u_source0.stop();
+        u_source1.stop();
+        u_source2.stop();
+        u_source3.stop();
+
+        // Packets taken by each port, and the expected output that they give
+        last_window = 16'h0;
+        for (int p = 0; p < 4; p++) begin
+            if (source_inside_packet(p)) begin
+                fail($sformatf("input %0d offered its packet whole, and the port stopped taking it after packet %0d",
+                               p, source_packets(p)));
+            end
+            index = 0;
+            word = source_word(p, index);
+            while (!word[32]) begin
+                index++;
+                word = source_word(p, index);
+            end
+            for (packet = 1; packet < source_packets(p); packet++) begin
+                index++;
+                word = source_word(p, index);
+                detector = case_setting(remap_addr(p, int'(word[22:16])));
+                taken[{detector[9:0], word[15:0]}] = 1;
+                if (p == 0 && packet == 1 || 16'(word[15:0] - last_window) < 16'h8000) begin
+                    last_window = word[15:0];
+                end
+                while (!word[32]) begin
+                    index++;
+                    word = source_word(p, index);
+                end
+            end
+        end
+        for (int i = 0; i < u_checker.expected_count; i++) begin
+            beat = u_checker.expected[i];
+            if (beat[63:62] == TYPE_END) begin
+                if (16'(beat[51:36] - last_window) < 16'h8000 && beat[51:36] != last_window) begin
+                    break;
+                end
+                wanted.push_back(beat);
+            end else if (taken.exists({beat[61:52], beat[51:36]})) begin
+                wanted.push_back(beat);
+            end
+        end
+        check_own_output(wanted);
+        for (int p = 0; p < 4; p++) begin
+            for (int k = 0; k < 8; k++) begin
+                reg_expect(err_addr(p, k), 32'h0, $sformatf("%s counter ERR[%0d][%0d]", case_name, p, k));
+            end
+        end
+        own_output = 0;
+        finish_run($sformatf("run cleared on %s, %0d + %0d + %0d + %0d packets taken, %0d beats", why,
+                             source_packets(0) - 1, source_packets(1) - 1, source_packets(2) - 1,
+                             source_packets(3) - 1, own_beats.size()));
+    endtask
+
+    // core_reset_access
+    // An APB access whose setup phase starts at each pclk edge inside a core
+    // reset of 80 ns and of 200 ns must be refused with read data 0 and
+    // change nothing. An access that starts at the first pclk edge after
+    // presetn rises, with the core up, must complete normally.
+    localparam logic [31:0] THRESHOLD_IN_RESET = 32'h5C69;
+
+    task automatic test_core_reset_access();
+        logic [31:0] rdata;
+        bit error;
+        bit lost;
+        real lengths [2] = '{CORE_RESET_LENGTH, 200.0};
+        int unsigned accesses;
+        string what;
+
+        accesses = 0;
+        foreach (lengths[n]) begin
+            for (int write = 1; write >= 0; write--) begin
+                for (int edge_number = 1; edge_number < 20; edge_number++) begin
+                    current_step = $sformatf("APB %s at pclk edge %0d of a %0.0f ns core reset",
+                                             choose(write == 1, "write", "read"), edge_number, lengths[n]);
+                    #($urandom_range(19999) / 1000.0);
+                    fork
+                        pulse_reset(1, 0, lengths[n]);
+                        begin
+                            repeat (edge_number - 1) @(posedge pclk);
+                            #0.5;
+                            apb_access(write == 1, ADDR_THRESHOLD, THRESHOLD_IN_RESET, rdata, error, lost);
+                        end
+                    join
+                    if (apb_setup_time >= reset_time + lengths[n] - 0.01) begin
+                        break;
+                    end
+                    what = $sformatf("setup %0.3f ns after rst_n fell", apb_setup_time - reset_time);
+                    accesses++;
+                    if (lost || !error || rdata != 32'b0) begin
+                        fail($sformatf("%s: apb_pslverr %b, data %08h, %s", what, error, rdata,
+                                       choose(lost, "lost", "not lost")));
+                    end
+                    if ($realtime < reset_time + lengths[n] + CORE_SETTLE_TIME) begin
+                        #(reset_time + lengths[n] + CORE_SETTLE_TIME - $realtime);
+                    end
+                    reg_expect(ADDR_THRESHOLD, 32'd64, what);
+                end
+            end
+        end
+
+        // First access after presetn alone, with the core up
+        for (int k = 0; k < 8; k++) begin
+            current_step = "APB access at the first pclk edge after presetn rose";
+            reg_write(ADDR_THRESHOLD, 32'h0100 + k);
+            #($urandom_range(19999) / 1000.0);
+            fork
+                pulse_reset(0, 1, APB_RESET_LENGTH);
+                begin
+                    #(APB_RESET_LENGTH + 0.01);
+                    apb_access(k % 2 == 0, ADDR_THRESHOLD, 32'h0200 + k, rdata, error, lost);
+                end
+            join
+            what = $sformatf("setup %0.3f ns after presetn rose", apb_setup_time - (apb_reset_fall + APB_RESET_LENGTH));
+            if (lost || error || (k % 2 == 1 && rdata != 32'h0100 + k)) begin
+                fail($sformatf("%s: apb_pslverr %b, data %08h, %s", what, error, rdata, choose(lost, "lost", "not lost")));
+            end
+            reg_expect(ADDR_THRESHOLD, k % 2 == 0 ? 32'h0200 + k : 32'h0100 + k, what);
+        end
+        finish_run($sformatf("%0d accesses inside a core reset, 8 after presetn", accesses));
+    endtask
+
     // Source statistics by input number
     function automatic int unsigned source_windows(int p);
         case (p)
@@ -2392,10 +2763,14 @@ module tpg_tb;
             "backpressure": cycle_limit = 200000;
             "stop": cycle_limit = 100000;
             "bist": cycle_limit = 100000;
+            "bist_fault": cycle_limit = 20000;
             "wrap": cycle_limit = 40000;
             "resync": cycle_limit = 160000;
             "mask": cycle_limit = 80000;
             "pedestal": cycle_limit = 20000;
+            "resync_twice": cycle_limit = 250000;
+            "stop_stall": cycle_limit = 60000;
+            "core_reset_access": cycle_limit = 40000;
             default: cycle_limit = 0;
         endcase
 
@@ -2461,6 +2836,11 @@ module tpg_tb;
 
     initial begin
         wait (started);
+        if (test_name == "bist_fault") test_bist_fault();
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "wrap") test_wrap();
     end
 
@@ -2477,6 +2857,21 @@ module tpg_tb;
     initial begin
         wait (started);
         if (test_name == "pedestal") test_pedestal();
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "resync_twice") test_resync_twice();
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "stop_stall") test_stop_stall();
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "core_reset_access") test_core_reset_access();
     end
 
 endmodule

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift through every chain, and the bench's BIST run, on the final netlists."""
+"""Scan shift through every chain, and the bench's BIST runs, on the final netlists."""
 
 import argparse
 import os
@@ -24,7 +24,7 @@ SRAMS = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 SRAM_CORES = ["RM_IHPSG13_2P_core_behavioral_bm_bist_ideal", "RM_IHPSG13_1P_core_behavioral_bm_bist"]
 CLOCK_GATE = PROJECT / "tb/models/sg13g2_slgcp_1.v"
 DAMAGE = PROJECT / "tests/cases/scan_bad"
-BENCH = ["tb/tpg_tb_pkg.sv", "tb/tpg_tb_checker.sv", "tb/tpg_tb_source.sv", "tb/tpg_tb.sv"]
+BENCH = ["tb/tpg_tb_pkg.sv", "tb/tpg_tb_checker.sv", "tb/tpg_tb_source.sv", "tb/tpg_tb.sv", "tb/tpg_tb_bist_fault.sv"]
 THREADS = 3
 
 
@@ -281,17 +281,27 @@ def bist(arguments):
     sources = cell_models(work) + sram_models() + [partition_path, top_path]
     sources += [require(PROJECT / name, "bench source") for name in BENCH]
     binary = build("verilator", "tpg_tb", sources, work)
-    lines, log_path = simulate(binary, "verilator", ["+test=bist", "+period_ns=7.5"], work, "bist", arguments.seed)
-    # Verilator's own report follows the bench's last line
-    bench_lines = [line for line in lines if not line.startswith("- ")]
-    problems = [line for line in lines if re.search(r"BENCH FAIL|ERROR in|%Error|Assertion failed|\$error", line)]
-    summary = [line for line in lines if line.startswith("SUMMARY")]
-    if not bench_lines or bench_lines[-1].strip() != "BENCH PASS" or problems:
-        shown = problems[:20] or lines[-15:]
-        raise Failure(f"the bist run failed on the netlists, see {log_path}:\n  " + "\n  ".join(shown))
-    for line in summary:
-        log("  " + line)
-    log(f"PASS bist on {top_path} with {partition_path}, in {time.time() - started:.0f} s")
+
+    # Every run is played, and the target fails if any of them fails
+    failures = []
+    for test in arguments.test:
+        words = test.split()
+        lines, log_path = simulate(binary, "verilator", [f"+test={words[0]}", *words[1:], "+period_ns=7.5"], work,
+                                   "_".join(word.lstrip("+") for word in words), arguments.seed)
+        # Verilator's own report follows the bench's last line
+        bench_lines = [line for line in lines if not line.startswith("- ")]
+        problems = [line for line in lines if re.search(r"BENCH FAIL|ERROR in|%Error|Assertion failed|\$error", line)]
+        for line in lines:
+            if line.startswith("SUMMARY") or "read data bit stuck" in line:
+                log("  " + line)
+        if not bench_lines or bench_lines[-1].strip() != "BENCH PASS" or problems:
+            shown = problems[:20] or lines[-15:]
+            failures.append(f"the {test} run failed on the netlists, see {log_path}:\n  " + "\n  ".join(shown))
+        else:
+            log(f"PASS {test} on {top_path} with {partition_path}")
+    if failures:
+        raise Failure("\n".join(failures))
+    log(f"PASS {len(arguments.test)} BIST runs in {time.time() - started:.0f} s")
 
 
 def main():
@@ -312,9 +322,13 @@ def main():
     memory = commands.add_parser("bist", help="the bench's bist run on the netlists")
     memory.add_argument("--netlist", required=True, help="the top's netlist")
     memory.add_argument("--partition", required=True, help="the partition's netlist")
+    memory.add_argument("--test", action="append",
+                        help="a run of the bench, with any plusargs after its name; default: bist")
     memory.add_argument("--seed", type=int, default=1)
     memory.add_argument("--work", required=True)
     arguments = parser.parse_args()
+    if arguments.command == "bist" and not arguments.test:
+        arguments.test = ["bist"]
     expected = None
     if getattr(arguments, "damage", None):
         for line in require(DAMAGE / "expected", "list of expected failures").read_text().splitlines():

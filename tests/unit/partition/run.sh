@@ -68,11 +68,15 @@ partition_rtl="$rtl/tpg_partition.sv $rtl/part_config.sv $rtl/part_intake.sv $rt
     $rtl/lane_*.sv $rtl/reset_sync.sv $rtl/clock_gate.sv $rtl/sram_2p_256x32.sv $rtl/sram_1p_256x64.sv
     $rtl/bist_collar_2p.sv $rtl/bist_collar_1p.sv tb/models/sg13g2_slgcp_1.v $sram_models"
 cases="smoke errors wrap resync discont stop rewind_one rewind_all rewind_pending rewind_step rewind_ahead rewind_edge"
-if ! python3 tests/unit/partition/partition_cases.py "$work/cases" $cases >"$work/cases.log" 2>&1; then
+if ! python3 tests/unit/partition/partition_cases.py "$work/cases" $cases resync_twice room >"$work/cases.log" 2>&1; then
     echo "FAIL partition cases (see $work/cases.log)"
     failed=1
 elif build partition tpg_partition_tb $partition_rtl; then
     run partition +test=bist
+    run partition +test=resync_twice +case=tests/cases/resync_twice +expect=$work/cases/resync_twice
+    run partition +test=room +case=tests/cases/room +expect=$work/cases/room
+    run partition +test=idle_beat +case=tests/cases/smoke +expect=$work/cases/smoke
+    run partition +test=abandon_edge +case=tests/cases/smoke +expect=$work/cases/smoke
     for name in $cases; do
         for part in 0 1 2 3; do
             run partition +test=case +case=tests/cases/$name +expect=$work/cases/$name +part=$part \

@@ -99,25 +99,66 @@ module tpg_partition_tb;
     int          valid_percent = 80;
     int          ready_percent = 70;
 
+    // Packet position at the pins and the output watch after a stop
+    logic        direct_drive = 1'b0;
+    logic        past_sync = 1'b0;
+    logic        inside_packet = 1'b0;
+    int          held_inside = 0;
+    int          held_run = 0;
+    int          longest_held = 0;
+    logic        idle_watch = 1'b0;
+    logic        idle_seen = 1'b0;
+    int          idle_faults = 0;
+    int          ends_out = 0;
+
     always begin
         @(posedge clk);
         #1;
         cycle++;
+        if (s_axis_tvalid && !pin_ready_at_edge && inside_packet) begin
+            held_inside++;
+            held_run++;
+            if (held_run > longest_held) begin
+                longest_held = held_run;
+            end
+        end else begin
+            held_run = 0;
+        end
         if (s_axis_tvalid && pin_ready_at_edge) begin
             next_word++;
+            if (s_axis_tlast) begin
+                past_sync = 1'b1;
+                inside_packet = 1'b0;
+            end else if (past_sync) begin
+                inside_packet = 1'b1;
+            end
         end
-        if (source_on && next_word < input_words && (s_axis_tvalid || $urandom_range(99) < valid_percent)) begin
-            s_axis_tvalid = 1'b1;
-            s_axis_tlast = input_lines[next_word][32];
-            s_axis_tdata = input_lines[next_word][31:0];
-        end else begin
-            s_axis_tvalid = 1'b0;
+        if (!direct_drive) begin
+            if (source_on && next_word < input_words && (s_axis_tvalid || $urandom_range(99) < valid_percent)) begin
+                s_axis_tvalid = 1'b1;
+                s_axis_tlast = input_lines[next_word][32];
+                s_axis_tdata = input_lines[next_word][31:0];
+            end else begin
+                s_axis_tvalid = 1'b0;
+            end
         end
         pin_ready_at_edge = s_axis_tready;
+
+        if (idle_watch && m_axis_tvalid && (stat_idle || idle_seen)) begin
+            idle_faults++;
+            if (idle_faults <= 3) begin
+                fail($sformatf("m_axis offers %h with stat_idle %b now and %b before", m_axis_tdata, stat_idle,
+                               idle_seen));
+            end
+        end
+        if (idle_watch && stat_idle) begin
+            idle_seen = 1'b1;
+        end
 
         m_axis_tready = $urandom_range(99) < ready_percent;
         if (m_axis_tvalid && m_axis_tready) begin
             beats.push_back(m_axis_tdata);
+            ends_out += int'(m_axis_tdata[63:62] == 2'b10);
         end
 
         // Bits 3 and 4 together are a rewind, counted in neither
@@ -284,6 +325,326 @@ module tpg_partition_tb;
         end
     endtask
 
+    // Directed runs on the stop, the intake's room rule and the merge after
+    // two far resynchronizations
+    task automatic read_case;
+        $readmemh({case_dir, "/config.hex"}, config_lines);
+        $readmemh({case_dir, $sformatf("/in%0d.hex", part)}, input_lines);
+        $readmemh({expect_dir, $sformatf("/p%0d_expect.hex", part)}, expect_lines);
+        $readmemh({expect_dir, $sformatf("/p%0d_counters.hex", part)}, counter_lines);
+        input_words = 0;
+        while (input_lines[input_words] !== 35'h200000000) begin
+            input_words++;
+        end
+        if (input_words == 0 || expect_lines[0] === 64'hx) begin
+            fail($sformatf("case %s or its expected beats missing", case_dir));
+        end
+    endtask
+
+    task automatic restart_partition;
+        cfg_run = 1'b0;
+        source_on = 1'b0;
+        direct_drive = 1'b0;
+        s_axis_tvalid = 1'b0;
+        idle_watch = 1'b0;
+        tick();
+        rst_n = 1'b0;
+        repeat (4) tick();
+        rst_n = 1'b1;
+        repeat (4) tick();
+        beats.delete();
+        ends_out = 0;
+        counts = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
+        next_word = 0;
+        past_sync = 1'b0;
+        inside_packet = 1'b0;
+        held_inside = 0;
+        longest_held = 0;
+        idle_seen = 1'b0;
+        wait_idle(20);
+        apply_config();
+    endtask
+
+    task automatic check_counters;
+        for (int k = 0; k < 9; k++) begin
+            if (counts[k] != int'(counter_lines[k])) begin
+                fail($sformatf("error %0d counted %0d times, expected %0d", k, counts[k], counter_lines[k]));
+            end
+        end
+    endtask
+
+    // Keeps the input words and expected beats of the first window only
+    task automatic first_window_only;
+        int position;
+        for (int n = 1; n < input_words; n++) begin
+            if (input_lines[n - 1][32] && n > 1 && input_lines[n][15:0] != input_lines[1][15:0]) begin
+                input_words = n;
+                break;
+            end
+        end
+        position = 0;
+        while (expect_lines[position][63:62] == 2'b01) begin
+            position++;
+        end
+        expect_lines[position + 1] = 64'hFFFFFFFFFFFFFFFF;
+    endtask
+
+    // End beats exactly as expected and in order, each primitive once and
+    // before the end beat of its own window, in any place before that
+    task automatic check_end_order;
+        int          ends_seen;
+        int          want_ends;
+        int unsigned left [logic [63:0]];
+        bit          closed [logic [15:0]];
+        logic [63:0] ends [$];
+        int          missing;
+        for (int n = 0; expect_lines[n] !== 64'hFFFFFFFFFFFFFFFF; n++) begin
+            if (expect_lines[n][63:62] == 2'b10) begin
+                ends.push_back(expect_lines[n]);
+            end else begin
+                left[expect_lines[n]]++;
+            end
+        end
+        want_ends = ends.size();
+        ends_seen = 0;
+        foreach (beats[n]) begin
+            if (beats[n][63:62] == 2'b10) begin
+                if (ends_seen >= want_ends || beats[n] != ends[ends_seen]) begin
+                    fail($sformatf("beat %0d is %h, expected end-of-window %h", n, beats[n],
+                                   ends_seen < want_ends ? ends[ends_seen] : 64'hx));
+                    return;
+                end
+                closed[beats[n][51:36]] = 1'b1;
+                ends_seen++;
+            end else if (beats[n][63:62] == 2'b01 && left.exists(beats[n]) && left[beats[n]] > 0) begin
+                left[beats[n]]--;
+                if (closed.exists(beats[n][51:36])) begin
+                    fail($sformatf("beat %0d, primitive %h, after the end beat of its window", n, beats[n]));
+                end
+            end else begin
+                fail($sformatf("beat %0d, %h, is not expected or came twice", n, beats[n]));
+            end
+        end
+        missing = 0;
+        foreach (left[beat]) begin
+            if (left[beat] > 0 && missing < 4) begin
+                $display("  missing  %h", beat);
+            end
+            missing += left[beat];
+        end
+        if (ends_seen != want_ends || missing != 0) begin
+            fail($sformatf("%0d of %0d end beats and %0d primitives missing, last end beat %h", ends_seen,
+                           want_ends, missing, ends_seen > 0 ? ends[ends_seen - 1] : 64'h0));
+        end
+    endtask
+
+    // Two forward resynchronizations that add up to more than 32,768
+    // windows, at one word a cycle with the output open. Lane 1 holds
+    // primitives of the first jump for about 48,000 cycles, and the input
+    // waits behind them. Every window but the last must close while run is
+    // still set, and the stop must then end idle.
+    task automatic test_resync_twice;
+        int start;
+        int want_ends;
+        read_case();
+        apply_config();
+        want_ends = 0;
+        for (int n = 0; expect_lines[n] !== 64'hFFFFFFFFFFFFFFFF; n++) begin
+            want_ends += int'(expect_lines[n][63:62] == 2'b10);
+        end
+        valid_percent = 100;
+        ready_percent = 100;
+        cfg_run = 1'b1;
+        tick();
+        source_on = 1'b1;
+        start = cycle;
+        while ((next_word < input_words || ends_out < want_ends - 1) && cycle < start + 120000) begin
+            tick();
+        end
+        if (next_word < input_words || ends_out < want_ends - 1) begin
+            fail($sformatf("%0d of %0d input words taken and %0d of %0d windows closed with run set",
+                           next_word, input_words, ends_out, want_ends - 1));
+        end
+        repeat (20) tick();
+        cfg_run = 1'b0;
+        wait_idle(60000);
+        repeat (10) tick();
+        check_end_order();
+        check_counters();
+        $display("%0d words in, %0d beats out", next_word, beats.size());
+    endtask
+
+    // 128 packets of one window, one for each channel, at one word a
+    // cycle. Once a header is taken, its packet must be taken whole without
+    // a wait. Then again with the output held for 4,000 cycles.
+    task automatic test_room;
+        int start;
+        read_case();
+        for (int pass = 0; pass < 2; pass++) begin
+            if (pass == 1) begin
+                restart_partition();
+            end else begin
+                apply_config();
+            end
+            valid_percent = 100;
+            ready_percent = pass == 0 ? 100 : 0;
+            cfg_run = 1'b1;
+            tick();
+            source_on = 1'b1;
+            start = cycle;
+            while (next_word < input_words && cycle < start + 100000) begin
+                tick();
+                if (cycle > start + 4000) begin
+                    ready_percent = 100;
+                end
+            end
+            ready_percent = 100;
+            if (next_word < input_words) begin
+                fail($sformatf("%0d of %0d input words taken", next_word, input_words));
+            end
+            if (held_inside != 0) begin
+                fail($sformatf("output %s: s_axis_tready low in %0d cycles inside accepted packets, longest %0d",
+                               pass == 0 ? "open" : "held", held_inside, longest_held));
+            end
+            repeat (20) tick();
+            cfg_run = 1'b0;
+            wait_idle(20000);
+            repeat (10) tick();
+            check_beats();
+            check_counters();
+            $display("output %s: %0d words in, %0d beats out", pass == 0 ? "open" : "held", next_word,
+                     beats.size());
+        end
+    endtask
+
+    // One window on a few channels, then the output held and run cleared.
+    // stat_idle must stay low while the last end beat waits.
+    task automatic test_idle_beat;
+        read_case();
+        first_window_only();
+        apply_config();
+        valid_percent = 100;
+        ready_percent = 100;
+        cfg_run = 1'b1;
+        tick();
+        source_on = 1'b1;
+        repeat (1500) tick();
+        if (next_word < input_words) begin
+            fail($sformatf("%0d of %0d input words taken", next_word, input_words));
+        end
+        ready_percent = 0;
+        idle_watch = 1'b1;
+        cfg_run = 1'b0;
+        repeat (200) tick();
+        ready_percent = 100;
+        wait_idle(5000);
+        repeat (10) tick();
+        idle_watch = 1'b0;
+        check_beats();
+        for (int k = 0; k < 9; k++) begin
+            if (counts[k] != 0) begin
+                fail($sformatf("error %0d counted %0d times", k, counts[k]));
+            end
+        end
+        $display("%0d words in, %0d beats out, stat_idle with a beat pending in %0d cycles", next_word,
+                 beats.size(), idle_faults);
+    endtask
+
+    // Drives one word and waits for it to be taken
+    task automatic drive_word(input logic [34:0] line);
+        logic ready;
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = line[31:0];
+        s_axis_tlast = line[32];
+        for (int wait_cycles = 0; wait_cycles < 2000; wait_cycles++) begin
+            ready = s_axis_tready;
+            tick();
+            if (ready) begin
+                s_axis_tvalid = 1'b0;
+                return;
+            end
+        end
+        s_axis_tvalid = 1'b0;
+        fail("word not taken in 2,000 cycles");
+    endtask
+
+    // The last word of an open packet offered once, so that it is taken at
+    // the Nth rising edge after cfg_run fell, N = 1016 to 1026. Either the
+    // word is refused and the packet abandoned, or the packet is complete
+    // and its primitives come out with no ABANDON.
+    task automatic test_abandon_edge;
+        int          first;
+        int          last;
+        int          taken_count;
+        logic        ready;
+        logic [63:0] hits [$];
+        logic [63:0] seen [$];
+        read_case();
+        first = -1;
+        for (int n = 1; n < input_words; n++) begin
+            if (input_lines[n - 1][32] && input_lines[n][31:24] == 8'hA5 && input_lines[n][22:16] == 7'd2) begin
+                first = n;
+                break;
+            end
+        end
+        last = first;
+        while (first >= 0 && !input_lines[last][32]) begin
+            last++;
+        end
+        for (int n = 0; expect_lines[n] !== 64'hFFFFFFFFFFFFFFFF; n++) begin
+            if (first >= 0 && expect_lines[n][63:62] == 2'b01 && expect_lines[n][61:52] == 10'(remap[2])
+                && expect_lines[n][51:36] == input_lines[first][15:0]) begin
+                hits.push_back(expect_lines[n]);
+            end
+        end
+        if (first < 0 || last - first < 3 || hits.size() == 0) begin
+            fail("the case has no packet with a hit on channel 2");
+            return;
+        end
+        hits.sort();
+        taken_count = 0;
+        for (int edge_number = 1016; edge_number <= 1026; edge_number++) begin
+            restart_partition();
+            ready_percent = 100;
+            cfg_run = 1'b1;
+            tick();
+            direct_drive = 1'b1;
+            drive_word(input_lines[0]);
+            for (int n = first; n < last; n++) begin
+                drive_word(input_lines[n]);
+            end
+            repeat (20) tick();
+            cfg_run = 1'b0;
+            repeat (edge_number - 1) tick();
+            s_axis_tvalid = 1'b1;
+            s_axis_tdata = input_lines[last][31:0];
+            s_axis_tlast = 1'b1;
+            ready = s_axis_tready;
+            tick();
+            s_axis_tvalid = 1'b0;
+            wait_idle(5000);
+            repeat (10) tick();
+            seen.delete();
+            foreach (beats[n]) begin
+                if (beats[n][63:62] == 2'b01 && beats[n][61:52] == hits[0][61:52]) begin
+                    seen.push_back(beats[n]);
+                end
+            end
+            seen.sort();
+            if (ready) begin
+                taken_count++;
+                if (counts[5] != 0 || seen != hits) begin
+                    fail($sformatf("last word taken at edge %0d: ABANDON %0d, %0d of %0d primitives out",
+                                   edge_number, counts[5], seen.size(), hits.size()));
+                end
+            end else if (counts[5] != 1 || seen.size() != 0) begin
+                fail($sformatf("last word refused at edge %0d: ABANDON %0d, %0d primitives out", edge_number,
+                               counts[5], seen.size()));
+            end
+        end
+        $display("last word taken at %0d of 11 edges from 1016 to 1026", taken_count);
+    endtask
+
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("case=%s", case_dir));
@@ -365,6 +726,14 @@ module tpg_partition_tb;
             bist_en = 1'b0;
             repeat (8) tick();
             wait_idle(100);
+        end else if (test_name == "resync_twice") begin
+            test_resync_twice();
+        end else if (test_name == "room") begin
+            test_room();
+        end else if (test_name == "idle_beat") begin
+            test_idle_beat();
+        end else if (test_name == "abandon_edge") begin
+            test_abandon_edge();
         end else begin
             fail($sformatf("unknown test %s", test_name));
         end
