@@ -193,7 +193,9 @@ is the difference in 7-bit two's complement). Symbol 64 is the escape, and its
 codeword is followed by the sample as 14 raw bits. A sample is the previous
 sample plus the difference, modulo 2^14.
 
-A codeword has 1 to 18 bits, so one sample never takes more than 32 bits. The
+A codeword has 1 to 18 bits, so one sample never takes more than 32 bits.
+The code length is found from 18 bits, which near the end of a packet may
+reach past its last word. Bits past the end of the packet's words read as 0. The
 shortest legal packet has 4 words (header, 77 bits) and the longest 65
 (header, 14 + 63 x 32 bits). A packet may carry more words than its samples
 need. The words after the last sample are ignored.
@@ -342,7 +344,8 @@ reads 0.
      - ``ESCAPE``
      - RW, idle only
      - 0
-     - [17:0] escape codeword, right-aligned, [28:24] its length
+     - [17:0] escape codeword, right-aligned, [28:24] its length; bits above
+       the length are ignored
    * - 0x040 + 4k
      - ``COEF[k]``
      - RW, idle only
@@ -388,8 +391,9 @@ reads 0.
 A write to a read-only register (``ID``, ``STATUS``, ``BIST_FAIL``) changes
 nothing and completes without error. ``CMD`` reads as 0, and a write with
 both bits set starts clear-state and BIST together. ``bist_pass`` is valid only
-while ``bist_done`` is 1. A BIST run takes 2,629
-``clk`` cycles from the write to ``bist_done``.
+while ``bist_done`` is 1. ``bist_busy`` is high for
+2,629 ``clk`` cycles, and ``bist_done`` rises 2,631 cycles after the ``clk``
+cycle in which the core side performs the write.
 
 Accesses marked "idle only" complete with ``apb_pslverr`` high and change
 nothing unless ``STATUS.idle`` is 1. A write to ``CTRL`` that sets ``run``
@@ -404,7 +408,9 @@ which ``v < CODE_LIMIT[L]``. Its symbol is at position
 first ``ESCAPE`` length bits with the escape codeword, ahead of the table. The escape codeword need not lie inside the table's range.
 A ``v`` at or above ``CODE_LIMIT[18]`` that matches the escape is an escape
 (for example ``111`` with ``CODE_LIMIT[18]`` = 0x38000). A
-``v`` at or above ``CODE_LIMIT[18]`` is not a codeword.
+``v`` at or above ``CODE_LIMIT[18]`` is not a codeword. The limits must not
+decrease with L, as in every canonical code. With other contents the decode is
+free.
 
 .. list-table:: Error counters
    :header-rows: 1
@@ -517,7 +523,10 @@ Partition ports
 
 ``tpg_partition`` has every signal port on its south (spine) edge. Every input
 and output is registered inside the partition with at most buffers between
-pin and flop.
+pin and flop. The one exception is ``s_axis_tvalid`` and ``s_axis_tlast``,
+which also reach the ``s_axis_tready`` flop through a few gates, so that the
+intake knows the end of a packet in the cycle in which it takes the ``tlast``
+word.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +582,8 @@ pin and flop.
      - out
      - 1
      - Intake stopped outside a packet, every buffer, lane and the merge
-       empty, and every lane has closed its last window
+       empty, and every lane has closed its last window. It rises only once
+       the last beat has been taken
    * - ``stat_err``
      - out
      - 10

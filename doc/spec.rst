@@ -34,12 +34,21 @@ closed every window before W.
 Intake
 ~~~~~~
 
-The intake accepts a header only when the target lane's packet buffer has at
-least 64 free words and its descriptor queue has room, so that a packet never
-stalls in the middle for lack of space. Otherwise ``s_axis_tready`` is low.
-When the target lane's packet buffer and descriptor queue are empty, the
-intake takes a packet at one word per cycle, so ``s_axis_tready`` stays high
-for a whole packet that meets an idle block. The header itself is not
+The intake accepts a header only when the target lane can take the whole
+packet: its packet buffer has 64 free words beyond every packet of that lane
+already taken, and its descriptor queue has room. Otherwise
+``s_axis_tready`` is low in front of the header, so a packet whose header was
+taken never stalls in the middle. The intake sees ``tlast`` on the pins and
+so knows when the next word is a header. While both lanes can take a packet,
+it takes that header at once. Otherwise it holds ``s_axis_tready`` low for
+two cycles, reads the lane of the header that waits on the pins (the source
+must hold it there), and takes it once that lane can. A packet costs its
+length plus one cycle, so back-to-back packets at one word per cycle meet one
+low cycle in front of each header. When the target lane's packet buffer and
+descriptor queue are empty, the intake takes a packet at one word per cycle,
+so ``s_axis_tready`` stays high for a whole packet that meets an idle block.
+At the top, the input port's two register slices take the first word or two
+of a packet before the partition's refusal of its header reaches the pins. The header itself is not
 stored. Payload words are written to consecutive
 buffer addresses, wrapping at 256. At ``tlast`` the intake pushes a descriptor
 (slot, detector channel, window, start address, word count) to the lane.
@@ -97,10 +106,7 @@ the fourth starts the partition again at window 10. Headers 1 to 15 windows
 behind Wc never rewind and stay dropped as ``WINDOW``. Such a source is
 accepted again once its count reaches Wc, after at most 15 windows of lost
 data, whereas a rewind would leave the partition out of step at the top for
-the rest of the run (see Restarts below). Release 1.0 has no rewind. There a header
-behind Wc is always dropped as ``WINDOW``, and only clearing and setting
-``run`` recovers. Release 1.1 adds the rewind as a functional ECO on the
-released layouts.
+the rest of the run (see Restarts below).
 
 A rewind sends a restart mark to both lanes when its header is accepted,
 behind every earlier descriptor and mark of each lane. Every packet accepted
@@ -111,7 +117,7 @@ because the restart does not depend on it. A restart mark is never dropped
 or merged with another mark. The intake holds the fourth header until both
 lanes can take the restart mark.
 
-A forward resynchronization behaves as in release 1.0 and sends no restart.
+A forward resynchronization sends no restart.
 Note that a front end that restarts its count lands ahead of Wc about half
 the time, in serial order. The lanes then send an end-of-window marker for
 the window before W, the merges send one end-of-window beat for each window
@@ -126,12 +132,18 @@ windows even when one lane has no traffic. A header refused for its marker
 leaves the resynchronization count unchanged.
 
 Clearing ``run`` closes each ``sN_axis_tready`` at the top's input port at
-the next packet boundary. If that packet is still incomplete 1,024 cycles
-later, the port stops taking its words. The partition sees ``run`` fall only
+the next packet boundary. If the source of an open packet then leaves the
+port waiting for 1,024 cycles in all (cycles in which the port is ready and
+no word is offered), the port stops taking its words. The partition sees ``run`` fall only
 once every word that its port took has reached it. When ``run`` is cleared in
-the middle of a packet, the intake waits for the rest of it. If the packet is still incomplete 1,024 cycles after ``run`` was
-cleared, the intake drops it, counts ``ABANDON`` and stops. ``ABANDON`` counts
-only a packet whose header was accepted. A packet left open when ``run``
+the middle of a packet, the intake waits for the rest of it. If, after ``run`` was
+cleared, the packet's source offers no word in 1,024 cycles in all, the intake
+drops it, counts ``ABANDON`` and stops. Cycles in which the intake holds the
+packet back itself do not count, so a packet that its source offers whole
+always completes, and a word that the intake took is never dropped by the
+abandon. ``ABANDON`` counts
+only a packet whose header was accepted. A packet cut as ``LONG`` is counted
+only under ``LONG``. A packet left open when ``run``
 rises again is dropped without a count. A port that abandoned a packet takes the
 next packet normally after ``run`` rises again, and clearing ``run`` then
 waits for the packet boundary as usual. A source that left a packet open may
@@ -208,7 +220,7 @@ with an arithmetic shift (rounding towards minus infinity) and saturation to
 the 16-bit signed range. The history of the last ``TAPS - 1`` values of x is
 kept in the channel state. It starts at zero for a channel whose valid flag is
 clear and after a discontinuity. ``TAPS`` is a parameter from 6 to 12 and is
-set to 8. Coefficients at or above ``TAPS`` are ignored.
+set to 6. Coefficients at or above ``TAPS`` are ignored.
 
 Hit finder
 ~~~~~~~~~~
@@ -264,7 +276,8 @@ that no primitive overtakes one.
 
 When ``run`` is clear and the lane has no descriptor left, it sends a marker
 for its current window and then counts as stopped. A stopped lane has closed
-every window.
+every window. The lanes see ``run`` fall only once the intake
+has stopped, so an open packet is finished or abandoned first.
 
 A restart mark with window W ends the lane's earlier windows. The lane sends
 an end-of-window marker for its current window, then a restart beat for W,
@@ -305,6 +318,13 @@ later. It can only follow a resynchronization, a rewind or a discontinuity
 and is counted nowhere. A window counts as before C when it lies 1 to 32,768
 windows behind C in serial order, so a window exactly 32,768 from C is
 before it, in the merges as at the intake.
+
+C catches up with a forward resynchronization at one window per
+end-of-window beat, so a second resynchronization can come while it still
+lags. The items of an input only move forward, so an item that reads as
+before C from an input that has closed C lies 32,768 or more windows ahead.
+Such an item waits at the head of its input until C has come within 32,767
+windows of it, and the input counts as having closed C meanwhile.
 
 The top merge ignores a partition whose ``PART_EN`` bit is 0. Its beats are
 taken and dropped, so a dead input can be masked during a run. The top output
@@ -403,14 +423,17 @@ Run, stop and idle
 ------------------
 
 ``CTRL.run`` starts and stops traffic. Clearing it stops every intake at the
-next packet boundary, abandons an incomplete packet after 1,024 cycles as
-above, lets the lanes drain and close their windows, and lets the merges and
+next packet boundary, abandons a packet that its source leaves
+incomplete, as above, lets the lanes drain and close their windows, and lets the merges and
 the FIFO empty. ``STATUS.idle`` is 1 when ``run`` is 0, every intake has
 stopped outside a packet, and every packet buffer, lane, merge, register slice
 and the FIFO is empty. A stop therefore always ends idle, whatever the other
 partitions held, as long as ``m_axis_tready`` takes the remaining beats. Once
 ``STATUS.idle`` reads 1, no beat appears on ``m_axis`` until ``CTRL.run`` is
-set again.
+set again. Setting ``run`` again before ``STATUS.idle`` reads 1 may leave the
+stopped run's last window without its end-of-window beat. ``STATUS.idle`` is
+0 while ``bist_busy`` or ``clear_busy`` is 1, and otherwise rises 8 ``clk``
+cycles after both are 0.
 
 Configuration writes, ``REMAP`` writes, ``CMD.clear_state`` and
 ``CMD.bist_start`` are refused with ``apb_pslverr`` unless the block is idle,
@@ -1036,7 +1059,10 @@ block is idle and leaves ``bist_pass`` and one fail bit per macro in the
 register file. BIST must pass in simulation on the final netlist. The
 bench's ``bist`` run does so on the final netlists of both levels
 (``make bist-gate``), with zero-delay cell models and the kit's SRAM models,
-from a random start state.
+from a random start state. The same target plays the ``bist_fault`` run,
+which sticks one read-data bit of a packet buffer, a channel state macro and
+an output FIFO macro in turn and expects exactly that macro's ``BIST_FAIL``
+bit with ``bist_pass`` at 0, so BIST is seen to fail as well as to pass.
 
 Sizes
 -----
