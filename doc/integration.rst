@@ -9,7 +9,8 @@ TopMetal2 along the north and south edges feed it from the chip's ring. Ports,
 formats and registers are given in the interface document and the behaviour
 in the specification.
 
-Both levels pass their own sign-off on the final layouts, the partition in
+On release 1.0's RTL both levels pass their own sign-off on the final
+layouts, the partition in
 run ``sp13`` and the top in run ``st11`` (SIGNOFF PASS), and flat timing
 ``f8`` over both passes. The layouts come from the clean build ``cb3``, one
 uninterrupted ``make signoff`` from an empty build folder at commit
@@ -476,20 +477,22 @@ released GDS of either level (runs ``fd1`` and ``fd2``). The activity SAIF
 comes from a simulation without cell delays, so it leaves glitches out, as
 the sign-off's power does.
 
-Release 1.1
------------
+The current RTL
+---------------
 
-Release 1.1 adds the rewind of the specification's Intake and Restarts
-sections as a functional ECO on these layouts. Its ports, pins and outline
-are those of release 1.0, so the chip's wiring and floorplan do not change.
-What a neighbour sees changes in three places.
+The RTL at this commit adds the rewind of the specification's Intake and
+Restarts sections and mends five functional faults. Its ports, pins and
+outline are those of release 1.0, so the chip's wiring and floorplan do not
+change. What a neighbour sees changes in the places below. Its layouts are
+not finished yet (the README), so every layout figure and view in these
+notes is release 1.0's, from ``cb3``.
 
 .. list-table::
    :header-rows: 1
 
    * - Where
      - Release 1.0
-     - Release 1.1
+     - Current RTL
    * - A source that restarts its window count 16 or more windows behind
      - its headers are dropped as ``WINDOW`` until software clears and sets
        ``CTRL.run``
@@ -505,11 +508,18 @@ What a neighbour sees changes in three places.
      - leave at once, in whatever window is open at the output, until that
        partition is back within three windows of the others or every
        partition has rewound
+   * - ``s_axis_tready`` of a partition
+     - falls inside accepted packets while a lane waits for room
+     - falls only in front of a header; at the top's pins the input port's
+       register slices may take the first word or two of the packet first
+   * - A stop while the output is held
+     - a packet that its source offers whole may be abandoned after 1,024
+       cycles
+     - only a packet that its source leaves waiting for 1,024 cycles is
+       abandoned
+   * - An APB access that starts while ``rst_n`` is low
+     - may wait for the end of the reset and then take effect
+     - is refused with ``apb_pslverr`` and read data 0
 
 The restart beat (type ``2'b11``) travels only from a partition to the top
-merge and never reaches ``m_axis``. Release 1.1's layouts are not signed off:
-the ECO'd partition misses setup by 0.152 ns and the ECO'd top by 4.275 ns
-at the slow corner (the README's release 1.1 section). ``make
-handoff-resync`` writes their views into ``build/eco/resync/handoff`` beside
-release 1.0's, in the same form and with the same read-back of each SDC;
-they are for trial integration only until the release is signed off.
+merge and never reaches ``m_axis``.
