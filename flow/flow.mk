@@ -184,12 +184,12 @@ power-sources:
 	$(call openroad,scripts/power_sources.tcl,SOURCES_LEVEL=partition \
 	  PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb $(SOURCES_SETTINGS))
 
-# Timing ECO of the routed partition, in two rounds, each against the
+# Timing ECO of the routed partition, in five rounds, each against the
 # sign-off's extraction of the database before it. The first starts from
 # the routed database before the straps are widened and the fill goes in,
-# the second from the first's final database. Each result takes the place
-# of the filled database in a work folder of its own, where ORFS then writes
-# the final database, its reports and the GDS again.
+# each later one from the final database of the round before. Each result
+# takes the place of the filled database in a work folder of its own, where
+# ORFS then writes the final database, its reports and the GDS again.
 ECO_SCRIPT ?= flow/common/eco.tcl
 ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 ECO_SLOW_LIBS = $(SLOW_TIMING_LIBS)
@@ -198,7 +198,8 @@ ECO_FAST_LIBS = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 ECO_FIRST_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco1
 ECO_SECOND_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco2
 ECO_THIRD_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco3
-ECO_FOURTH_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco
+ECO_FOURTH_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco4
+ECO_FIFTH_BUILD ?= $(FLOW_BUILD)/tpg_partition_eco
 PARTITION_LEAF_SIZE := $(shell sed -n 's/^export CLOCK_LEAF_SIZE = //p' $(CURDIR)/flow/tpg_partition/config.mk)
 
 comma := ,
@@ -226,7 +227,7 @@ partition_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	$(call orfs,tpg_partition,$(3),do-6_report do-gds)
 
 .PHONY: partition-routed-parasitics partition-eco partition-eco-first partition-eco-second partition-eco-third \
-	partition-eco-fourth
+	partition-eco-fourth partition-eco-fifth
 partition-routed-parasitics:
 	rm -rf build/signoff/partition_routed
 	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(PARTITION_BUILD)/results --only parasitics \
@@ -276,6 +277,20 @@ partition-eco-fourth:
 	cat $(SLEW_LIST)
 	export SLEW_LIST=$(SLEW_LIST); \
 	$(call partition_eco,$(ECO_THIRD_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco3/parasitics,$(ECO_FOURTH_BUILD),,0.05,$(CURDIR)/flow/tpg_partition/slew_fixes.tcl,db,sizeup$(comma)swap)
+	rm -rf build/signoff/partition_eco4
+	$(SIGNOFF) run signoff/tpg_partition.toml -D layout=$(ECO_FOURTH_BUILD)/results --only parasitics \
+	  --out build/signoff/partition_eco4
+
+# The fifth round mends setup on lane 1's decoder loop, where the fourth
+# round's pin swaps read 0.20 ns of gain and the sign-off found 0.03
+# (-0.148 to -0.119 ns in the clean build cb4): a buffer that a weak gate
+# drives from afar goes beside the gate, on every path with less than
+# 0.2 ns of slack at the slow corner (setup_moves.tcl). Setup repair stays
+# out, since it would time the moved nets on their old wires; repair of
+# slew, load and hold runs as in every round.
+partition-eco-fifth:
+	export SETUP_MOVE_SLACK=0.2 ECO_SETUP_REPAIR=0; \
+	$(call partition_eco,$(ECO_FOURTH_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/partition_eco4/parasitics,$(ECO_FIFTH_BUILD),,0.05,$(CURDIR)/flow/tpg_partition/setup_moves.tcl,db,)
 
 # One round after the other, also under make -j
 partition-eco:
@@ -283,6 +298,7 @@ partition-eco:
 	$(MAKE) -j 1 partition-eco-second
 	$(MAKE) -j 1 partition-eco-third
 	$(MAKE) -j 1 partition-eco-fourth
+	$(MAKE) -j 1 partition-eco-fifth
 
 # Timing ECO of the routed top, in two rounds, each against the sign-off's
 # extraction of the database before it, with the partition's views as in

@@ -11,6 +11,7 @@
 #   ECO_PRE_REPAIR    a script to source before repair, for edits of the
 #                     clock tree
 #   ECO_SEQUENCE      repair_timing's moves for setup
+#   ECO_SETUP_REPAIR  0 leaves setup repair out and keeps the rest (default 1)
 #   ECO_BEFORE_FILL   a script to source once routed
 #   ECO_REROUTE       incremental (default), global or all, below;
 #                     ECO_ROUTE_ALL = 1 is all
@@ -405,7 +406,12 @@ if {$::env(ECO_SETUP_MARGIN) eq ""} {
         global_route -end_incremental
         global_route -start_incremental
     }
-    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$sequence -verbose} message]} {
+    # A round whose own edits mend setup (ECO_SETUP_REPAIR = 0) leaves
+    # setup repair out: the nets that such an edit moved keep their old
+    # extraction here, so repair would see the old misses and act on them.
+    if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR) eq "0"} {
+        utl::info FLW 943 "eco.tcl: no setup repair"
+    } elseif {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$sequence -verbose} message]} {
         utl::warn FLW 947 "eco.tcl: setup repair stopped: $message"
     }
     utl::info FLW 986 "eco.tcl: [llength [single_load_rebuffers $block]] single-load rebuffer cells after setup repair"
