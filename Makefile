@@ -104,7 +104,7 @@ floorplan-final:
 # project's own checks on the final layouts. It takes hours and runs outside
 # CI.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS := floorplan-final scan-shift-partition scan-shift-top bist-gate flat-timing \
+OWN_CHECKS := floorplan-final scan-shift-partition scan-shift-top bist-gate bist-gate-bad flat-timing \
 	ir-flat ir-flat-125 ir-taps ir-maps tm2-spacing fourstate
 
 .PHONY: signoff signoff-partition signoff-top own-checks
