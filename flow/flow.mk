@@ -21,8 +21,8 @@ openroad = env $(2) openroad -no_init -exit $(CURDIR)/$(1)
 
 PARTITION_BUILD ?= $(FLOW_BUILD)/tpg_partition
 TOP_BUILD ?= $(FLOW_BUILD)/tpg_top
-# The final top is the second timing ECO round's result (top-eco).
-TOP_FINAL ?= $(FLOW_BUILD)/tpg_top_eco2/results
+# The final top is the third timing ECO round's result (top-eco).
+TOP_FINAL ?= $(FLOW_BUILD)/tpg_top_eco/results
 ABSTRACT_BUILD ?= $(FLOW_BUILD)/abstract
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt \
@@ -300,8 +300,8 @@ partition-eco:
 	$(MAKE) -j 1 partition-eco-fourth
 	$(MAKE) -j 1 partition-eco-fifth
 
-# Timing ECO of the routed top, in two rounds, each against the sign-off's
-# extraction of the database before it, with the partition's views as in
+# Timing ECO of the routed top, in three rounds, each against the
+# sign-off's extraction of the database before it, with the partition's views as in
 # the top's sign-off. Each round routes the whole top again but the clock
 # nets (ECO_REROUTE=all), since the top's incremental reroute did not end,
 # and then routes the trunk, branch and balance-chain nets anew. eco.tcl
@@ -313,6 +313,7 @@ partition-eco:
 # (runs/top_eco_second.rst).
 TOP_ECO_FIRST_BUILD ?= $(FLOW_BUILD)/tpg_top_eco1
 TOP_ECO_SECOND_BUILD ?= $(FLOW_BUILD)/tpg_top_eco2
+TOP_ECO_THIRD_BUILD ?= $(FLOW_BUILD)/tpg_top_eco
 TOP_ECO_VIEWS ?= $(ABSTRACT_BUILD)
 TOP_FIFO_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
@@ -339,7 +340,7 @@ top_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	  openroad -no_init -exit $(CURDIR)/flow/tpg_top/clock_reroute.tcl > $(3)/clock_reroute.log 2>&1 && \
 	$(call orfs,tpg_top,$(3),do-6_report do-gds) ABSTRACT_DIR=$(TOP_ECO_VIEWS)
 
-.PHONY: top-routed-parasitics top-eco top-eco-first top-eco-second
+.PHONY: top-routed-parasitics top-eco top-eco-first top-eco-second top-eco-third
 top-routed-parasitics:
 	rm -rf build/signoff/top_routed
 	$(SIGNOFF) run signoff/tpg_top.toml -D abstract=$(TOP_ECO_VIEWS) -D layout=$(TOP_BUILD)/results \
@@ -353,10 +354,27 @@ top-eco-first:
 
 top-eco-second:
 	$(call top_eco,$(TOP_ECO_FIRST_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/top_eco1/parasitics,$(TOP_ECO_SECOND_BUILD),all)
+	rm -rf build/signoff/top_eco2
+	$(SIGNOFF) run signoff/tpg_top.toml -D abstract=$(TOP_ECO_VIEWS) -D layout=$(TOP_ECO_SECOND_BUILD)/results \
+	  --only parasitics --out build/signoff/top_eco2
+
+# The third round mends setup in the top merge, where the second left
+# -0.818 ns at the slow corner on the sign-off's extraction (build cb5): a
+# nand2_2 drove one buf_2 700 um away, and weaker gates further buffers 50
+# to 250 um away. Each such buffer on a pin under 0.2 ns of slack goes
+# beside its driver and takes a drive for the wire that it then drives
+# (setup_moves.tcl with SETUP_MOVE_RESIZE = 1). Setup repair stays out, as
+# in the partition's fifth round; its unbuffer move would also take the
+# moved buffers out again on their old extraction.
+top-eco-third:
+	export ECO_PRE_REPAIR=$(CURDIR)/flow/tpg_partition/setup_moves.tcl SETUP_MOVE_SLACK=0.2 SETUP_MOVE_RESIZE=1 \
+	  ECO_SETUP_REPAIR=0; \
+	$(call top_eco,$(TOP_ECO_SECOND_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/top_eco2/parasitics,$(TOP_ECO_THIRD_BUILD),all)
 
 top-eco:
 	$(MAKE) -j 1 top-eco-first
 	$(MAKE) -j 1 top-eco-second
+	$(MAKE) -j 1 top-eco-third
 
 # The decoder loop on the partition's synthesized netlist (scripts/synth_loop.tcl)
 .PHONY: partition-synth-loop
@@ -371,11 +389,11 @@ partition-synth-loop:
 # again.
 .PHONY: top-relink
 top-relink:
-	mkdir -p $(TOP_ECO_SECOND_BUILD)/relink
-	cp $(ABSTRACT_BUILD)/tpg_partition.lef $(TOP_ECO_SECOND_BUILD)/relink/partition_views.lef
-	env RELINK_ODB=$(TOP_ECO_SECOND_BUILD)/results/6_final.odb \
-	  RELINK_LEF=$(TOP_ECO_SECOND_BUILD)/relink/partition_views.lef \
-	  RELINK_OUT=$(TOP_ECO_SECOND_BUILD)/results/6_1_fill.odb \
+	mkdir -p $(TOP_ECO_THIRD_BUILD)/relink
+	cp $(ABSTRACT_BUILD)/tpg_partition.lef $(TOP_ECO_THIRD_BUILD)/relink/partition_views.lef
+	env RELINK_ODB=$(TOP_ECO_THIRD_BUILD)/results/6_final.odb \
+	  RELINK_LEF=$(TOP_ECO_THIRD_BUILD)/relink/partition_views.lef \
+	  RELINK_OUT=$(TOP_ECO_THIRD_BUILD)/results/6_1_fill.odb \
 	  openroad -no_init -exit $(CURDIR)/flow/tpg_top/relink_partition.tcl \
-	  > $(TOP_ECO_SECOND_BUILD)/relink/relink.log 2>&1 || { tail -5 $(TOP_ECO_SECOND_BUILD)/relink/relink.log; exit 1; }
-	$(call orfs,tpg_top,$(TOP_ECO_SECOND_BUILD),do-6_report do-gds) ABSTRACT_DIR=$(ABSTRACT_BUILD)
+	  > $(TOP_ECO_THIRD_BUILD)/relink/relink.log 2>&1 || { tail -5 $(TOP_ECO_THIRD_BUILD)/relink/relink.log; exit 1; }
+	$(call orfs,tpg_top,$(TOP_ECO_THIRD_BUILD),do-6_report do-gds) ABSTRACT_DIR=$(ABSTRACT_BUILD)

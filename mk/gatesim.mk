@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 PARTITION_NETLIST ?= build/flow/tpg_partition_eco/results/6_final.v
-TOP_NETLIST ?= build/flow/tpg_top_eco2/results/6_final.v
+TOP_NETLIST ?= build/flow/tpg_top_eco/results/6_final.v
 GATESIM_BUILD ?= build/gatesim
 GATESIM := $(PYTHON) scripts/gatesim/gatesim.py
 

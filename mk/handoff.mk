@@ -10,7 +10,7 @@ HANDOFF_OPENROAD := openroad -no_init -threads 1 -exit
 # views take. HANDOFF_TOP_PARTITION_VIEWS are the partition views that the
 # top's sign-off reads.
 HANDOFF_PARTITION_LAYOUT ?= build/flow/tpg_partition_eco/results
-HANDOFF_TOP_LAYOUT ?= build/flow/tpg_top_eco2/results
+HANDOFF_TOP_LAYOUT ?= build/flow/tpg_top_eco/results
 HANDOFF_PARTITION_SIGNOFF ?= build/signoff/tpg_partition
 HANDOFF_TOP_SIGNOFF ?= build/signoff/tpg_top
 HANDOFF_TOP_PARTITION_VIEWS ?= build/flow/abstract_signoff

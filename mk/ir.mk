@@ -9,7 +9,7 @@ IR_SRAM_LEFS := $(foreach sram,$(IR_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g
 IR_RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 
 # Databases, final by default, as the sign-off reads them
-IR_TOP_ODB ?= build/flow/tpg_top_eco2/results/6_final.odb
+IR_TOP_ODB ?= build/flow/tpg_top_eco/results/6_final.odb
 IR_PARTITION_ODB ?= build/flow/tpg_partition_eco/results/6_final.odb
 
 # Powers: the sign-off's virus runs, or with IR_POWER=estimate the tables
@@ -140,7 +140,7 @@ ir-taps-bad:
 	@echo "ir-taps-bad: the tap check fails the missing tap, the damaged file and the missing analysis, as it must"
 
 # TopMetal2 spacing beside wide lines, on the final GDS of each level
-GDS ?= build/flow/tpg_top_eco2/results/6_final.gds
+GDS ?= build/flow/tpg_top_eco/results/6_final.gds
 TM2_PARTITION_GDS ?= build/flow/tpg_partition_eco/results/6_final.gds
 
 tm2-spacing:

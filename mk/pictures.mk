@@ -9,7 +9,7 @@ PICTURE_KLAYOUT := klayout -zz -r scripts/layout_picture.py
 
 # Databases, final by default
 PICTURE_PARTITION_ODB ?= build/flow/tpg_partition_eco/results/6_final.odb
-PICTURE_TOP_ODB ?= build/flow/tpg_top_eco2/results/6_final.odb
+PICTURE_TOP_ODB ?= build/flow/tpg_top_eco/results/6_final.odb
 PICTURE_ABSTRACT_LEF ?= build/flow/abstract/tpg_partition.lef
 PICTURE_GUIDES ?= build/flow/tpg_partition/results/route.guide
 PICTURE_CLOCK_PORT ?= clk

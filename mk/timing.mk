@@ -90,7 +90,7 @@ flat-timing-bad: $(FLAT_INPUTS)
 # written again when its database changes or another one is named, which
 # the .source file records.
 FLAT_VIEWS := $(FLAT_BUILD)/views
-FLAT_TOP_ODB ?= $(CURDIR)/build/flow/tpg_top_eco2/results/6_final.odb
+FLAT_TOP_ODB ?= $(CURDIR)/build/flow/tpg_top_eco/results/6_final.odb
 FLAT_PARTITION_ODB ?= $(CURDIR)/build/flow/tpg_partition_eco/results/6_final.odb
 
 # $(call flat_view,OUTPUT,DATABASE,VIEW_NETLIST or VIEW_SPEF)

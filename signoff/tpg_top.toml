@@ -7,7 +7,7 @@ design = "design.json"
 # (make partition-abstract-signoff).
 [vars]
 abstract = "build/flow/abstract_signoff"
-layout = "build/flow/tpg_top_eco2/results"
+layout = "build/flow/tpg_top_eco/results"
 partition = "build/flow/tpg_partition_eco/results"
 
 [files]

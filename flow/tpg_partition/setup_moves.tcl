@@ -14,7 +14,9 @@
 # eco.tcl follow.
 #
 # Reads ECO_SPEF_SLOW and SETUP_MOVE_SLACK (ns); SETUP_MOVE_REACH (um, 40
-# by default) is the shortest move that counts.
+# by default) is the shortest move that counts, and SETUP_MOVE_RESIZE = 1
+# sizes each moved buffer for the wire that it then drives (the top's
+# third round, where a nand2_2 drove one buf_2 700 um away).
 
 set block [ord::get_db_block]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
@@ -57,6 +59,19 @@ foreach driver [$block getInsts] {
         # Beside the driver: the legalizer finds the nearest free site.
         $buffer setLocation [expr {$x - [[$buffer getBBox] getDX] / 2}] [lindex [$driver getLocation] 1]
         dict set moved [$buffer getName] [$driver getName]
+        # With SETUP_MOVE_RESIZE = 1 the buffer, which now drives the wire
+        # that the gate drove, takes a drive for its length: buf_4 from
+        # 100 um, buf_8 from 200 um and buf_16 from 400 um (about 0.2 fF an
+        # um, so 80 fF of wire for buf_16). A larger buffer stays.
+        if {[info exists ::env(SETUP_MOVE_RESIZE)] && $::env(SETUP_MOVE_RESIZE) eq "1"} {
+            set microns [ord::dbu_to_microns $distance]
+            set size [expr {$microns >= 400 ? 16 : $microns >= 200 ? 8 : $microns >= 100 ? 4 : 0}]
+            regexp {_(\d+)$} [[$buffer getMaster] getName] -> current
+            if {$size > $current} {
+                $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+                utl::info FLW 933 "setup_moves.tcl: [$buffer getName] sized from sg13g2_buf_$current to sg13g2_buf_$size for its [format %.0f $microns] um"
+            }
+        }
         utl::info FLW 931 "setup_moves.tcl: [$buffer getName] ([[$buffer getMaster] getName]) moved [format %.0f [ord::dbu_to_microns $distance]] um to its driver [$driver getName] ([$master getName]), slack [format %.3f $slack] ns"
     }
 }
