@@ -47,7 +47,6 @@ module apb_bridge (
     logic       ack_s;
     logic       tag_s;
     logic       core_up_s;
-    logic [1:0] view_fill;
     logic       core_down;
     logic       pending;
     logic       access_phase;
@@ -65,18 +64,18 @@ module apb_bridge (
         .q     ({tag_s, ack_s})
     );
 
+    // The core view has no APB reset. Both clocks run during resets, so it
+    // follows the core reset through an APB reset, and an access that starts
+    // right after presetn rises sees the core as it is: refused while the
+    // core is in reset, performed while it is up.
     sync_2ff u_core_sync (
         .clk   (pclk),
-        .rst_n (presetn),
+        .rst_n (1'b1),
         .d     (core_rst_n),
         .q     (core_up_s)
     );
 
-    // The core view counts only once u_core_sync has refilled after our own
-    // reset, which takes three edges if the first sample settles late. Until
-    // then its reset value would refuse an access that starts right after
-    // presetn rises.
-    assign core_down = (view_fill == 2'd3) & ~core_up_s;
+    assign core_down = ~core_up_s;
     assign pending = apb_psel & ~apb_pready;
     assign access_phase = apb_psel & apb_penable & ~apb_pready;
     assign answer = (state == WAIT_ACK) & access_phase & ack_s & (tag_s == req_tag);
@@ -88,11 +87,7 @@ module apb_bridge (
             state <= RESYNC;
             settle <= '0;
             req <= 1'b0;
-            view_fill <= '0;
         end else begin
-            if (view_fill != 2'd3) begin
-                view_fill <= view_fill + 2'd1;
-            end
             case (state)
                 RESYNC: begin
                     if (!core_up_s || ack_s) begin

@@ -49,8 +49,7 @@ module apb_bridge (
     logic       ack_s;
     logic       tag_s;
     logic       core_up_s;
-    logic       core_up_q;
-    logic       core_lost;
+    logic       core_down;
     logic       pending;
     logic       access_phase;
     logic       answer;
@@ -67,14 +66,18 @@ module apb_bridge (
         .q     ({tag_s, ack_s})
     );
 
+    // The core view has no APB reset. Both clocks run during resets, so it
+    // follows the core reset through an APB reset, and an access that starts
+    // right after presetn rises sees the core as it is: refused while the
+    // core is in reset, performed while it is up.
     sync_2ff u_core_sync (
         .clk   (pclk),
-        .rst_n (presetn),
+        .rst_n (1'b1),
         .d     (core_rst_n),
         .q     (core_up_s)
     );
 
-    assign core_lost = core_up_q & ~core_up_s;
+    assign core_down = ~core_up_s;
     assign pending = apb_psel & ~apb_pready;
     assign access_phase = apb_psel & apb_penable & ~apb_pready;
     assign answer = (state == WAIT_ACK) & access_phase & ack_s & (tag_s == req_tag);
@@ -86,9 +89,7 @@ module apb_bridge (
             state <= RESYNC;
             settle <= '0;
             req <= 1'b0;
-            core_up_q <= 1'b0;
         end else begin
-            core_up_q <= core_up_s;
             case (state)
                 RESYNC: begin
                     if (!core_up_s || ack_s) begin
@@ -123,8 +124,10 @@ module apb_bridge (
     end
 
     // Completion
-    // An access under way when the core goes into reset ends with an error.
-    // One that starts during a core reset waits for its end.
+    // An access that is pending while we see the core in reset is refused
+    // with read data 0, whether it was under way when the reset fell or
+    // started during it. One that starts during it never reaches the core.
+    // An answer already on its way back still wins.
     always_ff @(posedge pclk or negedge presetn) begin
         if (!presetn) begin
             abort <= 1'b0;
@@ -138,12 +141,12 @@ module apb_bridge (
                 apb_pslverr <= ack_error;
                 apb_prdata <= ack_error ? 32'd0 : ack_rdata;
                 abort <= 1'b0;
-            end else if (access_phase && abort) begin
+            end else if (access_phase && (abort || core_down)) begin
                 apb_pready <= 1'b1;
                 apb_pslverr <= 1'b1;
                 apb_prdata <= '0;
                 abort <= 1'b0;
-            end else if (core_lost && pending) begin
+            end else if (pending && core_down) begin
                 abort <= 1'b1;
             end
         end
