@@ -310,7 +310,10 @@ partition-eco:
 # chain. repair_design keeps a 50% margin on slew and load, because new
 # nets are timed on estimates until they are routed, and with 20% two loads
 # still came out up to 3% over their limit at sign-off
-# (runs/top_eco_second.rst).
+# (runs/top_eco_second.rst). The rounds time scan_en and test_mode at the
+# tester's 40 ns (eco_flow.sdc), as the sign-off's shift mode does: timed
+# at 7.5 ns under flow.sdc, they made up the worst paths of cb4's first two
+# rounds, and repair then left the top merge's paths alone.
 TOP_ECO_FIRST_BUILD ?= $(FLOW_BUILD)/tpg_top_eco1
 TOP_ECO_SECOND_BUILD ?= $(FLOW_BUILD)/tpg_top_eco2
 TOP_ECO_THIRD_BUILD ?= $(FLOW_BUILD)/tpg_top_eco
@@ -327,7 +330,7 @@ top_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	cp -a $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(3)/ && \
 	cp $(2)/slow_1p08V_125C.spef $(2)/fast_1p32V_m40C.spef $(3)/spef/ && \
 	cp $(ECO_SCRIPT) $(3)/eco.tcl && \
-	env ECO_ODB=$(1) ECO_SDC=$(CURDIR)/constraints/tpg_top/flow.sdc \
+	env ECO_ODB=$(1) ECO_SDC=$(CURDIR)/constraints/tpg_top/eco_flow.sdc \
 	  ECO_SPEF_SLOW=$(3)/spef/slow_1p08V_125C.spef ECO_SPEF_FAST=$(3)/spef/fast_1p32V_m40C.spef \
 	  ECO_LIBS_SLOW="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_slow_1p08V_125C.lib $(TOP_ECO_VIEWS)/tpg_partition_slow.lib" \
 	  ECO_LIBS_FAST="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_fast_1p32V_m55C.lib $(TOP_ECO_VIEWS)/tpg_partition_fast.lib" \
