@@ -700,6 +700,24 @@ module tpg_tb;
         presetn = 1'b1;
     endtask
 
+    // Both resets fall together and presetn rises first. rst_n follows
+    // core_delay after the first pclk edge behind presetn.
+    task automatic pulse_reset_apart(real length, real core_delay);
+        reset_time = $realtime;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        u_source0.stop();
+        u_source1.stop();
+        u_source2.stop();
+        u_source3.stop();
+        u_checker.expect_nothing();
+        #(length);
+        presetn = 1'b1;
+        @(posedge pclk);
+        #(core_delay);
+        rst_n = 1'b1;
+    endtask
+
     // Both resets at power-on, released at a random point of the clk cycle
     task automatic power_on_reset();
         #0.2;
@@ -2561,16 +2579,25 @@ module tpg_tb;
     // core_reset_access
     // An APB access whose setup phase starts at each pclk edge inside a core
     // reset of 80 ns and of 200 ns must be refused with read data 0 and
-    // change nothing. An access that starts at the first pclk edge after
-    // presetn rises, with the core up, must complete normally.
+    // change nothing. So must one that starts at the first pclk edge after
+    // presetn rises while rst_n is still low. An access at that edge after
+    // presetn alone, with the core up, must complete normally.
     localparam logic [31:0] THRESHOLD_IN_RESET = 32'h5C69;
+    localparam logic [31:0] GAP_IN_RESET = 32'h9;
 
     task automatic test_core_reset_access();
         logic [31:0] rdata;
+        logic [31:0] wdata;
+        logic [31:0] reset_value;
+        logic [11:0] addr;
         bit error;
         bit lost;
         real lengths [2] = '{CORE_RESET_LENGTH, 200.0};
+        real length;
+        real shift;
+        real core_delay;
         int unsigned accesses;
+        int unsigned accesses_apart;
         string what;
 
         accesses = 0;
@@ -2605,6 +2632,58 @@ module tpg_tb;
             end
         end
 
+        // Both resets, presetn released first
+        accesses_apart = 0;
+        for (int write = 1; write >= 0; write--) begin
+            for (int target = 0; target < 2; target++) begin
+                addr = target == 0 ? ADDR_THRESHOLD : ADDR_GAP;
+                wdata = target == 0 ? THRESHOLD_IN_RESET : GAP_IN_RESET;
+                reset_value = target == 0 ? 32'd64 : 32'd2;
+                current_step = $sformatf("APB %s of %s at the first pclk edge after presetn, rst_n low",
+                                         choose(write == 1, "write", "read"), choose(target == 0, "THRESHOLD", "GAP"));
+
+                // rst_n rises in each half of the three pclk cycles after the setup edge
+                for (int slot = 0; slot < 6; slot++) begin
+                    length = 80.0 + $urandom_range(60000) / 1000.0;
+                    core_delay = slot * PCLK_PERIOD / 2.0 + $urandom_range(9900, 100) / 1000.0;
+
+                    // presetn must rise clear of a pclk edge, or the access
+                    // and rst_n may count from different edges
+                    @(posedge pclk);
+                    shift = $urandom_range(19000, 1000) / 1000.0 - length;
+                    while (shift < 0.0) begin
+                        shift += PCLK_PERIOD;
+                    end
+                    #(shift);
+
+                    fork
+                        pulse_reset_apart(length, core_delay);
+                        // Wait out the reset by time. Verilator 5.046 misses
+                        // falls of presetn, in the design as well, when a
+                        // branch of this fork waits on its posedge.
+                        begin
+                            #(length + 0.01);
+                            apb_access(write == 1, addr, wdata, rdata, error, lost);
+                        end
+                    join
+                    what = $sformatf("length %0.3f ns, rst_n %0.3f ns after the setup edge", length,
+                                     core_reset_rise - apb_setup_time);
+                    accesses_apart++;
+                    if (apb_setup_time >= reset_time + length + PCLK_PERIOD) begin
+                        fail($sformatf("%s: the access did not start at the first pclk edge after presetn rose", what));
+                    end
+                    if (lost || !error || rdata != 32'b0) begin
+                        fail($sformatf("%s: apb_pslverr %b, data %08h, %s", what, error, rdata,
+                                       choose(lost, "lost", "not lost")));
+                    end
+                    if ($realtime < core_reset_rise + CORE_SETTLE_TIME) begin
+                        #(core_reset_rise + CORE_SETTLE_TIME - $realtime);
+                    end
+                    reg_expect(addr, reset_value, what);
+                end
+            end
+        end
+
         // First access after presetn alone, with the core up
         for (int k = 0; k < 8; k++) begin
             current_step = "APB access at the first pclk edge after presetn rose";
@@ -2623,7 +2702,8 @@ module tpg_tb;
             end
             reg_expect(ADDR_THRESHOLD, k % 2 == 0 ? 32'h0200 + k : 32'h0100 + k, what);
         end
-        finish_run($sformatf("%0d accesses inside a core reset, 8 after presetn", accesses));
+        finish_run($sformatf("%0d accesses inside a core reset, %0d after presetn with rst_n low, 8 after presetn alone",
+                             accesses, accesses_apart));
     endtask
 
     // Source statistics by input number
