@@ -85,7 +85,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/pre_global_route.tcl
 # TopMetal1 strap's via stacks, and Metal3 at 0.2 left it after repair.
 export METAL3_ADJUSTMENT = 0.15
 export UPPER_ADJUSTMENT = 0.02
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# On the mended APB bridge's top (cb6) the first global route needed 49 of
+# 50 congestion iterations, and the route after repair before detailed
+# routing ended with 11 tracks over in the merge's corner of the spine
+# (GRT-0116), so the router gets 100.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 # Repair after global route is left to the clock tree's repair and the
 # routed database, because the incremental reroute after repair_design did
 # not end within 20 minutes here.
