@@ -510,8 +510,10 @@ notes is release 1.0's, from ``cb3``.
        partition has rewound
    * - ``s_axis_tready`` of a partition
      - falls inside accepted packets while a lane waits for room
-     - falls only in front of a header; at the top's pins the input port's
-       register slices may take the first word or two of the packet first
+     - falls in front of a header, and inside a packet only for the two
+       short stalls that the specification, Intake, gives; at the top's pins
+       the input port's register slices may take up to four words of the
+       packet first
    * - A stop while the output is held
      - a packet that its source offers whole may be abandoned after 1,024
        cycles

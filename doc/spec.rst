@@ -38,8 +38,10 @@ The intake accepts a header only when the target lane can take the whole
 packet: its packet buffer has 64 free words beyond every packet of that lane
 already taken, and its descriptor queue has room. Otherwise
 ``s_axis_tready`` is low in front of the header, so a packet whose header was
-taken never stalls in the middle. The intake sees ``tlast`` on the pins and
-so knows when the next word is a header. While both lanes can take a packet,
+taken stalls in the middle only for one cycle when it directly follows a
+packet of one to three words, and when it is a rewind's fourth packet
+(below). The intake sees ``tlast`` on the pins and so knows when the next
+word is a header. While both lanes can take a packet,
 it takes that header at once. Otherwise it holds ``s_axis_tready`` low for
 two cycles, reads the lane of the header that waits on the pins (the source
 must hold it there), and takes it once that lane can. A packet costs its
@@ -47,10 +49,10 @@ length plus one cycle, so back-to-back packets at one word per cycle meet one
 low cycle in front of each header. When the target lane's packet buffer and
 descriptor queue are empty, the intake takes a packet at one word per cycle,
 so ``s_axis_tready`` stays high for a whole packet that meets an idle block.
-At the top, the input port's two register slices take the first word or two
-of a packet before the partition's refusal of its header reaches the pins. The header itself is not
-stored. Payload words are written to consecutive
-buffer addresses, wrapping at 256. At ``tlast`` the intake pushes a descriptor
+At the top, the input port's two register slices take up to four words of a
+packet before the partition's refusal of its header reaches the pins. The
+header itself is not stored. Payload words are written to consecutive buffer
+addresses, wrapping at 256. At ``tlast`` the intake pushes a descriptor
 (slot, detector channel, window, start address, word count) to the lane.
 
 After each reset, and after each rising edge of ``run``, the intake drops
@@ -114,8 +116,9 @@ before the rewind is decoded and passed on ahead of the restart, and every
 packet after it behind. The fourth packet then follows in its own lane as an
 ordinary descriptor. It may still be dropped as ``SHORT``, cut or abandoned,
 because the restart does not depend on it. A restart mark is never dropped
-or merged with another mark. The intake holds the fourth header until both
-lanes can take the restart mark.
+or merged with another mark. The intake holds a rewind's fourth packet,
+with up to five of its words taken, until both lanes can take the restart
+mark.
 
 A forward resynchronization sends no restart.
 Note that a front end that restarts its count lands ahead of Wc about half
@@ -642,9 +645,15 @@ them. The synthesized partition holds about 0.99 mm2 of cells once scan
 flops replace plain ones and placement has repaired it, so it needs
 (0.38 + 0.99) / 0.53 = 2.58 mm2, and 2.58 mm2 / 1,700 um = 1,520 um. We give
 it 1,580 um, which places it at 51.4% (run ``p5``). The clock tree, hold
-buffers and antenna diodes bring the final layout to 55.09% (1,085,704 um2
-of cells and 378,894 um2 of macros over a core of 2,658,372 um2, sign-off
-``sp13``), within the target of 53% +- 3%.
+buffers and antenna diodes brought release 1.0's layout to 55.09% (sign-off
+``sp13``), within the target of 53% +- 3%. The rewind and the mends of the
+current RTL add about 4% of cells, and its final layout stands at 56.78%
+(1,130,478 um2 of cells and 378,894 um2 of macros over a core of
+2,658,372 um2, sign-off ``sp15``), over the target's upper bound of 56%
+(``make floorplan-final`` fails). The outline was not enlarged for it: at
+the architecture's ceiling of 1,670 um for the partition's height the same
+cells would stand at about 53.7%, but that means a new floorplan of both
+levels.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -853,13 +862,12 @@ the clock slew limit of 150 ps at the typical corner: ``sg13g2_slgcp_1``,
 the library's only clock gate, drives four registers at about 0.10 ns and
 eight at 0.16 ns. The final partition was built with the bound of 4 at the
 tree, so its third ECO round found no leaf to split (``clock_split.tcl``,
-0 of 2,527 gates). The fourth round (``slew_fixes.tcl``) split the one leaf
-whose four clock pins the timer put over 145 ps on the sign-off's
-extraction of the third round (``slew_list.tcl``), and cloned one leaf
-buffer that the new gate took over the fanout limit of 8. The final
-partition has 2,528 leaf gates and a worst clock slew of 135.0 ps at the
-typical corner (``sp13``, ``runs/partition_clock_gates.rst``,
-``runs/clean_build2.rst``).
+0 of 2,630 gates). The fourth round (``slew_list.tcl``, ``slew_fixes.tcl``)
+found no clock pin over 145 ps on the sign-off's extraction of the third
+round, and put a buffer beside each of the 5 state-macro inputs that were
+over their slew limit at the slow corner. The final partition has 2,630
+leaf gates and a worst clock slew of 141.3 ps at the typical corner
+(``sp15``, ``runs/clean_build4.rst``, ``runs/build_cb5.rst``).
 
 The paths from the code-limit registers into the lanes' decoders are timed
 over two cycles. A configuration write is refused unless the partition is
