@@ -83,8 +83,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/pre_global_route.tcl
 # clock gates, Metal3 at 0.25 and the rest at 0.05 left one Metal5 track
 # over among the merge's registers in the spine's north half, beside a
 # TopMetal1 strap's via stacks, and Metal3 at 0.2 left it after repair.
-export METAL3_ADJUSTMENT = 0.15
-export UPPER_ADJUSTMENT = 0.02
+# On the mended APB bridge's top (cb6) the same settings left one track
+# over at a few gcells of the spine's centre and at the east edge's APB
+# pins in the routes ahead of detailed routing, with Metal3 at 37% and
+# Metal4 and up below 20% in all, so the global router now sees 0.10 and 0.
+export METAL3_ADJUSTMENT = 0.10
+export UPPER_ADJUSTMENT = 0
 # On the mended APB bridge's top (cb6) the first global route needed 49 of
 # 50 congestion iterations, and the route after repair before detailed
 # routing ended with 11 tracks over in the merge's corner of the spine

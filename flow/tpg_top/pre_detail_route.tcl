@@ -20,9 +20,11 @@ source $::env(COMMON_FLOW)/layer_adjustments.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Both routes accept what overflow their congestion iterations leave (on
-# cb6's top 11 tracks with 50 iterations, 2 with 100, where the flow's own
-# route had converged).
+# The first route only gives repair its parasitics, so it accepts what
+# overflow its congestion iterations leave (on cb6's top 11 tracks with 50
+# iterations, 2 with 100, where the flow's own route had converged). The
+# second one must converge, since detailed routing takes its guides only
+# from a route without overflow.
 utl::info FLW 950 "pre_detail_route.tcl: global route, then repair on its parasitics"
 global_route -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
@@ -34,7 +36,7 @@ repair_timing_helper -hold
 detailed_placement
 check_placement
 
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS)
 if {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)] && $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ne ""} {
     repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
