@@ -108,18 +108,17 @@ OWN_CHECKS := floorplan-final scan-shift-partition scan-shift-top bist-gate bist
 	ir-flat ir-flat-125 ir-taps ir-maps tm2-spacing fourstate
 
 .PHONY: signoff signoff-partition signoff-top own-checks
-# The partition's sign-off runs beside the top's layout, once the top's
-# floorplan has given the supply sources of both levels. The hand-off views
-# come before the own checks, so that a failing check still leaves them.
-# The own checks run three at a time, the IR maps last, since they draw the
+# The top's flow to detailed routing runs beside the partition's ECO
+# rounds, on the partition's clock-tree views (flow/flow.mk), and the
+# partition's sign-off beside the top's rounds, once the top's floorplan
+# has given the supply sources of both levels. The hand-off views come
+# before the own checks, so that a failing check still leaves them. The
+# own checks run three at a time, the IR maps last, since they draw the
 # flat analysis's results; every check runs even when one fails.
 signoff:
 	$(MAKE) partition-final
-	$(MAKE) partition-routed-parasitics
-	$(MAKE) partition-eco
-	$(MAKE) partition-abstract
-	$(MAKE) partition-abstract-signoff
-	$(MAKE) top-floorplan
+	$(MAKE) partition-abstract-cts
+	$(MAKE) -j 2 partition-layout top-final
 	$(MAKE) power-sources
 	$(MAKE) -j 2 signoff-partition top-layout
 	$(MAKE) signoff-top
@@ -127,7 +126,13 @@ signoff:
 	status=0; $(MAKE) -k -j 3 $(filter-out ir-maps,$(OWN_CHECKS)) || status=$$?; \
 	  $(MAKE) ir-maps || status=1; exit $$status
 
-.PHONY: top-layout
+.PHONY: partition-layout top-layout
+partition-layout:
+	$(MAKE) -j 1 partition-routed-parasitics
+	$(MAKE) -j 1 partition-eco
+	$(MAKE) -j 1 partition-abstract
+	$(MAKE) -j 1 partition-abstract-signoff
+
 top-layout:
 	$(MAKE) -j 1 top-final
 	$(MAKE) -j 1 top-routed-parasitics

@@ -88,9 +88,22 @@ partition-abstract-cts:
 	done
 
 # Top
-# TOP_ABSTRACT picks the partition views: the routed ones by default.
-TOP_ABSTRACT ?= $(ABSTRACT_BUILD)
-top_orfs = $(call orfs,tpg_top,$(TOP_BUILD),$(1)) ABSTRACT_DIR=$(TOP_ABSTRACT)
+# The top's flow, synthesis to detailed routing, runs on the partition's
+# views with its clock tree (abstract_cts), beside the partition's ECO
+# rounds, so that a build from a clean checkout fits in a working day. The
+# LEF is the same file as the routed one's (the die is blocked on every
+# layer). The top's timing rounds, its relink and its sign-off then use the
+# final partition's views. TOP_ABSTRACT picks other views, and TOP_CORES
+# pins the top flow's threads, which share the machine with the rounds.
+# The top's GDS at this stage merges the partition flow's own GDS; the
+# rounds write it again with the final one.
+TOP_ABSTRACT ?= $(ABSTRACT_CTS_BUILD)
+TOP_CORES ?= 6
+top_orfs = $(MAKE) -j 1 -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(TOP_CORES) \
+	DESIGN_CONFIG=$(CURDIR)/flow/tpg_top/config.mk WORK_HOME=$(TOP_BUILD) \
+	RESULTS_DIR=$(TOP_BUILD)/results LOG_DIR=$(TOP_BUILD)/logs REPORTS_DIR=$(TOP_BUILD)/reports \
+	OBJECTS_DIR=$(TOP_BUILD)/objects $(FLOW_SETTINGS) $(1) ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	PARTITION_GDS=$(PARTITION_BUILD)/results/6_final.gds
 
 .PHONY: top-cts top-grt top-final
 top-synth:
