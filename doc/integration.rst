@@ -483,9 +483,11 @@ The current RTL
 The RTL at this commit adds the rewind of the specification's Intake and
 Restarts sections and mends five functional faults. Its ports, pins and
 outline are those of release 1.0, so the chip's wiring and floorplan do not
-change. What a neighbour sees changes in the places below. Its layouts are
-not finished yet (the README), so every layout figure and view in these
-notes is release 1.0's, from ``cb3``.
+change. What a neighbour sees changes in the places below. Both levels are
+laid out (build ``cb7``): the partition is signed off (``sp17``), and the
+top passes its sign-off but setup at the slow corner (``st14``, the
+README). The layout figures and views elsewhere in these notes are
+release 1.0's, from ``cb3``; ``make handoff`` writes this RTL's.
 
 .. list-table::
    :header-rows: 1

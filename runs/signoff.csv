@@ -1,22 +1,22 @@
 name,figure,value
-tpg_partition,bench_cycles,25926
-tpg_partition,bench_samples_per_cycle,7.87
-tpg_partition,bench_virus_end_ns,194449
-tpg_partition,bench_virus_start_ns,27152
-tpg_partition,cell_area_um2,1.0857e+06
+tpg_partition,bench_cycles,25918
+tpg_partition,bench_samples_per_cycle,7.86
+tpg_partition,bench_virus_end_ns,194389
+tpg_partition,bench_virus_start_ns,27132
+tpg_partition,cell_area_um2,1.13048e+06
 tpg_partition,core_area_um2,2.65837e+06
 tpg_partition,die_area_um2,2.686e+06
-tpg_partition,excepted_endpoints,492
-tpg_partition,exceptions,9
-tpg_partition,hold_slack_ns,0.052232
+tpg_partition,excepted_endpoints,478
+tpg_partition,exceptions,8
+tpg_partition,hold_slack_ns,0.060426
 tpg_partition,max_delays_ns,7.5
 tpg_partition,multicycles,3
 tpg_partition,period_ns,7.5
-tpg_partition,power_mw,69.9042
-tpg_partition,setup_slack_ns,0.006487
-tpg_partition,synth_cells,83828
-tpg_partition,timed_endpoints,38085
-tpg_partition,wire_length_um,3.72627e+06
+tpg_partition,power_mw,84.377
+tpg_partition,setup_slack_ns,0.043339
+tpg_partition,synth_cells,84738
+tpg_partition,timed_endpoints,47786
+tpg_partition,wire_length_um,3.81874e+06
 tpg_partition_resync,bench_cycles,25883
 tpg_partition_resync,bench_samples_per_cycle,7.87
 tpg_partition_resync,bench_virus_end_ns,194126
@@ -35,23 +35,23 @@ tpg_partition_resync,setup_slack_ns,-0.151767
 tpg_partition_resync,synth_cells,83750
 tpg_partition_resync,timed_endpoints,47499
 tpg_partition_resync,wire_length_um,3.94573e+06
-tpg_top,bench_cycles,25926
-tpg_top,bench_samples_per_cycle,7.87
-tpg_top,bench_virus_end_ns,194449
-tpg_top,bench_virus_start_ns,27152
-tpg_top,cell_area_um2,481963
+tpg_top,bench_cycles,25918
+tpg_top,bench_samples_per_cycle,7.86
+tpg_top,bench_virus_end_ns,194389
+tpg_top,bench_virus_start_ns,27132
+tpg_top,cell_area_um2,517601
 tpg_top,core_area_um2,1.24328e+07
 tpg_top,die_area_um2,1.2496e+07
-tpg_top,excepted_endpoints,322
-tpg_top,exceptions,16
-tpg_top,hold_slack_ns,0.056626
-tpg_top,max_delays_ns,7.5
+tpg_top,excepted_endpoints,12640
+tpg_top,exceptions,17
+tpg_top,hold_slack_ns,0.027291
+tpg_top,max_delays_ns,47.5
 tpg_top,period_ns,7.5
-tpg_top,power_mw,331.711
-tpg_top,setup_slack_ns,0.198389
-tpg_top,synth_cells,20060
-tpg_top,timed_endpoints,20364
-tpg_top,wire_length_um,2.10619e+06
+tpg_top,power_mw,392.101
+tpg_top,setup_slack_ns,-0.115274
+tpg_top,synth_cells,22566
+tpg_top,timed_endpoints,25176
+tpg_top,wire_length_um,2.13032e+06
 tpg_top_resync,bench_cycles,25883
 tpg_top_resync,bench_samples_per_cycle,7.87
 tpg_top_resync,bench_virus_end_ns,194126
