@@ -160,6 +160,7 @@ Own checks on cb7's final layouts
    * - ``make tm2-spacing`` (``tm2r5``), ``make fourstate`` (``fs6``)
      - PASS: 0 breaches among 137 TopMetal2 shapes; FOURSTATE PASS
 
-``make ir-taps`` and ``make ir-maps`` were still running when the session
-had to hand in, so they have no result from ``cb7``, and the IR maps in
-``doc/images/`` are not of ``cb7``.
+``make ir-taps`` passed after them (each rail's five taps give its
+326.75 mA, +0.00%), and ``make ir-maps`` ran to its end, but its pictures
+were not copied into the repository, so the IR maps in ``doc/images/`` are
+not of ``cb7``.

@@ -79,9 +79,7 @@ Open:
   -0.014 ns, which is also flat timing's one miss (`f14`). The next fix, a
   scripted round that sizes that buffer on the routed database, has not
   been run (`runs/build_cb7.rst`).
-* `make ir-taps` and `make ir-maps` have no result on `cb7`'s layouts: they
-  were still running at hand-in. The IR maps in `doc/images/` are of an
-  earlier layout.
+* The IR maps in `doc/images/` are of an earlier layout: `make ir-maps` ran on `cb7`'s layouts, but its pictures were not copied in. `make ir-taps` passes there (`ir9`).
 * The partition's utilization is 56.8%, over the target of 53% +- 3%
   (`make floorplan-final` fails). A taller outline within the
   architecture's ceiling would give about 53.7%, but needs a new floorplan
