@@ -138,6 +138,7 @@ top-layout:
 	$(MAKE) -j 1 top-routed-parasitics
 	$(MAKE) -j 1 top-eco
 	$(MAKE) -j 1 top-relink
+	$(MAKE) -j 1 top-eco-fourth
 
 # A full build moves the main figures, so both sign-offs renew
 # runs/signoff.csv (--record), which is then committed with the run.

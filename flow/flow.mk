@@ -21,7 +21,7 @@ openroad = env $(2) openroad -no_init -exit $(CURDIR)/$(1)
 
 PARTITION_BUILD ?= $(FLOW_BUILD)/tpg_partition
 TOP_BUILD ?= $(FLOW_BUILD)/tpg_top
-# The final top is the third timing ECO round's result (top-eco).
+# The final top is the fourth timing ECO round's result (top-eco-fourth).
 TOP_FINAL ?= $(FLOW_BUILD)/tpg_top_eco/results
 ABSTRACT_BUILD ?= $(FLOW_BUILD)/abstract
 
@@ -313,9 +313,10 @@ partition-eco:
 	$(MAKE) -j 1 partition-eco-fourth
 	$(MAKE) -j 1 partition-eco-fifth
 
-# Timing ECO of the routed top, in three rounds, each against the
-# sign-off's extraction of the database before it, with the partition's views as in
-# the top's sign-off. Each round routes the whole top again but the clock
+# Timing ECO of the routed top, in four rounds, each against the
+# sign-off's extraction of the database before it. The first three time the
+# partition on its views from the flow's extraction (abstract), the fourth on
+# those that the top's sign-off reads (abstract_signoff). Each round routes the whole top again but the clock
 # nets (ECO_REROUTE=all), since the top's incremental reroute did not end,
 # and then routes the trunk, branch and balance-chain nets anew. eco.tcl
 # first takes out single-load rebuffer cells, and setup repair then keeps
@@ -329,7 +330,8 @@ partition-eco:
 # rounds, and repair then left the top merge's paths alone.
 TOP_ECO_FIRST_BUILD ?= $(FLOW_BUILD)/tpg_top_eco1
 TOP_ECO_SECOND_BUILD ?= $(FLOW_BUILD)/tpg_top_eco2
-TOP_ECO_THIRD_BUILD ?= $(FLOW_BUILD)/tpg_top_eco
+TOP_ECO_THIRD_BUILD ?= $(FLOW_BUILD)/tpg_top_eco3
+TOP_ECO_FOURTH_BUILD ?= $(FLOW_BUILD)/tpg_top_eco
 TOP_ECO_VIEWS ?= $(ABSTRACT_BUILD)
 TOP_FIFO_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
@@ -337,26 +339,28 @@ TOP_ROUTING = FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl COMMON_FLOW=$(CU
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 METAL3_ADJUSTMENT=0.10 UPPER_ADJUSTMENT=0 \
 	CLOCK_ROUTING_LAYERS=Metal4-TopMetal1
 TOP_ECO_SETTINGS := ECO_REMOVE_CHAINS=1 ECO_DESIGN_MARGIN=50 ECO_SEQUENCE=unbuffer,sizeup,swap,clone,split
-# $(call top_eco,FROM_ODB,SPEF_FOLDER,BUILD,REROUTE), then the clock nets
-# routed again (flow/tpg_top/clock_reroute.tcl)
+# $(call top_eco,FROM_ODB,SPEF_FOLDER,BUILD,REROUTE,VIEWS,SETTINGS), then
+# the clock nets routed again (flow/tpg_top/clock_reroute.tcl). VIEWS names
+# the partition's views, TOP_ECO_VIEWS when empty, and SETTINGS replaces
+# some of TOP_ECO_SETTINGS.
 top_eco = rm -rf $(3) && mkdir -p $(3)/spef && \
 	cp -a $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(3)/ && \
 	cp $(2)/slow_1p08V_125C.spef $(2)/fast_1p32V_m40C.spef $(3)/spef/ && \
 	cp $(ECO_SCRIPT) $(3)/eco.tcl && \
 	env ECO_ODB=$(1) ECO_SDC=$(CURDIR)/constraints/tpg_top/eco_flow.sdc \
 	  ECO_SPEF_SLOW=$(3)/spef/slow_1p08V_125C.spef ECO_SPEF_FAST=$(3)/spef/fast_1p32V_m40C.spef \
-	  ECO_LIBS_SLOW="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_slow_1p08V_125C.lib $(TOP_ECO_VIEWS)/tpg_partition_slow.lib" \
-	  ECO_LIBS_FAST="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_fast_1p32V_m55C.lib $(TOP_ECO_VIEWS)/tpg_partition_fast.lib" \
+	  ECO_LIBS_SLOW="$(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_slow_1p08V_125C.lib $(or $(5),$(TOP_ECO_VIEWS))/tpg_partition_slow.lib" \
+	  ECO_LIBS_FAST="$(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(TOP_FIFO_SRAM)_fast_1p32V_m55C.lib $(or $(5),$(TOP_ECO_VIEWS))/tpg_partition_fast.lib" \
 	  ECO_THREADS=$(FLOW_CORES) ECO_OUT=$(3)/results/6_1_fill.odb DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_BEFORE_FILL= ECO_SETUP_MARGIN=0.2 ECO_REROUTE=$(4) \
-	  $(TOP_ECO_SETTINGS) $(TOP_ROUTING) openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
+	  $(TOP_ECO_SETTINGS) $(6) $(TOP_ROUTING) openroad -no_init -exit $(3)/eco.tcl > $(3)/eco.log 2>&1 && \
 	mv $(3)/results/6_1_fill.odb $(3)/results/6_1_fill.eco.odb && \
 	env CLOCK_ODB=$(3)/results/6_1_fill.eco.odb CLOCK_OUT=$(3)/results/6_1_fill.odb CLOCK_THREADS=$(FLOW_CORES) \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(TOP_ROUTING) \
 	  openroad -no_init -exit $(CURDIR)/flow/tpg_top/clock_reroute.tcl > $(3)/clock_reroute.log 2>&1 && \
-	$(call orfs,tpg_top,$(3),do-6_report do-gds) ABSTRACT_DIR=$(TOP_ECO_VIEWS)
+	$(call orfs,tpg_top,$(3),do-6_report do-gds) ABSTRACT_DIR=$(or $(5),$(TOP_ECO_VIEWS))
 
-.PHONY: top-routed-parasitics top-eco top-eco-first top-eco-second top-eco-third
+.PHONY: top-routed-parasitics top-eco top-eco-first top-eco-second top-eco-third top-eco-fourth
 top-routed-parasitics:
 	rm -rf build/signoff/top_routed
 	$(SIGNOFF) run signoff/tpg_top.toml -D abstract=$(TOP_ECO_VIEWS) -D layout=$(TOP_BUILD)/results \
@@ -387,6 +391,20 @@ top-eco-third:
 	  ECO_SETUP_REPAIR=0; \
 	$(call top_eco,$(TOP_ECO_SECOND_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/top_eco2/parasitics,$(TOP_ECO_THIRD_BUILD),all)
 
+# The fourth round starts from the third's result on the final partition
+# LEF (top-relink) and repairs setup by sizing and pin swaps only, on the
+# partition's views from the sign-off's extraction. The flow's views ask
+# 2.80 ns of setup at a partition's rst_n and the sign-off's 3.03 ns, so the
+# third round read slack where the sign-off found the reset synchronizer's
+# paths to the four rst_n pins 0.075 to 0.115 ns short (build cb7, sign-off
+# st14). The round keeps its rebuffer cells, the third round's moved
+# buffers among them.
+top-eco-fourth:
+	rm -rf build/signoff/top_eco3
+	$(SIGNOFF) run signoff/tpg_top.toml -D abstract=$(TOP_ECO_VIEWS) -D layout=$(TOP_ECO_THIRD_BUILD)/results \
+	  --only parasitics --out build/signoff/top_eco3
+	$(call top_eco,$(TOP_ECO_THIRD_BUILD)/results/6_final.odb,$(CURDIR)/build/signoff/top_eco3/parasitics,$(TOP_ECO_FOURTH_BUILD),all,$(ABSTRACT_SIGNOFF_BUILD),ECO_REMOVE_CHAINS=0 ECO_SEQUENCE=sizeup$(comma)swap)
+
 top-eco:
 	$(MAKE) -j 1 top-eco-first
 	$(MAKE) -j 1 top-eco-second
@@ -401,8 +419,8 @@ partition-synth-loop:
 # The routed top's partition instances on the partition's final LEF
 # (relink_partition.tcl), whose supply pins the partition's ECO rounds
 # widen after the top has been placed on its earlier views; then ORFS
-# writes the final database and the GDS, with the final partition GDS,
-# again.
+# writes the third round's database and GDS, with the final partition GDS,
+# again, for the fourth round to start from.
 .PHONY: top-relink
 top-relink:
 	mkdir -p $(TOP_ECO_THIRD_BUILD)/relink
