@@ -463,15 +463,14 @@ netlists of both levels (``make bist-gate`` from commit 7d744bc).
 Known limits
 ------------
 
-The partition's utilization on the final layout, the last item that
-``signoff/pending`` listed, is 55.09% in ``sp13`` (55.1% in
-``make floorplan-final`` on ``e17``), within the target of 53% +- 3%.
+The partition's utilization on the current layout is 56.8%
+(``make floorplan-final``, run ``fpf10``), over the target of 53% +- 3%,
+and stands in ``signoff/pending``. Release 1.0's was 55.1%.
 
-Setup passes at every corner at both levels (+0.006 ns at slow in
-``sp13``, +0.198 ns in ``st11``, +0.006 ns flat in ``f8``), and so does
-hold, by +0.052 ns in ``sp13``, +0.057 ns in ``st11`` and +0.052 ns flat at
-the fast corner in ``f8``. The clean build went through in one piece,
-without a stop and with nothing done by hand (``runs/clean_build2.rst``).
+Setup passes at every corner at both levels (+0.043 ns at slow in
+``sp17``, +0.014 ns in ``st15``, +0.014 ns flat in ``f15``), and so does
+hold, by +0.060 ns in ``sp17``, +0.058 ns in ``st15`` and +0.043 ns flat at
+the fast corner in ``f15``.
 The kit's whole DRC deck, its extra rules included, found nothing on the
 released GDS of either level (runs ``fd1`` and ``fd2``). The activity SAIF
 comes from a simulation without cell delays, so it leaves glitches out, as
@@ -484,10 +483,9 @@ The RTL at this commit adds the rewind of the specification's Intake and
 Restarts sections and mends five functional faults. Its ports, pins and
 outline are those of release 1.0, so the chip's wiring and floorplan do not
 change. What a neighbour sees changes in the places below. Both levels are
-laid out (build ``cb7``): the partition is signed off (``sp17``), and the
-top passes its sign-off but setup at the slow corner (``st14``, the
-README). The layout figures and views elsewhere in these notes are
-release 1.0's, from ``cb3``; ``make handoff`` writes this RTL's.
+laid out (build ``cb7``) and pass their sign-off (``sp17``, ``st15``). The
+layout figures and views elsewhere in these notes are release 1.0's, from
+``cb3``; ``make handoff`` writes this RTL's.
 
 .. list-table::
    :header-rows: 1

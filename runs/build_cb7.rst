@@ -127,12 +127,17 @@ of flat timing too). The worst::
 The partition's view asks 3.03 ns of setup at ``rst_n``, and the core reset
 synchronizer is clocked from the top's tap 0.95 ns after ``u_part0``'s
 branch. ``place11653``, a ``buf_2`` driving 177 fF, takes 0.54 ns and
-hands a 0.57 ns slew to the next buffer; a ``buf_8`` there is the
-next fix, as a scripted round on the routed database. It was not run: the
-session ended first.
+hands a 0.57 ns slew to the next buffer.
 
-Own checks on cb7's final layouts
----------------------------------
+The top's three rounds had not seen these misses, because they time the
+partition on the views from the flow's extraction (``abstract``), which ask
+2.80 ns of setup at ``rst_n``, where the sign-off's views
+(``abstract_signoff``, from the sign-off's maximum-RC extraction) ask
+3.03 ns. The third round therefore read about +0.11 ns on the paths that
+``st14`` found 0.115 ns short.
+
+Own checks on the third round's layout
+--------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +166,128 @@ Own checks on cb7's final layouts
      - PASS: 0 breaches among 137 TopMetal2 shapes; FOURSTATE PASS
 
 ``make ir-taps`` passed after them (each rail's five taps give its
-326.75 mA, +0.00%), and ``make ir-maps`` ran to its end, but its pictures
-were not copied into the repository, so the IR maps in ``doc/images/`` are
-not of ``cb7``.
+326.75 mA, +0.00%), and ``make ir-maps`` ran to its end. Its pictures were
+not copied into the repository.
+
+The fourth top round (``t15d``)
+-------------------------------
+
+A fourth round was added to the recipe (c381554, ``make top-eco-fourth``).
+It starts from the relinked third round, whose folder is now
+``tpg_top_eco3``, and times the partition on the sign-off's views. Setup
+repair keeps to sizing and pin swaps and keeps every rebuffer cell, so the
+third round's moved buffers stay where they are. In its own view the round
+started at exactly the sign-off's figure::
+
+   Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   | ... |  Worst
+          | Buffers |  Gates  | Buffers  |  Gates | Swaps |          |          | ... | St/EnPt
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.115 | ... | u_part0/rst_n
+    final |       0 |       8 |        0 |      0 |     2 |    +0.0% |    0.130 | ... | u_part1/rst_n
+   [INFO RSZ-0051] Resized 8 instances: 8 up, 0 up match, 0 down, 0 VT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Before
+     - After
+   * - ``place11653`` (the ``rst_n`` tree's weak buffer)
+     - ``buf_2``
+     - ``buf_4``
+   * - ``place11955``
+     - ``buf_2``
+     - ``buf_4``
+   * - ``place11439``
+     - ``buf_4``
+     - ``buf_16``
+   * - ``place11588``, ``wire14900``
+     - ``buf_8``
+     - ``buf_16``
+   * - ``eco_sram_buffer_22114581``, ``eco_sram_buffer_46614826``
+     - ``buf_4``
+     - ``buf_8``
+
+Load repair then added two buffers (``wire14935``, ``wire14936``) and hold
+repair six ``dlygate4sd3_1``. The round ran from 14:25 to 14:39 UTC,
+with the sign-off's extraction of the third round made in 36 s.
+
+``st15``: the top passes
+------------------------
+
+``make signoff-top`` at 2c96432, 8 jobs, ``--record``, with the pending row
+for top setup removed (the first run of the round's result passed every
+slack item and asked for the row to go)::
+
+   PASS  slack        36 of 36 items passed, 94 s
+   PASS  lvs          11 of 11 items passed, 618 s
+   PASS  drc          3 of 3 items passed, 773 s
+   PASS  mutants      2 of 2 items passed, 1128 s
+   SIGNOFF PASS tpg_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``st14`` (``t15c``)
+     - ``st15`` (``t15d``)
+   * - setup, slow
+     - -0.115 ns, 4 endpoints
+     - +0.014 ns
+   * - setup, typical and fast
+     - +1.737, +2.537 ns
+     - +1.720, +2.530 ns
+   * - hold, fast
+     - +0.027 ns
+     - +0.058 ns
+   * - worst ``rst_n`` path
+     - -0.115 ns
+     - +0.126 ns (``u_part3``)
+   * - cell area
+     - 517,601 um2
+     - 517,868 um2
+   * - power, IR drop
+     - 392.1 mW, 0.617%
+     - 392.1 mW, 0.617%
+
+The worst path is now the top merge's, from the far spine slice's
+``skid_valid`` to ``u_merge.out_data[7]``, at +0.014 ns. The partition was
+signed off again at the same commit (``sp18``, SIGNOFF PASS, 30 checks,
+the figures of ``sp17``), in a folder of its own, since the own checks
+read ``sp17``'s.
+
+Own checks on the final layouts
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make floorplan-final`` (``fpf10``)
+     - FAIL: utilization 56.8% against 53% +- 3%; the other five pass
+   * - ``make scan-shift-partition``, ``make scan-shift-top`` (``scan12``)
+     - PASS: 4 chains of 7,261 flops; 20 chains of 33,146 flops; 0
+       mismatches
+   * - ``make bist-gate`` (``bist12``), ``make bist-gate-bad`` (``bist13``)
+     - PASS: ``bist`` and ``bist_fault`` on both final netlists (420 s); the
+       fault on the wrong macro fails as it must
+   * - ``make handoff`` (``ho7``)
+     - PASS: the 12 SDC files read back in ``sta``
+   * - ``make flat-timing`` (``f15``)
+     - PASS in every mode and corner: setup +0.014 ns at slow, hold
+       +0.043 ns at fast, clk skew 0.637 ns at slow and 0.279 ns at fast
+       (limit 0.7)
+   * - ``make ir-flat``, ``make ir-flat-125``, ``make ir-taps``,
+       ``make ir-maps`` (``ir10``)
+     - PASS: VDD 0.617% and VSS 0.635% at 392.1 mW, 0.772% and 0.793% at
+       1.25 times; each rail's taps add up to its current; the maps in
+       ``doc/images/`` are these
+   * - ``make tm2-spacing`` (``tm2r6``), ``make fourstate`` (``fs7``)
+     - PASS: 0 breaches among 137 TopMetal2 shapes; FOURSTATE PASS
+
+Both levels give SIGNOFF PASS and every own check passes but the
+partition's utilization, which stays in ``signoff/pending``. By the
+requirements the design is therefore not signed off. The taller outline
+that would meet it needs a new floorplan and layout of both levels and was
+not run.
+

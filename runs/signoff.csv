@@ -39,19 +39,19 @@ tpg_top,bench_cycles,25918
 tpg_top,bench_samples_per_cycle,7.86
 tpg_top,bench_virus_end_ns,194389
 tpg_top,bench_virus_start_ns,27132
-tpg_top,cell_area_um2,517601
+tpg_top,cell_area_um2,517868
 tpg_top,core_area_um2,1.24328e+07
 tpg_top,die_area_um2,1.2496e+07
 tpg_top,excepted_endpoints,12640
 tpg_top,exceptions,17
-tpg_top,hold_slack_ns,0.027291
+tpg_top,hold_slack_ns,0.058323
 tpg_top,max_delays_ns,47.5
 tpg_top,period_ns,7.5
-tpg_top,power_mw,392.101
-tpg_top,setup_slack_ns,-0.115274
+tpg_top,power_mw,392.096
+tpg_top,setup_slack_ns,0.013784
 tpg_top,synth_cells,22566
 tpg_top,timed_endpoints,25176
-tpg_top,wire_length_um,2.13032e+06
+tpg_top,wire_length_um,2.13074e+06
 tpg_top_resync,bench_cycles,25883
 tpg_top_resync,bench_samples_per_cycle,7.87
 tpg_top_resync,bench_virus_end_ns,194126
