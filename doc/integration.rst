@@ -472,7 +472,7 @@ Setup passes at every corner at both levels (+0.043 ns at slow in
 hold, by +0.060 ns in ``sp17``, +0.058 ns in ``st15`` and +0.043 ns flat at
 the fast corner in ``f15``.
 The kit's whole DRC deck, its extra rules included, found nothing on the
-released GDS of either level (runs ``fd1`` and ``fd2``). The activity SAIF
+current GDS of either level (runs ``fd9`` and ``fd10``). The activity SAIF
 comes from a simulation without cell delays, so it leaves glitches out, as
 the sign-off's power does.
 

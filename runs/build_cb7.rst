@@ -285,6 +285,10 @@ Own checks on the final layouts
    * - ``make tm2-spacing`` (``tm2r6``), ``make fourstate`` (``fs7``)
      - PASS: 0 breaches among 137 TopMetal2 shapes; FOURSTATE PASS
 
+The kit's whole deck, main and extra rules, then ran once on each final
+GDS: ``drc`` passed with no marker on the partition (``fd9``, 5,505 s) and
+on the top with the partition as a black box (``fd10``, 3,641 s).
+
 Both levels give SIGNOFF PASS and every own check passes but the
 partition's utilization, which stays in ``signoff/pending``. By the
 requirements the design is therefore not signed off. The taller outline

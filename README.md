@@ -47,6 +47,7 @@ signed off**: that miss stands in `signoff/pending`.
 | Static IR drop, partition | at most 0.6% | 0.114% (1.37 mV) | sign-off `sp17`, 888ed1c |
 | Power at the virus workload, partition | none | 84.4 mW (44.7 mW of it clock) | sign-off `sp17`, 888ed1c |
 | Partition DRC, LVS, antenna, equivalence, gate-level simulation, electrical, scan shift | pass | pass | sign-off `sp17` and `sp18`, `scan12`, 2c96432 |
+| The kit's whole DRC deck, extra rules included, both levels | no marker | no marker | `fd9`, `fd10`, 2c96432 |
 | Setup, top, slow corner | WNS at least 0 | +0.014 ns (typical +1.720, fast +2.530) | sign-off `st15`, 2c96432 |
 | Hold, DRC, LVS, IR, power, electrical, clocks, top | pass | pass (hold +0.058 ns at fast, clock slew 33.8 ps, IR 0.617%, 392.1 mW) | sign-off `st15`, 2c96432 |
 | Scan shift, top | every chain shifts | 20 chains, 0 mismatches | `scan12`, 2c96432 |
